@@ -92,7 +92,10 @@ Port                       Dir    Bits  Function
 ``result_data``            out    32    result pixel
 ``result_credit``          in     1     result entry freed at the top
 ``cfg_alpha``              in     8     blend weight of the current colour
-``cfg_rows``               in     16    stripe rows in the frame
+``cfg_height``             in     12    rows in a stripe
+``cfg_rows``               in     16    stripe rows in the frame (stripes x height)
+``frame_start``            in     1     one-cycle pulse at frame start
+``stall_fill``             out    1     a command stalled for a fill write this cycle
 ``bist_start``             in     1     one-cycle start of the March test
 ``bist_done``              out    1     March test complete (held)
 ``bist_fail``              out    9     failing macro flags (held)
@@ -153,6 +156,7 @@ Offset   Name              Access  Contents
 0x00C    ``IRQ``           RW1C    0 frame done, 1 BIST done
 0x010    ``IRQ_MASK``      RW      0 frame done, 1 BIST done (1 enables)
 0x014    ``FRAMES``        RO      frames completed since the core reset, 16 bits
+0x018    ``FILL_STALLS``   RO      fill stall cycles of the last frame, all slices
 0x020    ``GEOMETRY``      set     3:0 stripes, 27:16 height
 0x024    ``HIST_BASE_L``   set     left-eye history base
 0x028    ``HIST_BASE_R``   set     right-eye history base

@@ -128,7 +128,7 @@ Bits     Field         Meaning
 9        cross_valid   cross-eye footprint is used
 16:10    own_x0        own footprint's left window column
 23:17    cross_x0      cross footprint's left window column
-27:24    dy            footprint's top row minus the pixel row, -6..5
+27:24    slot          history row slot of the footprint's top row
 30:28    fx            horizontal fraction, eighths
 33:31    fy            vertical fraction, eighths
 45:34    row           pixel row y within the stripe
@@ -136,7 +136,9 @@ Bits     Field         Meaning
 47       frame_start   first command of the frame
 =======  ============  ====================================================
 
-Fields of a footprint that is not valid are zero.
+The slot is ``(g + dy) mod 16`` (4.1), where dy is the footprint's top row
+minus the pixel row; the bottom taps use the next slot. Fields of a footprint
+that is not valid are zero, and slot is zero when neither is valid.
 
 2.5 Fill word and result word
 -----------------------------
@@ -164,8 +166,8 @@ H by row H-1). Columns -1 and 96 come from the halo.
    each row left to right. Its motion (mx, my) is the dilated motion.
 2. Own footprint. In eighths of a pixel, hx = 8(x + 16) - mx and hy = -my.
    own_x0 = hx >> 3, fx = hx & 7, dy = hy >> 3 (arithmetic), fy = hy & 7.
-3. Own validity. The footprint is valid when history is enabled, own_x0 is at
-   most 126, dy lies in -6..5, the frame columns ``bx - 16 + own_x0`` and one
+3. Own validity. The footprint is valid when history is enabled, own_x0 lies
+   in 0..126, dy lies in -6..5, the frame columns ``bx - 16 + own_x0`` and one
    more lie in 0..W-1, and the rows y + dy and y + dy + 1 lie in 0..H-1.
 4. Disparity. d = (D(x, y) * disp_scale) >> 16, an integer number of pixels.
 5. Cross check. The partner column is xp = x - d for the left eye and x + d
@@ -173,7 +175,8 @@ H by row H-1). Columns -1 and 96 come from the halo.
    ``bx + xp`` lies in 0..W-1, and |D'(xp, y) - D(x, y)| <= depth_tol.
 6. Cross footprint. cross_x0 = own_x0 - d for the left eye and own_x0 + d for
    the right eye, with the same dy, fx and fy. It is valid when the cross check
-   passes and it meets the own-validity rules of step 3.
+   passes and cross_x0 meets the own-validity rules of step 3 (a negative
+   cross_x0 is outside the window).
 
 3.2 Resolve
 -----------
@@ -206,7 +209,8 @@ changes its value.
 3.3 Frames and configuration
 ----------------------------
 
-A frame is ``stripes`` stripes of ``height`` rows (W = 384 stripes). The
+A frame is ``stripes`` stripes of ``height`` rows, so its width W is 384 times
+``stripes``. The
 history of eye e for frame row y and column X is read at
 ``hist_base[e] + y * pitch + 4 X`` and the result is written at
 ``result_base[e] + y * pitch + 4 X``. Bases and pitch are multiples of 64

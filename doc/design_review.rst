@@ -1,0 +1,167 @@
+.. ===========================================================================
+.. design_review.rst : plan review findings and their cover
+.. ===========================================================================
+
+=====================
+Plan review findings
+=====================
+
+1 Findings
+==========
+
+The plan was read against the requirements by engineers who had no part in
+it, each working concrete cases through it. Every finding that could be shown
+with a failing case is listed below with its severity, the change that
+followed and the test or run that covers it. Test names are testbench runs
+(``+test=NAME``) unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Fill writes of a history row hit two banks per eye, which footprint
+       reads use about three cycles in four. A distant scene with an in-order
+       fill writer resolves 192 commands in 272 cycles a row (rate 0.71).
+     - serious
+     - Two-word write buffer per bank, both eyes' words interleaved, idle
+       banks written every cycle, a command stalls only for a word that has
+       waited ``FILL_WAIT_MAX`` cycles (specification 4.3).
+     - ``workload`` and ``distant`` at 80% or more; cycle model
+   * - R2
+     - With one fill slot, row y+8 must arrive within row y; a read latency
+       of 150 cycles gives a rate of 0.72, and early reads hold
+       ``axi_rready`` low for the other slices.
+     - serious
+     - Commands read rows y-6 to y+6, three slots fill ahead, reads are
+       issued only against released rows, and the rate is stated for 200
+       cycles of read latency.
+     - ``workload`` at 200 cycles of read latency; ``lanes``
+   * - R3
+     - Column 95 of band 0 needs column 96 for its 3x3 clamp, which only lane
+       1 carries. Two of every 96 columns clamp on a partial neighbourhood.
+     - serious
+     - Every lane carries halo columns on each side of its band, replicated
+       at frame edges by the renderer.
+     - ``seams``
+   * - R4
+     - A core reset alone with AXI reads outstanding fills slice 0 with slice
+       2's pixels when the old burst returns, and the renderer's next word is
+       taken as row 0.
+     - serious
+     - ``rst_n`` also resets the AXI interconnect port. Each lane has
+       ``laneN_sof``, and after a core reset the splitters discard transfers
+       until it arrives.
+     - ``reset_core``, ``reset_apb``, ``reset_both``
+   * - R5
+     - Pixel (2, 1) with motion (-4, -3) reads a footprint inside the window
+       but outside the frame, which feeds stale history into later frames.
+     - serious
+     - A footprint outside the frame is rejected, and the fill engine never
+       reads outside the frame.
+     - ``edges``
+   * - R6
+     - Software swaps history and result bases between frames, and a
+       frame-start snapshot between the two writes uses one buffer for both.
+       An APB reset alone makes the next frame write to address 0.
+     - serious
+     - Configuration is committed as one set and applied at frame start. An
+       enable bit that resets to 0 gates frame start after either reset.
+     - ``config``, ``reset_apb``
+   * - R7
+     - A slice cannot hold eight banks and the colour macro in 120 x 120 um
+       with every pin edge facing logic, and the first outline gave 45%
+       utilization.
+     - serious
+     - Outlines derived from macro edge and placeable area (slice about
+       106 x 126 um with four macro columns and two channels).
+     - Floorplan check, utilization script
+   * - R8
+     - A strip 34 to 40 um tall beside reprojection was neither a channel of
+       at most 12 um nor placed logic.
+     - moderate
+     - The region around reprojection is top logic area and stays empty
+       where the logic does not need it.
+     - Channel-width script
+   * - R9
+     - The 3 mW per macro was added to the Liberty's own 3 mW, doubling the
+       macro power, and the top's IR share was then over budget.
+     - moderate
+     - Liberty's power counts, and the configuration adds the difference
+       only where clock gating lowers it. IR split 2.2% top, 0.8% partitions.
+     - Early grid analysis at the top; ``ir`` at every level
+   * - R10
+     - In shift mode at 5 ns, an APB input reaching an APB output
+       combinationally needs 4 + 4 = 8 ns.
+     - moderate
+     - Every output port is driven from a flop.
+     - ``signoff --early`` and timing in every mode
+
+2 Second review
+===============
+
+A second reading of the plan worked six more cases. Each held for the plan as
+written and was fixed in the specification before the RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - S1
+     - At a disparity of 12 px the cross-eye depth check of band columns 0 to
+       10 needs depth that one halo column does not bring, and at a stripe
+       edge that depth was overwritten long before.
+     - serious
+     - Lanes carry 16 halo columns on each side (128 transfers a band row).
+       Reprojection keeps all 128 columns of a row, and a disparity above 16
+       rejects the cross footprint (specification 3.1).
+     - ``workload`` (disparities 0 to 20), ``seams``
+   * - S2
+     - Reprojection's plan turned fakeram_256x128 by 90 degrees against its
+       use in the slice. ASAP7 gates have one legal direction.
+     - serious
+     - Reprojection's eight macros stand side by side with their 84 um edges
+       north to south, in four facing pairs with a channel each (about
+       194 x 84 um).
+     - Floorplan check (macro orientation)
+   * - S3
+     - A core reset near a frame boundary with lane 3 stalled on its sof
+       leaves the lanes one frame apart for ever.
+     - serious
+     - Each sof carries a two-bit frame number. Frames start only when all
+       four lanes offer a sof of the same number, and a lane one or two
+       frames behind discards its frame (specification 3.3).
+     - ``lanes``
+   * - S4
+     - A commit waits for a frame that never starts, and the next write holds
+       the APB bus for ever.
+     - serious
+     - The core takes a committed set at once into a waiting set. Writes to
+       the set during the short pending time, and commits during a core
+       reset, end with ``apb_pslverr``. Enable and BIST start lie outside the
+       set.
+     - ``config``, ``reset_both``
+   * - S5
+     - New settings take effect while a stalled slice still resolves the
+       previous frame, so its last pixels go to the next frame's buffer.
+     - serious
+     - Frame start waits until every result of the previous frame has its
+       AXI write response, then applies the set everywhere and releases all
+       lanes together.
+     - ``config``, ``lanes``
+   * - S6
+     - Clumped read data for one slice overflows its two beat buffers while
+       the plan forbids lowering ``axi_rready``.
+     - serious
+     - ``axi_rready`` is low while the next beat's slice buffer is full.
+     - ``lanes`` (clumped read data, one slice active)
