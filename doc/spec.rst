@@ -272,6 +272,22 @@ cycle every bank that the issuing command does not read writes its oldest held
 word. When any held word has waited ``FILL_WAIT_MAX`` cycles, the command stalls
 for one cycle and every bank with a held word writes.
 
+The cycle model of issue and fill (``model/cycle_model.py``) runs one slice on
+the footprints of the test cases, with 200 cycles of AXI read latency and one
+fill word a cycle. Its sustained rates, over a frame of 16 stripes, are given
+below in eye-pixels a cycle.
+
+==========  ====================  ===================
+Scene       Two-word buffers      In-order writer
+==========  ====================  ===================
+workload    0.998                 0.794
+distant     0.996                 0.747
+==========  ====================  ===================
+
+Before a stripe's first command, rows 0 to 6 must be filled (896 words), so a
+single 16-row stripe averages about 0.74 over the whole frame. The rate is
+therefore measured in steady state.
+
 4.4 Current colour
 ------------------
 
