@@ -1,0 +1,172 @@
+.. ===========================================================================
+.. verification.rst : system testbench and its runs
+.. ===========================================================================
+
+==========================
+Batiste-TAA verification
+==========================
+
+1 System testbench
+==================
+
+The system testbench ``taa_top_tb`` drives one ``taa_top`` at its ports and
+never looks inside it. Four lane drivers replay the renderer's transfers, an
+AXI4 slave memory model serves history reads and takes result writes, and an
+APB master programs the registers. The test cases come from the reference
+model as a configuration, four lane streams, the initial memory image, the
+expected image and a map of the words to compare. They are kept in
+``tests/cases``, one folder per case.
+
+``clk`` runs at the period given by ``+period_ns`` (0.888 ns in every run) and
+``pclk`` at 10 ns with its first edge 3.317 ns in, so the two clocks never
+keep a fixed phase. The testbench changes every input on the falling edge of
+the input's clock and samples on the rising edge.
+
+1.1 Memory model
+----------------
+
+The memory model holds the 256-bit word image and answers in request order
+with one AXI ID. Its behaviour is set as below.
+
+============================  ===========================================
+Item                          Value
+============================  ===========================================
+Read latency                  200 cycles from the address handshake
+                              (``+read_latency``)
+Ready gaps                    ``axi_arready``, ``axi_awready`` and
+                              ``axi_wready`` low in 12% of cycles at random
+Write response                1 to 25 cycles after the write, with the
+                              same 12% gaps before ``axi_bvalid``
+Clumped read data             returned beats held until 8 are due or the
+                              oldest has waited 64 cycles, then sent back
+                              to back against ``axi_rready``
+Reset                         ``rst_n`` drops every request in flight, as
+                              the interconnect port does
+============================  ===========================================
+
+1.2 Checks in every run
+-----------------------
+
+Every run makes the checks below. The first failure prints ``BENCH FAIL``
+with its reason and ends the run, and a run that passes ends with
+``BENCH PASS``.
+
+- Each result word that the case marks is equal to the reference model's.
+- The number of result beats written is exactly two eyes times the rows times
+  the frame width over 8 for each frame run.
+- Every read is one or two beats at a 64-byte aligned address, and lies in
+  the history rows of a frame of the case (specification 3.3).
+- Every write is one beat at a 32-byte aligned address in the result rows of
+  a frame of the case, with all strobes and ``axi_wlast`` set.
+- ``axi_arsize`` and ``axi_awsize`` are 5, and both bursts are INCR, whenever
+  the valid is high.
+- A request that waits for its ready keeps its valid, address and data.
+- From the third ``clk`` edge of a core reset to its end, ``laneN_ready``,
+  ``axi_rready``, ``axi_bready`` and the three AXI request valids are low.
+  From the third ``pclk`` edge of an APB reset, ``apb_pready`` is low. The
+  first two edges are allowed for the reset synchronizer and the registered
+  reset behind it.
+- Every APB access completes within 64 ``pclk`` cycles.
+- A watchdog ends the run after 400,000 ``clk`` cycles.
+
+2 Runs
+======
+
+The runs are listed below with what each drives and checks and the rule or
+review finding that it covers. Review findings are those of the plan review
+findings table. Every run is given ``+period_ns=0.888`` after its own
+plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Drives and checks
+     - Covers
+   * - ``+test=workload``
+     - Workload case (two frames, 16 rows), lanes without gaps, read latency
+       200. Prints ``resolve_rate_pct`` and ``fill_stall_cycles``, and fails
+       below a rate of 80%. The frame-done interrupt is raised and cleared.
+     - Rate target (specification 1), R1, R2, S1
+   * - ``+test=distant``
+     - Distant case, every cross-eye footprint valid, at the same rate bar.
+     - R1
+   * - ``+test=seams``
+     - Seams case (two stripes), one-pixel lines on both sides of every band
+       and stripe seam, lanes started apart with 8% gaps.
+     - R3, S1
+   * - ``+test=edges``
+     - Edges case (two stripes, padded pitch), motion off each frame edge and
+       extreme vectors.
+     - R5, specification 3.1 step 3
+   * - ``+test=config``
+     - Commit during a core reset refused. Reset values, undefined addresses.
+       A later commit replaces the waiting set. A second commit and a set
+       write while a commit is pending get ``apb_pslverr`` and change nothing.
+       Commit and enable with the renderer stopped complete. The set of frame
+       1 is written and committed during frame 0, and both frames match.
+     - R6, S4, S5, interface section 3
+   * - ``+test=bist``
+     - BIST from one ``CTRL.bist_start`` write, timed to the BIST-done
+       interrupt and printed as ``bist_cycles``. All 44 macros done and
+       passing, each one printed. A start written during a frame waits for
+       the frame, frame start waits for the test, and a start written during
+       a test is ignored. Both frames of the small case match afterwards.
+     - Specification 7.1, BIST target
+   * - ``+test=bist_fault``
+     - As ``bist`` with one macro model corrupted by ``+corrupt``. The failing
+       macro's number and name are printed, and it must be the only one.
+     - Specification 7.1
+   * - ``+test=reset_core``
+     - Core reset of 16 cycles during frame 1 of the small case, with read
+       beats and writes outstanding. Lanes offer frame 1's sof through the
+       reset and an APB read follows in the first ``pclk`` cycle. Enable,
+       ``FRAMES`` and the pending commit read 0, the set is kept, and frame 1
+       run again matches.
+     - R4, specification 5
+   * - ``+test=reset_apb``
+     - APB reset of 4 cycles in the middle of frame 0, then an APB read in the
+       first cycle. The frame completes and matches, enable and ``IRQ_MASK``
+       read 0, the set is kept, and no frame starts until enable is written.
+     - R4, R6, specification 5
+   * - ``+test=reset_both``
+     - Both resets at their minimum lengths from a random start
+       (``+verilator+rand+reset+2``), with lane and APB accesses in the first
+       cycle after. Then a core reset at 10 points spread over a commit
+       handshake, each followed by a commit, enable and a correct frame.
+     - R4, S4, specification 5
+   * - ``+test=lanes``
+     - Lanes started apart. A core reset at the frame boundary with lanes 0 to
+       2 past their sof and lane 3 stalled on it, after which lane 3 is one
+       frame behind and discards its frame. Lane 2 started a frame behind the
+       others. Lane 0 alone through a whole frame with clumped read data,
+       then the others.
+     - S3, S5, S6, R2, specification 3.3
+
+3 Figures
+=========
+
+The testbench prints the figures below as ``FIGURE name value`` lines.
+
+=====================  ===================================================
+Figure                 Definition
+=====================  ===================================================
+``resolve_rate_pct``   Resolved eye-pixels per slice per clock in percent,
+                       from the write beats (8 pixels each) of the middle
+                       half of each frame: 200 times the beats over the
+                       ``clk`` cycles between the first and last of them.
+                       The lowest frame is printed.
+``fill_stall_cycles``  ``FILL_STALLS`` after the last frame
+``bist_cycles``        ``clk`` cycles from the completion of the
+                       ``CTRL.bist_start`` write to ``apb_irq`` rising
+                       with only the BIST-done interrupt enabled
+=====================  ===================================================
+
+4 Running
+=========
+
+``tests/run_bench.sh`` builds the testbench with Verilator into
+``build/bench`` and runs every run, or those named on its command line. It
+prints one line per run and a closing count of passed and failed runs. All
+runs together must take less than 40 seconds of simulation.

@@ -1,0 +1,168 @@
+// ===========================================================================
+// taa_reproj_window.sv : current-row depth window of one eye
+// ===========================================================================
+
+module taa_reproj_window #(
+  parameter int FIRST_WORD = 0
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_scan_en,
+
+  // Frame position
+  input  logic         restart,
+  input  logic         active,
+  input  logic         has_next,
+  input  logic [2:0]   row_slot,
+  input  logic [2:0]   lead,
+  input  logic [4:0]   write_word,
+  input  logic         last_group,
+
+  // Row store
+  output logic         request,
+  output logic [7:0]   addr,
+  output logic         urgent,
+  input  logic         grant,
+  input  logic [127:0] read_data,
+
+  // Command issue and release
+  output logic         ready,
+  input  logic         advance_word,
+  input  logic         advance_row,
+  input  logic         release_word,
+  input  logic         release_row,
+  output logic [3:0]   head,
+
+  // Partner read
+  input  logic [3:0]   partner_base,
+  input  logic [2:0]   partner_word,
+  input  logic [1:0]   partner_column,
+  output logic [15:0]  partner_depth
+);
+
+  // Ten words hold the five in use and the next row's first five, so the
+  // row change needs no refill cycle.
+  localparam int ENTRIES   = 10;
+  localparam int ROW_WORDS = 28;
+
+  logic [ENTRIES-1:0][63:0] entry;
+  logic [4:0]               word;
+  logic [4:0]               lane_word;
+  logic                     ahead;
+  logic                     written;
+  logic [3:0]               reserved;
+  logic [3:0]               filled;
+  logic [3:0]               write_pointer;
+  logic                     arrive_1;
+  logic                     arrive_2;
+  logic [3:0]               advance_count;
+  logic [3:0]               release_count;
+  logic [3:0]               partner_entry;
+  logic [63:0]              arrive_depths;
+
+  function automatic logic [3:0] wrap(input logic [4:0] value);
+    return (value >= 5'(ENTRIES)) ? 4'(value - 5'(ENTRIES)) : value[3:0];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Row store requests
+  // ---------------------------------------------------------------------------
+
+  // Word j of the row is lane word j + FIRST_WORD. A read waits until the
+  // lane has written that word.
+  assign lane_word = word + 5'(FIRST_WORD);
+
+  always_comb begin
+    if (ahead) begin
+      written = (lead > 3'd1) || ((lead == 3'd1) && (lane_word < write_word));
+    end else begin
+      written = (lead != 3'd0) || (lane_word < write_word);
+    end
+  end
+
+  assign request = active && !(ahead && !has_next) && (reserved != 4'(ENTRIES)) && written;
+  assign addr    = {row_slot + {2'd0, ahead}, lane_word};
+  // The window is urgent when the next advance would find it short: one more
+  // word within a row, and all of the next row's first five before the row
+  // change. The last word of that set can be read only a few cycles before
+  // it is needed, once the command pipeline releases its entry.
+  assign urgent  = filled < (last_group ? 4'd10 : 4'd6);
+  assign ready   = filled >= 4'd5;
+
+  // ---------------------------------------------------------------------------
+  // Counters
+  // ---------------------------------------------------------------------------
+
+  // Entries are freed only when the commands that read partners from them
+  // have passed the partner select, so release lags the head.
+  assign advance_count = advance_row ? 4'd5 : {3'd0, advance_word};
+  assign release_count = release_row ? 4'd5 : {3'd0, release_word};
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      word          <= 5'd0;
+      ahead         <= 1'b0;
+      reserved      <= 4'd0;
+      filled        <= 4'd0;
+      write_pointer <= 4'd0;
+      head          <= 4'd0;
+      arrive_1      <= 1'b0;
+      arrive_2      <= 1'b0;
+    end else begin
+      arrive_1 <= grant;
+      arrive_2 <= arrive_1;
+
+      if (grant) begin
+        word <= (word == 5'(ROW_WORDS - 1)) ? 5'd0 : word + 5'd1;
+      end
+      if (grant && (word == 5'(ROW_WORDS - 1))) begin
+        ahead <= 1'b1;
+      end else if (advance_row) begin
+        ahead <= 1'b0;
+      end
+
+      reserved <= reserved + {3'd0, grant} - release_count;
+      filled   <= filled + {3'd0, arrive_2} - advance_count;
+      head     <= wrap({1'b0, head} + {1'b0, advance_count});
+      if (arrive_2) begin
+        write_pointer <= wrap({1'b0, write_pointer} + 5'd1);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entries
+  // ---------------------------------------------------------------------------
+
+  always_comb begin
+    for (int column = 0; column < 4; column++) begin
+      arrive_depths[16*column +: 16] = read_data[32*column +: 16];
+    end
+  end
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] value;
+
+    taa_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (arrive_2 && (write_pointer == 4'(index))),
+      .test_enable (test_scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= arrive_depths;
+    end
+
+    assign entry[index] = value;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Partner read
+  // ---------------------------------------------------------------------------
+
+  assign partner_entry = wrap({1'b0, partner_base} + {2'd0, partner_word});
+  assign partner_depth = entry[partner_entry][16*partner_column +: 16];
+
+endmodule

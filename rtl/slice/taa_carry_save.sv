@@ -1,0 +1,23 @@
+// ===========================================================================
+// taa_carry_save.sv : three-to-two carry-save adder row
+// ===========================================================================
+
+module taa_carry_save #(
+  parameter int WIDTH = 16
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  // carry is already weighted, so bit 0 is free for a caller's +1. Sums are
+  // modulo 2^WIDTH.
+  logic [WIDTH-2:0] majority;
+
+  assign sum      = a ^ b ^ c;
+  assign majority = (a[WIDTH-2:0] & b[WIDTH-2:0]) | (a[WIDTH-2:0] & c[WIDTH-2:0]) | (b[WIDTH-2:0] & c[WIDTH-2:0]);
+  assign carry    = {majority, 1'b0};
+
+endmodule

@@ -1,0 +1,460 @@
+// ===========================================================================
+// taa_top_fill.sv : history fill engine, AXI read to slice fill links
+// ===========================================================================
+
+module taa_top_fill (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_scan_en,
+  input  logic         frame_start,
+  input  logic [3:0]   cfg_stripes,
+  input  logic [11:0]  cfg_height,
+  input  logic [25:0]  cfg_hist_base_l,
+  input  logic [25:0]  cfg_hist_base_r,
+  input  logic [9:0]   cfg_pitch,
+  input  logic [3:0]   row_done,
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  output logic [31:0]  axi_araddr,
+  input  logic         axi_rvalid,
+  output logic         axi_rready,
+  input  logic [255:0] axi_rdata,
+  output logic [3:0]   fill_valid,
+  output logic [255:0] fill_data,
+  input  logic [3:0]   fill_credit,
+  output logic         idle
+);
+
+  localparam int         SLICES      = 4;
+  localparam int         ORDER_DEPTH = 64;
+  localparam logic [3:0] FREE_ROWS   = 4'd10;
+  localparam logic [2:0] FILL_DEPTH  = 3'd4;
+
+  // Addresses are in units of 64 bytes, one read of two beats. Row offsets
+  // stay below 2^22 (height 3840, pitch below 64 KB).
+
+  logic [11:0] height_m1;
+  logic [3:0]  stripes_m1;
+
+  always_ff @(posedge clk) begin
+    height_m1  <= cfg_height - 12'd1;
+    stripes_m1 <= cfg_stripes - 4'd1;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read requests
+  // ---------------------------------------------------------------------------
+
+  logic [11:0]       req_y       [SLICES];
+  logic [3:0]        req_stripe  [SLICES];
+  logic [2:0]        req_pair    [SLICES];
+  logic              req_eye     [SLICES];
+  logic [21:0]       req_rowoff  [SLICES];
+  logic [7:0]        req_colbase [SLICES];
+  logic [7:0]        req_col     [SLICES];
+  logic              req_last_y  [SLICES];
+  logic              req_last_s  [SLICES];
+  logic [3:0]        req_ahead   [SLICES];
+  logic [SLICES-1:0] req_done;
+  logic [SLICES-1:0] req_ok;
+  logic [SLICES-1:0] req_holdoff;
+  logic [SLICES-1:0] eligible;
+  logic [SLICES-1:0] grant;
+  logic [1:0]        round;
+  logic [6:0]        reserved;
+  logic              take;
+
+  logic              a_valid;
+  logic              a_fresh;
+  logic              a_next_row;
+  logic [1:0]        a_slice;
+  logic              a_eye;
+  logic [21:0]       a_rowoff;
+  logic [7:0]        a_col;
+  logic              a_move;
+  logic              b_valid;
+  logic [1:0]        b_slice;
+  logic              b_eye;
+  logic [21:0]       b_offset;
+  logic              b_move;
+  logic [1:0]        ar_slice;
+  logic              order_pop;
+
+  // A slice may read row g once every result of row g-10 is back. req_ahead
+  // counts the rows it may still start, ten at frame start and one more for
+  // each completed row.
+  for (genvar s = 0; s < SLICES; s++) begin : g_request
+    localparam logic [7:0] COLBASE_START = 8'(6 * s - 1);
+    localparam logic [2:0] PAIR_START    = (s == 0) ? 3'd1 : 3'd0;
+
+    logic [2:0] first_pair;
+    logic [2:0] last_pair;
+    logic       row_end;
+
+    // Slice 0 skips the pair left of the frame and slice 3 the pair right
+    // of it. Those beats are sent as zeros without a read.
+    assign first_pair = ((s == 0) && (req_stripe[s] == 4'd0)) ? 3'd1 : 3'd0;
+    assign last_pair  = ((s == 3) && req_last_s[s]) ? 3'd6 : 3'd7;
+    assign row_end    = take && grant[s] && req_eye[s] && (req_pair[s] == last_pair);
+
+    always_ff @(posedge clk) begin
+      if (rst || frame_start) begin
+        req_y[s]       <= 12'd0;
+        req_stripe[s]  <= 4'd0;
+        req_pair[s]    <= PAIR_START;
+        req_eye[s]     <= 1'b0;
+        req_colbase[s] <= COLBASE_START;
+        req_col[s]     <= COLBASE_START + {5'd0, PAIR_START};
+      end else if (take && grant[s]) begin
+        req_eye[s] <= !req_eye[s];
+        if (req_eye[s]) begin
+          if (!row_end) begin
+            req_pair[s] <= req_pair[s] + 3'd1;
+            req_col[s]  <= req_col[s] + 8'd1;
+          end else if (req_last_y[s]) begin
+            req_y[s]       <= 12'd0;
+            req_stripe[s]  <= req_stripe[s] + 4'd1;
+            req_colbase[s] <= req_colbase[s] + 8'd24;
+            req_pair[s]    <= 3'd0;
+            req_col[s]     <= req_colbase[s] + 8'd24;
+          end else begin
+            req_y[s]    <= req_y[s] + 12'd1;
+            req_pair[s] <= first_pair;
+            req_col[s]  <= req_colbase[s] + {5'd0, first_pair};
+          end
+        end
+      end
+    end
+
+    // The row offset of a new row is written back from stage A a cycle
+    // later, through the one adder shared by all slices.
+    always_ff @(posedge clk) begin
+      if (rst || frame_start) begin
+        req_rowoff[s] <= 22'd0;
+      end else if (row_end && req_last_y[s]) begin
+        req_rowoff[s] <= 22'd0;
+      end else if (a_fresh && a_next_row && (a_slice == 2'(s))) begin
+        req_rowoff[s] <= a_rowoff + {12'd0, cfg_pitch};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        req_done[s]  <= 1'b1;
+        req_ahead[s] <= FREE_ROWS;
+      end else if (frame_start) begin
+        req_done[s]  <= 1'b0;
+        req_ahead[s] <= FREE_ROWS;
+      end else begin
+        if (row_end && req_last_y[s] && req_last_s[s]) begin
+          req_done[s] <= 1'b1;
+        end
+        req_ahead[s] <= req_ahead[s] + {3'd0, row_done[s]} - {3'd0, row_end};
+      end
+    end
+
+    // Flags are registered, so a slice sits out the cycle after its grant.
+    always_ff @(posedge clk) begin
+      req_last_y[s] <= (req_y[s] == height_m1);
+      req_last_s[s] <= (req_stripe[s] == stripes_m1);
+      if (rst || frame_start) begin
+        req_ok[s]      <= 1'b0;
+        req_holdoff[s] <= 1'b0;
+      end else begin
+        req_ok[s]      <= !req_done[s] && (req_ahead[s] != 4'd0);
+        req_holdoff[s] <= take && grant[s];
+      end
+    end
+
+    assign eligible[s] = req_ok[s] && !req_holdoff[s];
+  end
+
+  // Round robin from the slice after the last grant
+  always_comb begin
+    logic       found;
+    logic [1:0] index;
+    grant = '0;
+    found = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      index = round + 2'(k);
+      if (!found && eligible[index]) begin
+        grant[index] = 1'b1;
+        found        = 1'b1;
+      end
+    end
+  end
+
+  assign b_move = b_valid && !axi_arvalid;
+  assign a_move = a_valid && (!b_valid || b_move);
+  assign take   = (!a_valid || a_move) && (reserved < 7'(ORDER_DEPTH)) && (|eligible);
+
+  // Request pipeline: select, offset, address
+  always_ff @(posedge clk) begin
+    if (take) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (grant[s]) begin
+          a_slice    <= 2'(s);
+          a_eye      <= req_eye[s];
+          a_rowoff   <= req_rowoff[s];
+          a_col      <= req_col[s];
+          a_next_row <= req_eye[s] && !req_last_y[s]
+                        && (req_pair[s] == (((s == 3) && req_last_s[s]) ? 3'd6 : 3'd7));
+        end
+      end
+    end
+    if (a_move) begin
+      b_slice  <= a_slice;
+      b_eye    <= a_eye;
+      b_offset <= a_rowoff + {14'd0, a_col};
+    end
+    if (b_move) begin
+      ar_slice   <= b_slice;
+      axi_araddr <= {(b_eye ? cfg_hist_base_r : cfg_hist_base_l) + {4'd0, b_offset}, 6'd0};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round       <= 2'd0;
+      reserved    <= 7'd0;
+      a_valid     <= 1'b0;
+      a_fresh     <= 1'b0;
+      b_valid     <= 1'b0;
+      axi_arvalid <= 1'b0;
+    end else begin
+      if (take) begin
+        for (int s = 0; s < SLICES; s++) begin
+          if (grant[s]) begin
+            round <= 2'(s + 1);
+          end
+        end
+      end
+      reserved    <= reserved + {6'd0, take} - {6'd0, order_pop};
+      a_valid     <= take || (a_valid && !a_move);
+      a_fresh     <= take;
+      b_valid     <= a_move || (b_valid && !b_move);
+      axi_arvalid <= b_move || (axi_arvalid && !axi_arready);
+    end
+  end
+
+  assign idle = (reserved == 7'd0);
+
+  // ---------------------------------------------------------------------------
+  // Read order
+  // ---------------------------------------------------------------------------
+
+  // One entry per read in issue order, shifted towards entry 0. The order
+  // state is updated a cycle after each beat from the registered beat flag,
+  // so the late rvalid only reaches that flag and the beat buffer gates.
+  logic [1:0] order_slice [ORDER_DEPTH];
+  logic [6:0] order_count;
+  logic [6:0] count_now;
+  logic       beat_odd;
+  logic       odd_now;
+  logic       order_push;
+  logic [1:0] head_slice;
+  logic [1:0] next_slice;
+  logic       r_taken;
+  logic [1:0] r_slice;
+
+  assign order_pop  = r_taken && beat_odd;
+  assign odd_now    = beat_odd ^ r_taken;
+  assign count_now  = order_count - {6'd0, order_pop};
+  assign head_slice = order_pop ? order_slice[1] : order_slice[0];
+  assign next_slice = order_pop ? order_slice[2] : order_slice[1];
+  assign order_push = axi_arvalid && axi_arready;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < ORDER_DEPTH; k++) begin
+      if (order_push && (count_now == 7'(k))) begin
+        order_slice[k] <= ar_slice;
+      end else if (order_pop && (k < ORDER_DEPTH - 1)) begin
+        order_slice[k] <= order_slice[(k + 1) % ORDER_DEPTH];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_count <= 7'd0;
+      beat_odd    <= 1'b0;
+      r_taken     <= 1'b0;
+    end else begin
+      order_count <= count_now + {6'd0, order_push};
+      beat_odd    <= odd_now;
+      r_taken     <= axi_rvalid && axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r_slice <= head_slice;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat buffers
+  // ---------------------------------------------------------------------------
+
+  logic [SLICES-1:0] beat_counted;
+  logic [SLICES-1:0] beat_wr;
+  logic [SLICES-1:0] beat_rd;
+  logic [1:0]        occupied      [SLICES];
+  logic [1:0]        occupied_next [SLICES];
+  logic [SLICES-1:0] room;
+  logic [SLICES-1:0] send;
+  logic [SLICES-1:0] send_pop;
+
+  // A beat is written straight from the bus into its entry and counted in
+  // occupied a cycle later, when r_taken shows it.
+  for (genvar s = 0; s < SLICES; s++) begin : g_buffer
+    logic [1:0] expected;
+    logic       write_entry;
+    logic       select;
+
+    assign beat_counted[s]  = r_taken && (r_slice == 2'(s));
+    assign occupied_next[s] = occupied[s] + {1'b0, beat_counted[s]} - {1'b0, send_pop[s]};
+    assign write_entry      = beat_wr[s] ^ beat_counted[s];
+    assign select           = axi_rready && (count_now != 7'd0) && (head_slice == 2'(s));
+
+    // Beats that may be stored by the end of the next cycle, assuming the
+    // beat on the bus now is taken and nothing is sent.
+    assign expected = occupied_next[s] + {1'b0, select};
+    assign room[s]  = (expected <= 2'd1);
+
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic         entry_clk;
+      logic [255:0] data;
+
+      taa_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (axi_rvalid && select && (write_entry == 1'(entry))),
+        .test_enable (test_scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        data <= axi_rdata;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        beat_wr[s]  <= 1'b0;
+        beat_rd[s]  <= 1'b0;
+        occupied[s] <= 2'd0;
+      end else begin
+        beat_wr[s]  <= write_entry;
+        beat_rd[s]  <= beat_rd[s] ^ send_pop[s];
+        occupied[s] <= occupied_next[s];
+      end
+    end
+  end
+
+  // Ready drops when the slice of the next beat may have no room. After a
+  // taken last beat of a read, the next beat may belong to the next read.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      axi_rready <= 1'b0;
+    end else begin
+      axi_rready <= (count_now != 7'd0) && room[head_slice]
+                    && (!(odd_now && axi_rready) || ((count_now > 7'd1) && room[next_slice]));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill word senders
+  // ---------------------------------------------------------------------------
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_send
+    logic [6:0]  word;
+    logic [11:0] y;
+    logic [3:0]  stripe;
+    logic        last_y;
+    logic        last_s;
+    logic        done;
+    logic [3:0]  ahead;
+    logic        row_ok;
+    logic [2:0]  credits;
+    logic        zero_pair;
+    logic        row_end;
+    logic [7:0]  pick;
+    logic [63:0] stored_word;
+
+    // Word order in a row: pair (3 bits), eye, beat of the pair, word of the beat
+    assign zero_pair   = ((s == 0) && (stripe == 4'd0) && (word[6:4] == 3'd0))
+                         || ((s == 3) && last_s && (word[6:4] == 3'd7));
+    assign send[s]     = row_ok && (credits != 3'd0) && (zero_pair || (occupied[s] != 2'd0));
+    assign send_pop[s] = send[s] && !zero_pair && (word[1:0] == 2'd3);
+    assign row_end     = send[s] && (word == 7'd127);
+
+    // One-hot word select, all low for a zero beat
+    always_comb begin
+      stored_word = 64'd0;
+      for (int index = 0; index < 8; index++) begin
+        pick[index] = !zero_pair && (beat_rd[s] == index[2]) && (word[1:0] == index[1:0]);
+      end
+      for (int index = 0; index < 4; index++) begin
+        stored_word = stored_word | ({64{pick[index]}} & g_buffer[s].g_entry[0].data[64*index +: 64])
+                                  | ({64{pick[index+4]}} & g_buffer[s].g_entry[1].data[64*index +: 64]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || frame_start) begin
+        word   <= 7'd0;
+        y      <= 12'd0;
+        stripe <= 4'd0;
+      end else if (send[s]) begin
+        word <= word + 7'd1;
+        if (row_end) begin
+          if (last_y) begin
+            y      <= 12'd0;
+            stripe <= stripe + 4'd1;
+          end else begin
+            y <= y + 12'd1;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        done  <= 1'b1;
+        ahead <= FREE_ROWS;
+      end else if (frame_start) begin
+        done  <= 1'b0;
+        ahead <= FREE_ROWS;
+      end else begin
+        if (row_end && last_y && last_s) begin
+          done <= 1'b1;
+        end
+        ahead <= ahead + {3'd0, row_done[s]} - {3'd0, row_end};
+      end
+    end
+
+    // row_ok lags by a cycle and is cleared for the first cycle of each row.
+    always_ff @(posedge clk) begin
+      last_y <= (y == height_m1);
+      last_s <= (stripe == stripes_m1);
+      if (rst || frame_start) begin
+        row_ok <= 1'b0;
+      end else begin
+        row_ok <= !row_end && !done && (ahead != 4'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        credits       <= FILL_DEPTH;
+        fill_valid[s] <= 1'b0;
+      end else begin
+        credits       <= credits + {2'd0, fill_credit[s]} - {2'd0, send[s]};
+        fill_valid[s] <= send[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      fill_data[64*s +: 64] <= stored_word;
+    end
+  end
+
+endmodule

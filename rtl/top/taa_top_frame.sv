@@ -1,0 +1,109 @@
+// ===========================================================================
+// taa_top_frame.sv : frame gate, frame state and frame counters
+// ===========================================================================
+
+module taa_top_frame (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        enable,
+  input  logic        bist_hold,
+  input  logic [3:0]  offer,
+  input  logic [7:0]  offer_frame,
+  input  logic        drained,
+  input  logic [3:0]  stall_fill,
+  output logic        frame_go,
+  output logic [3:0]  discard,
+  output logic        frame_start,
+  output logic        frame_active,
+  output logic        frame_done,
+  output logic [15:0] frames,
+  output logic [31:0] fill_stalls
+);
+
+  // ---------------------------------------------------------------------------
+  // Gate
+  // ---------------------------------------------------------------------------
+
+  logic [1:0] frame_number [4];
+  logic       same_frame;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    assign frame_number[lane] = offer_frame[2*lane +: 2];
+  end
+
+  assign same_frame = (frame_number[1] == frame_number[0])
+                      && (frame_number[2] == frame_number[0])
+                      && (frame_number[3] == frame_number[0]);
+
+  // A lane drops its sof when another held sof is one frame ahead, or two
+  // ahead. Two apart is ambiguous modulo 4, so only the lane holding frame
+  // 0 or 1 counts as behind, which keeps one side of the pair.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      discard[lane] = 1'b0;
+      for (int other = 0; other < 4; other++) begin
+        logic [1:0] ahead;
+        ahead = frame_number[other] - frame_number[lane];
+        if ((other != lane) && offer[other]
+            && ((ahead == 2'd1) || ((ahead == 2'd2) && !frame_number[lane][1]))) begin
+          discard[lane] = offer[lane];
+        end
+      end
+    end
+  end
+
+  assign frame_go = enable && (&offer) && same_frame && !bist_hold && !frame_active;
+
+  // ---------------------------------------------------------------------------
+  // Frame state
+  // ---------------------------------------------------------------------------
+
+  // drained still shows the previous frame in the cycle of frame_start.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_start  <= 1'b0;
+      frame_active <= 1'b0;
+      frame_done   <= 1'b0;
+      frames       <= 16'd0;
+    end else begin
+      frame_start <= frame_go;
+      frame_done  <= 1'b0;
+      if (frame_go) begin
+        frame_active <= 1'b1;
+      end else if (frame_active && drained && !frame_start) begin
+        frame_active <= 1'b0;
+        frame_done   <= 1'b1;
+        frames       <= frames + 16'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Fill stall count
+  // ---------------------------------------------------------------------------
+
+  logic [3:0]  stall_q;
+  logic [31:0] stall_sum;
+  logic [2:0]  stall_count;
+
+  assign stall_count = {2'd0, stall_q[0]} + {2'd0, stall_q[1]} + {2'd0, stall_q[2]} + {2'd0, stall_q[3]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_q     <= 4'd0;
+      stall_sum   <= 32'd0;
+      fill_stalls <= 32'd0;
+    end else begin
+      stall_q <= stall_fill;
+      if (frame_start) begin
+        stall_sum <= 32'd0;
+      end else if (frame_active) begin
+        stall_sum <= stall_sum + {29'd0, stall_count};
+      end
+      if (frame_active && drained && !frame_start) begin
+        fill_stalls <= stall_sum;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,208 @@
+// ===========================================================================
+// taa_top_lane.sv : render lane splitter and frame-start hold
+// ===========================================================================
+
+module taa_top_lane (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         test_scan_en,
+  input  logic         lane_valid,
+  output logic         lane_ready,
+  input  logic [127:0] lane_data,
+  input  logic         lane_sof,
+  input  logic [1:0]   lane_frame,
+  input  logic [15:0]  cfg_rows_m1,
+  output logic         offer,
+  output logic [1:0]   offer_frame,
+  input  logic         start,
+  input  logic         discard,
+  output logic         col_valid,
+  output logic [63:0]  col_data,
+  output logic         col_sof,
+  input  logic         col_credit,
+  output logic         dm_valid,
+  output logic [63:0]  dm_data,
+  output logic         dm_sof,
+  input  logic         dm_credit
+);
+
+  localparam logic [3:0] COLOUR_CREDITS = 4'd8;
+  localparam logic [3:0] DM_CREDITS     = 4'd8;
+  localparam logic [6:0] FIRST_COLOUR   = 7'd15;
+  localparam logic [6:0] LAST_COLOUR    = 7'd112;
+
+  typedef enum logic [1:0] {
+    SEEK  = 2'd0,
+    OFFER = 2'd1,
+    RUN   = 2'd2
+  } state_t;
+
+  state_t      state;
+  logic [130:0] entry0;
+  logic [130:0] entry1;
+  logic [1:0]  count;
+  logic [1:0]  pops;
+  logic [1:0]  count_left;
+  logic        drop;
+  logic        send;
+  logic        next_valid;
+  logic        next_sof;
+  logic [1:0]  next_frame;
+  logic        entry0_clk;
+  logic        entry1_clk;
+
+  logic [6:0]  column;
+  logic [15:0] row;
+  logic        first_row;
+  logic        last_row;
+  logic [3:0]  colour_credits;
+  logic [3:0]  dm_credits;
+  logic        colour_column;
+
+  // ---------------------------------------------------------------------------
+  // Input buffer
+  // ---------------------------------------------------------------------------
+
+  // Two entries behind a registered ready. The transfer on the links is
+  // entry0 itself, marked by dm_valid and removed at the end of that cycle.
+  // The data inputs load whichever entry is free whether or not a transfer
+  // is offered, so the late lane valid only reaches the count.
+  assign pops       = {1'b0, dm_valid} + {1'b0, drop};
+  assign count_left = count - pops;
+
+  assign next_valid = (count > {1'b0, dm_valid});
+  assign next_sof   = dm_valid ? entry1[128]     : entry0[128];
+  assign next_frame = dm_valid ? entry1[130:129] : entry0[130:129];
+
+  taa_clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      ((count_left == 2'd0) || ((pops == 2'd1) && (count == 2'd2))),
+    .test_enable (test_scan_en),
+    .gclk        (entry0_clk)
+  );
+
+  taa_clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (count_left == 2'd1),
+    .test_enable (test_scan_en),
+    .gclk        (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
+    entry0 <= ((pops == 2'd1) && (count == 2'd2)) ? entry1 : {lane_frame, lane_sof, lane_data};
+  end
+
+  always_ff @(posedge entry1_clk) begin
+    entry1 <= {lane_frame, lane_sof, lane_data};
+  end
+
+  // Ready assumes a transfer in every cycle it is high. A transfer sent now
+  // leaves at the end of the next cycle and makes room for that cycle's.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count      <= 2'd0;
+      lane_ready <= 1'b0;
+    end else begin
+      count      <= count_left + {1'b0, lane_valid && lane_ready};
+      lane_ready <= ({1'b0, count_left} + {2'd0, lane_ready} - {2'd0, send}) < 3'd2;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frame position and credits
+  // ---------------------------------------------------------------------------
+
+  assign colour_column = (column >= FIRST_COLOUR) && (column <= LAST_COLOUR);
+  assign send          = (state == RUN) && next_valid && (dm_credits != 4'd0)
+                         && (!colour_column || (colour_credits != 4'd0));
+
+  always_comb begin
+    case (state)
+      SEEK:    drop = next_valid && !next_sof;
+      OFFER:   drop = discard;
+      default: drop = 1'b0;
+    endcase
+  end
+
+  assign offer       = (state == OFFER);
+  assign offer_frame = next_frame;
+
+  // A lane that has seen its last transfer, or is reset, drops transfers up
+  // to the next sof. A sof inside a running frame is taken as data.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state     <= SEEK;
+      column    <= 7'd0;
+      row       <= 16'd0;
+      first_row <= 1'b1;
+    end else begin
+      case (state)
+        SEEK: begin
+          if (next_valid && next_sof) begin
+            state <= OFFER;
+          end
+        end
+        OFFER: begin
+          if (discard) begin
+            state <= SEEK;
+          end else if (start) begin
+            state     <= RUN;
+            column    <= 7'd0;
+            row       <= 16'd0;
+            first_row <= 1'b1;
+          end
+        end
+        RUN: begin
+          if (send) begin
+            column <= column + 7'd1;
+            if (column == 7'd127) begin
+              row       <= row + 16'd1;
+              first_row <= 1'b0;
+              if (last_row) begin
+                state <= SEEK;
+              end
+            end
+          end
+        end
+        default: state <= SEEK;
+      endcase
+    end
+  end
+
+  // Compared a row ahead of its use, so the lag of this flop never matters.
+  always_ff @(posedge clk) begin
+    last_row <= (row == cfg_rows_m1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      colour_credits <= COLOUR_CREDITS;
+      dm_credits     <= DM_CREDITS;
+    end else begin
+      colour_credits <= colour_credits + {3'd0, col_credit} - {3'd0, send && colour_column};
+      dm_credits     <= dm_credits + {3'd0, dm_credit} - {3'd0, send};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Links
+  // ---------------------------------------------------------------------------
+
+  assign col_data = {entry0[95:64], entry0[31:0]};
+  assign dm_data  = {entry0[127:96], entry0[63:32]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      col_valid <= 1'b0;
+      col_sof   <= 1'b0;
+      dm_valid  <= 1'b0;
+      dm_sof    <= 1'b0;
+    end else begin
+      col_valid <= send && colour_column;
+      col_sof   <= send && first_row && (column == FIRST_COLOUR);
+      dm_valid  <= send;
+      dm_sof    <= send && first_row && (column == 7'd0);
+    end
+  end
+
+endmodule

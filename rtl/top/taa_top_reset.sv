@@ -1,0 +1,54 @@
+// ===========================================================================
+// taa_top_reset.sv : reset synchronizers and partition reset flops
+// ===========================================================================
+
+module taa_top_reset (
+  input  logic       clk,
+  input  logic       pclk,
+  input  logic       rst_n,
+  input  logic       presetn,
+  output logic       rst,
+  output logic [3:0] slice_rst,
+  output logic       reproj_rst,
+  output logic       apb_rst,
+  output logic       core_rst_pclk
+);
+
+  logic core_reset;
+
+  // ---------------------------------------------------------------------------
+  // Synchronizers
+  // ---------------------------------------------------------------------------
+
+  taa_reset_sync u_core_sync (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .reset   (core_reset)
+  );
+
+  taa_reset_sync u_apb_sync (
+    .clk     (pclk),
+    .reset_n (presetn),
+    .reset   (apb_rst)
+  );
+
+  // Core reset as seen by the register file
+  taa_reset_sync u_core_pclk_sync (
+    .clk     (pclk),
+    .reset_n (rst_n),
+    .reset   (core_rst_pclk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Synchronous resets
+  // ---------------------------------------------------------------------------
+
+  // One flop for each partition and one for the top, so that each reset net
+  // starts at its own register and can be placed next to its loads.
+  always_ff @(posedge clk) begin
+    rst        <= core_reset;
+    slice_rst  <= {4{core_reset}};
+    reproj_rst <= core_reset;
+  end
+
+endmodule

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run_bench.sh : build the system testbench and run it
+# =============================================================================
+#
+# Usage: tests/run_bench.sh [run ...]    (no argument runs all)
+
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build=build/bench
+period="+period_ns=0.888"
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+declare -A plusargs=(
+  [workload]="+test=workload"
+  [distant]="+test=distant"
+  [seams]="+test=seams"
+  [edges]="+test=edges"
+  [config]="+test=config"
+  [bist]="+test=bist"
+  [bist_fault]="+test=bist_fault +corrupt=u_slice2.u_history.u_bank5"
+  [reset_core]="+test=reset_core"
+  [reset_apb]="+test=reset_apb"
+  [reset_both]="+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
+  [lanes]="+test=lanes"
+)
+order=(workload distant seams edges config bist bist_fault reset_core reset_apb reset_both lanes)
+
+if [ $# -gt 0 ]; then
+  selected=("$@")
+else
+  selected=("${order[@]}")
+fi
+for name in "${selected[@]}"; do
+  if [ -z "${plusargs[$name]+set}" ]; then
+    echo "unknown run $name (runs: ${order[*]})" >&2
+    exit 2
+  fi
+done
+
+# -----------------------------------------------------------------------------
+# Build
+# -----------------------------------------------------------------------------
+
+mkdir -p "$build"
+mapfile -t design < <(find rtl -name '*.sv' | sort)
+mapfile -t models < <(find tb/models -name '*.sv' | sort)
+includes=()
+for folder in $(find rtl -type d | sort); do
+  includes+=("-I$folder")
+done
+
+verilator --binary --timing --timescale 1ns/1ps -j 4 \
+  --x-assign unique --x-initial unique \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+  --top-module taa_top_tb --Mdir "$build/obj" -o taa_top_tb \
+  "${includes[@]}" "${design[@]}" "${models[@]}" \
+  tb/taa_tb_apb_master.sv tb/taa_tb_axi_memory.sv tb/taa_tb_lane_driver.sv tb/taa_top_tb.sv \
+  > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; echo "build failed, see $build/build.log"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+
+passed=0
+failed=0
+total_seconds=0
+for name in "${selected[@]}"; do
+  log="$build/run.$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/taa_top_tb" +verilator+seed+1 ${plusargs[$name]} "$period" > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total_seconds=$(echo "$total_seconds + $seconds" | bc)
+  verdict=$(grep -v -e '^FIGURE ' -e '^- ' -e '^\s*$' "$log" | tail -1)
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    printf "%-11s pass  %6.1f s  %s\n" "$name" "$seconds" "$(grep '^FIGURE' "$log" | tr '\n' ' ')"
+  else
+    failed=$((failed + 1))
+    printf "%-11s FAIL  %6.1f s  %s\n" "$name" "$seconds" "$(grep -m1 'BENCH FAIL' "$log" || tail -1 "$log")"
+  fi
+done
+
+printf "simulation time %.1f s\n" "$total_seconds"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
