@@ -1,5 +1,5 @@
 // ===========================================================================
-// taa_blend.sv : two-stage blend of current current_value and history
+// taa_blend.sv : two-stage blend of current colour and history
 // ===========================================================================
 
 module taa_blend (
@@ -38,7 +38,7 @@ module taa_blend (
     logic [19:0] term [4][4];
 
     assign current_value = 20'(current[16*channel +: 16]);
-    assign history_value  = 20'(history[16*channel +: 16]);
+    assign history_value = 20'(history[16*channel +: 16]);
 
     for (genvar k = 0; k < 4; k++) begin : g_terms
       assign term[0][k] = alpha[k] ? current_value << k : 20'd0;

@@ -305,16 +305,19 @@ module taa_slice_colour (
   // ---------------------------------------------------------------------------
 
   // The step pipeline holds while the buffer is full, so the buffer stays
-  // full when the resolve side is slower. Entries keep the current colour
-  // packed and it is unpacked at the head.
-  logic [143:0] record_entry [8];
+  // full when the resolve side is slower. A pop lets a record in during the
+  // same cycle, so seven entries keep the issue rate at one a cycle. Entries
+  // keep the current colour packed and it is unpacked at the head.
+  localparam int RECORDS = 7;
+
+  logic [143:0] record_entry [RECORDS];
   logic [143:0] record_head;
   logic [2:0]   record_write;
   logic [2:0]   record_read;
   logic         record_pop;
 
-  assign advance    = (rec_count != 4'd8);
   assign record_pop = rec_pop && rec_count != 4'd0;
+  assign advance    = (rec_count != 4'(RECORDS)) || record_pop;
 
   always_ff @(posedge clk)
     if (record_valid)
@@ -327,9 +330,9 @@ module taa_slice_colour (
       rec_count    <= '0;
     end else begin
       if (record_valid)
-        record_write <= record_write + 3'd1;
+        record_write <= (record_write == 3'(RECORDS - 1)) ? 3'd0 : record_write + 3'd1;
       if (record_pop)
-        record_read <= record_read + 3'd1;
+        record_read <= (record_read == 3'(RECORDS - 1)) ? 3'd0 : record_read + 3'd1;
       rec_count <= rec_count + 4'(record_valid) - 4'(record_pop);
     end
 
