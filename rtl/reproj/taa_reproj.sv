@@ -87,11 +87,11 @@ module taa_reproj (
   logic [11:0]        height_max_less;
   logic [3:0]         stripe_max;
 
-  logic [3:0][1:0]         ram_ce;
-  logic [3:0][1:0]         ram_we;
-  logic [3:0][1:0][7:0]    ram_addr;
-  logic [3:0][1:0][127:0]  ram_wdata;
-  logic [3:0][1:0][127:0]  ram_rdata;
+  logic [3:0][1:0]        ram_ce;
+  logic [3:0][1:0]        ram_we;
+  logic [3:0][1:0][7:0]   ram_addr;
+  logic [3:0][1:0][127:0] ram_wdata;
+  logic [3:0][1:0][127:0] ram_rdata;
 
   logic               bist_running;
   logic               bist_ce;
@@ -102,37 +102,18 @@ module taa_reproj (
   logic               bist_clear;
   logic [7:0]         macro_fail;
 
-  assign dm_valid[0]  = dm0_valid;
-  assign dm_data[0]   = dm0_data;
-  assign dm_sof[0]    = dm0_sof;
-  assign cmd_credit[0] = cmd0_credit;
-  assign dm0_credit   = dm_credit[0];
-  assign cmd0_valid   = cmd_valid[0];
-  assign cmd0_data    = cmd_data[0];
+  // ---------------------------------------------------------------------------
+  // Lane and link ports
+  // ---------------------------------------------------------------------------
 
-  assign dm_valid[1]  = dm1_valid;
-  assign dm_data[1]   = dm1_data;
-  assign dm_sof[1]    = dm1_sof;
-  assign cmd_credit[1] = cmd1_credit;
-  assign dm1_credit   = dm_credit[1];
-  assign cmd1_valid   = cmd_valid[1];
-  assign cmd1_data    = cmd_data[1];
+  assign dm_valid   = {dm3_valid, dm2_valid, dm1_valid, dm0_valid};
+  assign dm_data    = {dm3_data, dm2_data, dm1_data, dm0_data};
+  assign dm_sof     = {dm3_sof, dm2_sof, dm1_sof, dm0_sof};
+  assign cmd_credit = {cmd3_credit, cmd2_credit, cmd1_credit, cmd0_credit};
 
-  assign dm_valid[2]  = dm2_valid;
-  assign dm_data[2]   = dm2_data;
-  assign dm_sof[2]    = dm2_sof;
-  assign cmd_credit[2] = cmd2_credit;
-  assign dm2_credit   = dm_credit[2];
-  assign cmd2_valid   = cmd_valid[2];
-  assign cmd2_data    = cmd_data[2];
-
-  assign dm_valid[3]  = dm3_valid;
-  assign dm_data[3]   = dm3_data;
-  assign dm_sof[3]    = dm3_sof;
-  assign cmd_credit[3] = cmd3_credit;
-  assign dm3_credit   = dm_credit[3];
-  assign cmd3_valid   = cmd_valid[3];
-  assign cmd3_data    = cmd_data[3];
+  assign {dm3_credit, dm2_credit, dm1_credit, dm0_credit} = dm_credit;
+  assign {cmd3_valid, cmd2_valid, cmd1_valid, cmd0_valid} = cmd_valid;
+  assign {cmd3_data, cmd2_data, cmd1_data, cmd0_data}     = cmd_data;
 
   // ---------------------------------------------------------------------------
   // Port registers

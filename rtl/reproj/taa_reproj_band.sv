@@ -5,33 +5,33 @@
 module taa_reproj_band #(
   parameter int BAND = 0
 ) (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         test_scan_en,
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              test_scan_en,
 
   // Depth-motion lane, after the port registers
-  input  logic         dm_valid,
-  input  logic [63:0]  dm_data,
-  input  logic         dm_sof,
-  output logic         dm_credit,
+  input  logic              dm_valid,
+  input  logic [63:0]       dm_data,
+  input  logic              dm_sof,
+  output logic              dm_credit,
 
   // Command link, cmd_credit after its port register
-  output logic         cmd_valid,
-  output logic [47:0]  cmd_data,
-  input  logic         cmd_credit,
+  output logic              cmd_valid,
+  output logic [47:0]       cmd_data,
+  input  logic              cmd_credit,
 
   // Configuration
-  input  logic [11:0]  height_max,
-  input  logic [11:0]  height_max_less,
-  input  logic [3:0]   stripe_max,
+  input  logic [11:0]       height_max,
+  input  logic [11:0]       height_max_less,
+  input  logic [3:0]        stripe_max,
   input  logic [17:1][16:0] threshold,
-  input  logic         threshold_ready,
-  input  logic [15:0]  depth_tol,
-  input  logic         history_en,
+  input  logic              threshold_ready,
+  input  logic [15:0]       depth_tol,
+  input  logic              history_en,
 
   // Row store collars, left and right eye
-  output logic [1:0]   ram_ce,
-  output logic [1:0]   ram_we,
+  output logic [1:0]        ram_ce,
+  output logic [1:0]        ram_we,
   output logic [1:0][7:0]   ram_addr,
   output logic [1:0][127:0] ram_wdata,
   input  logic [1:0][127:0] ram_rdata
@@ -41,16 +41,16 @@ module taa_reproj_band #(
   localparam int RIGHT = 1;
 
   // Intake
-  logic         restart;
-  logic         ring_full;
-  logic         last_group;
-  logic         row_written;
-  logic [4:0]   write_word;
-  logic         store_write;
-  logic [7:0]   store_addr;
+  logic              restart;
+  logic              row_written;
+  logic [4:0]        write_word;
+  logic              store_write;
+  logic [7:0]        store_addr;
   logic [1:0][127:0] store_data;
 
   // Sequencer
+  logic         ring_full;
+  logic         last_group;
   logic         active;
   logic         has_next;
   logic         row_top;
@@ -81,10 +81,11 @@ module taa_reproj_band #(
   logic [1:0][127:0]   read_data;
   logic [1:0]          motion_ready;
   logic [1:0][15:0]    motion;
-  logic [1:0][15:0]    own_depth;
   logic [1:0]          window_ready;
   logic [1:0][3:0]     window_head;
-  logic [1:0][15:0]    partner_depth;
+  logic [1:0]          partner_read;
+  logic [1:0][15:0]    read_depth;
+  logic                port_conflict;
 
   // Command pipeline
   logic [2:0]   stage_valid;
@@ -93,7 +94,6 @@ module taa_reproj_band #(
   logic         sender_ready;
   logic [1:0]   release_word_stage;
   logic [1:0]   release_row_stage;
-  logic [1:0][3:0] partner_base_stage;
   logic         release_word;
   logic         release_row;
   logic         eye_b;
@@ -102,8 +102,7 @@ module taa_reproj_band #(
   logic         right_edge_b;
   logic [4:0]   disparity_b;
   logic         disparity_ok_b;
-  logic [2:0]   partner_word;
-  logic [1:0]   partner_column;
+  logic [39:0]  partner_select;
   logic         cross_check;
   logic [47:0]  command;
 
@@ -137,7 +136,6 @@ module taa_reproj_band #(
   ) u_sequencer (
     .clk                (clk),
     .rst                (rst),
-    .height_max         (height_max),
     .height_max_less    (height_max_less),
     .stripe_max         (stripe_max),
     .restart            (restart),
@@ -146,7 +144,7 @@ module taa_reproj_band #(
     .window_ready_right (window_ready[RIGHT]),
     .motion_ready_left  (motion_ready[LEFT]),
     .motion_ready_right (motion_ready[RIGHT]),
-    .stall              (stall || !threshold_ready),
+    .stall              (stall || !threshold_ready || port_conflict),
     .active             (active),
     .has_next           (has_next),
     .row_top            (row_top),
@@ -179,6 +177,7 @@ module taa_reproj_band #(
   // x-16 to x for the left eye's partners).
   for (genvar eye = 0; eye < 2; eye++) begin : g_eye
     localparam int FIRST_WORD = (eye == LEFT) ? 4 : 0;
+    localparam int OWN_WORD   = (eye == LEFT) ? 0 : 4;
 
     taa_reproj_store_port u_port (
       .clk            (clk),
@@ -223,12 +222,12 @@ module taa_reproj_band #(
       .ready         (motion_ready[eye]),
       .pop           (pop[eye]),
       .column        (issue_x[1:0]),
-      .motion        (motion[eye]),
-      .depth         (own_depth[eye])
+      .motion        (motion[eye])
     );
 
     taa_reproj_window #(
-      .FIRST_WORD (FIRST_WORD)
+      .FIRST_WORD (FIRST_WORD),
+      .OWN_WORD   (OWN_WORD)
     ) u_window (
       .clk            (clk),
       .rst            (rst),
@@ -251,10 +250,10 @@ module taa_reproj_band #(
       .release_word   (release_word),
       .release_row    (release_row),
       .head           (window_head[eye]),
-      .partner_base   (partner_base_stage[1]),
-      .partner_word   (partner_word),
-      .partner_column (partner_column),
-      .partner_depth  (partner_depth[eye])
+      .partner_read   (partner_read[eye]),
+      .own_column     (issue_x[1:0]),
+      .partner_select (partner_select),
+      .read_depth     (read_depth[eye])
     );
   end
 
@@ -269,6 +268,14 @@ module taa_reproj_band #(
   assign load[1] = !stall && stage_valid[0];
   assign load[2] = !stall && stage_valid[1];
 
+  // A window's port reads the partner of the command in stage B, from the
+  // other eye's window, or else the own depth of the issuing command. With
+  // eyes alternating at full rate the two always use different windows.
+  // After a gap, an issue that would share the port waits a cycle.
+  assign partner_read[LEFT]  = stage_valid[1] && eye_b;
+  assign partner_read[RIGHT] = stage_valid[1] && !eye_b;
+  assign port_conflict       = stage_valid[1] && (eye_b != issue_eye);
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       stage_valid <= 3'd0;
@@ -282,12 +289,10 @@ module taa_reproj_band #(
     if (load[0]) begin
       release_word_stage[0] <= advance_word;
       release_row_stage[0]  <= advance_row;
-      partner_base_stage[0] <= issue_eye ? window_head[LEFT] : window_head[RIGHT];
     end
     if (load[1]) begin
       release_word_stage[1] <= release_word_stage[0];
       release_row_stage[1]  <= release_row_stage[0];
-      partner_base_stage[1] <= partner_base_stage[0];
     end
   end
 
@@ -299,22 +304,22 @@ module taa_reproj_band #(
   // ---------------------------------------------------------------------------
 
   taa_reproj_disparity u_disparity (
-    .clk            (clk),
-    .test_scan_en   (test_scan_en),
-    .load           (load),
-    .threshold      (threshold),
-    .depth_tol      (depth_tol),
-    .issue_depth    (issue_eye ? own_depth[RIGHT] : own_depth[LEFT]),
-    .eye_b          (eye_b),
-    .x_b            (x_b),
-    .left_edge_b    (left_edge_b),
-    .right_edge_b   (right_edge_b),
-    .disparity_b    (disparity_b),
-    .disparity_ok_b (disparity_ok_b),
-    .partner_word   (partner_word),
-    .partner_column (partner_column),
-    .partner_depth  (eye_b ? partner_depth[LEFT] : partner_depth[RIGHT]),
-    .cross_check    (cross_check)
+    .clk                (clk),
+    .test_scan_en       (test_scan_en),
+    .load               (load),
+    .threshold          (threshold),
+    .depth_tol          (depth_tol),
+    .issue_depth        (issue_eye ? read_depth[RIGHT] : read_depth[LEFT]),
+    .issue_partner_base (issue_eye ? window_head[LEFT] : window_head[RIGHT]),
+    .eye_b              (eye_b),
+    .x_b                (x_b),
+    .left_edge_b        (left_edge_b),
+    .right_edge_b       (right_edge_b),
+    .disparity_b        (disparity_b),
+    .disparity_ok_b     (disparity_ok_b),
+    .partner_select     (partner_select),
+    .partner_depth      (eye_b ? read_depth[LEFT] : read_depth[RIGHT]),
+    .cross_check        (cross_check)
   );
 
   taa_reproj_format u_format (

@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module taa_reproj_dilate #(
-  parameter int QUEUE = 2
+  parameter int QUEUE = 3
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -27,12 +27,11 @@ module taa_reproj_dilate #(
   input  logic         grant,
   input  logic [127:0] read_data,
 
-  // Dilated motion and own depth of the command column
+  // Dilated motion of the command column
   output logic         ready,
   input  logic         pop,
   input  logic [1:0]   column,
-  output logic [15:0]  motion,
-  output logic [15:0]  depth
+  output logic [15:0]  motion
 );
 
   // A summary is the nearest of the three rows of one column. Its key is the
@@ -48,35 +47,33 @@ module taa_reproj_dilate #(
   localparam int POINTER_BITS  = (QUEUE > 1) ? $clog2(QUEUE) : 1;
   localparam int COUNT_BITS    = $clog2(QUEUE + 1);
 
-  logic [4:0]             word;
-  logic [1:0]             phase;
-  logic                   ahead;
-  logic                   producer_top;
-  logic                   producer_bottom;
-  logic [2:0]             bottom_distance;
-  logic                   written;
-  logic                   pushes;
-  logic                   start_ok;
-  logic [2:0]             row_offset;
+  logic [4:0]              word;
+  logic [1:0]              phase;
+  logic                    ahead;
+  logic                    producer_top;
+  logic                    producer_bottom;
+  logic [2:0]              bottom_distance;
+  logic                    written;
+  logic                    pushes;
+  logic                    start_ok;
+  logic [2:0]              row_offset;
 
   logic [COUNT_BITS-1:0]   reserved;
   logic [COUNT_BITS-1:0]   count;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
 
-  logic [3:0]             tag_1;
-  logic [3:0]             tag_2;
-  logic                   done;
-  logic                   done_push;
+  logic [3:0]              tag_1;
+  logic [3:0]              tag_2;
+  logic                    done;
+  logic                    done_push;
 
-  summary_t [3:0]         best;
-  summary_t [3:0]         best_next;
-  summary_t [3:0]         current;
-  summary_t               previous;
-  logic [63:0]            row_depth;
-  logic [63:0]            current_depth;
-  logic [127:0]           dilated;
-  logic [QUEUE-1:0][127:0] queue;
+  summary_t [3:0]          best;
+  summary_t [3:0]          best_next;
+  summary_t [3:0]          current;
+  summary_t                previous;
+  logic [63:0]             dilated;
+  logic [QUEUE-1:0][63:0]  queue;
 
   // ---------------------------------------------------------------------------
   // Row store requests
@@ -157,7 +154,6 @@ module taa_reproj_dilate #(
   end
 
   logic best_clk;
-  logic row_clk;
   logic current_clk;
 
   taa_clock_gate u_best_gate (
@@ -165,13 +161,6 @@ module taa_reproj_dilate #(
     .enable      (tag_2[3]),
     .test_enable (test_scan_en),
     .gclk        (best_clk)
-  );
-
-  taa_clock_gate u_row_gate (
-    .clk         (clk),
-    .enable      (tag_2[3] && (tag_2[2:1] == 2'd1)),
-    .test_enable (test_scan_en),
-    .gclk        (row_clk)
   );
 
   taa_clock_gate u_current_gate (
@@ -185,46 +174,39 @@ module taa_reproj_dilate #(
     best <= best_next;
   end
 
-  // Row y's own depths travel with the dilated motions.
-  always_ff @(posedge row_clk) begin
-    for (int column_index = 0; column_index < 4; column_index++) begin
-      row_depth[16*column_index +: 16] <= read_data[32*column_index +: 16];
-    end
-  end
-
   always_ff @(posedge current_clk) begin
-    previous      <= current[3];
-    current       <= best;
-    current_depth <= row_depth;
+    previous <= current[3];
+    current  <= best;
   end
 
   // ---------------------------------------------------------------------------
   // Dilation
   // ---------------------------------------------------------------------------
 
+  // A larger key is nearer, or as near and earlier in the scan order.
   function automatic logic [15:0] nearest(input summary_t left, input summary_t middle,
                                           input summary_t right);
-    if ((right.key > left.key) && (right.key > middle.key)) begin
-      return right.motion;
-    end else if (middle.key > left.key) begin
-      return middle.motion;
-    end else begin
-      return left.motion;
-    end
+    logic take_right;
+    logic take_middle;
+    take_right  = (right.key > left.key) && (right.key > middle.key);
+    take_middle = !take_right && (middle.key > left.key);
+    return (right.motion & {16{take_right}}) |
+           (middle.motion & {16{take_middle}}) |
+           (left.motion & {16{!take_right && !take_middle}});
   endfunction
 
-  assign dilated[31:0]   = {nearest(previous,   current[0], current[1]), current_depth[15:0]};
-  assign dilated[63:32]  = {nearest(current[0], current[1], current[2]), current_depth[31:16]};
-  assign dilated[95:64]  = {nearest(current[1], current[2], current[3]), current_depth[47:32]};
-  assign dilated[127:96] = {nearest(current[2], current[3], best[0]),    current_depth[63:48]};
+  assign dilated[15:0]  = nearest(previous,   current[0], current[1]);
+  assign dilated[31:16] = nearest(current[0], current[1], current[2]);
+  assign dilated[47:32] = nearest(current[1], current[2], current[3]);
+  assign dilated[63:48] = nearest(current[2], current[3], best[0]);
 
   // ---------------------------------------------------------------------------
   // Queue
   // ---------------------------------------------------------------------------
 
   for (genvar index = 0; index < QUEUE; index++) begin : g_queue
-    logic         entry_clk;
-    logic [127:0] value;
+    logic        entry_clk;
+    logic [63:0] value;
 
     taa_clock_gate u_entry_gate (
       .clk         (clk),
@@ -259,8 +241,17 @@ module taa_reproj_dilate #(
     end
   end
 
-  assign ready  = count != '0;
-  assign depth  = queue[read_pointer][32*column +: 16];
-  assign motion = queue[read_pointer][32*column + 16 +: 16];
+  assign ready = count != '0;
+
+  always_comb begin
+    motion = 16'd0;
+    for (int index = 0; index < QUEUE; index++) begin
+      for (int column_index = 0; column_index < 4; column_index++) begin
+        motion = motion |
+                 (queue[index][16*column_index +: 16] &
+                  {16{(read_pointer == POINTER_BITS'(index)) && (column == 2'(column_index))}});
+      end
+    end
+  end
 
 endmodule

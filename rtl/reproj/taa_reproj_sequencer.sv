@@ -9,7 +9,6 @@ module taa_reproj_sequencer #(
   input  logic        rst,
 
   // Geometry
-  input  logic [11:0] height_max,
   input  logic [11:0] height_max_less,
   input  logic [3:0]  stripe_max,
 
@@ -72,6 +71,7 @@ module taa_reproj_sequencer #(
   assign pop_left     = issue && !issue_eye && word_end;
   assign pop_right    = issue && issue_eye && word_end;
 
+  assign last_stripe     = stripe == stripe_max;
   assign has_next        = !(row_bottom && last_stripe);
   assign row_slot        = row_count[2:0];
   assign issue_slot_base = row_count;
@@ -98,7 +98,6 @@ module taa_reproj_sequencer #(
       row_bottom        <= 1'b0;
       next_bottom       <= 1'b0;
       first_stripe      <= 1'b0;
-      last_stripe       <= 1'b0;
     end else if (restart) begin
       active            <= 1'b1;
       issue_eye         <= 1'b0;
@@ -107,11 +106,13 @@ module taa_reproj_sequencer #(
       stripe            <= 4'd0;
       row_count         <= 4'd0;
       issue_frame_start <= 1'b1;
+      // A stripe has at least four rows, so rows 0 and 1 are never its last.
+      // The geometry registers are not read here, because the sof can arrive
+      // a cycle after the configuration changes.
       row_top           <= 1'b1;
-      row_bottom        <= height_max == 12'd0;
-      next_bottom       <= height_max == 12'd1;
+      row_bottom        <= 1'b0;
+      next_bottom       <= 1'b0;
       first_stripe      <= 1'b1;
-      last_stripe       <= stripe_max == 4'd0;
     end else if (issue) begin
       issue_frame_start <= 1'b0;
       issue_eye         <= !issue_eye;
@@ -130,7 +131,6 @@ module taa_reproj_sequencer #(
           if (row_bottom) begin
             stripe       <= stripe + 4'd1;
             first_stripe <= 1'b0;
-            last_stripe  <= stripe + 4'd1 == stripe_max;
           end
         end
       end

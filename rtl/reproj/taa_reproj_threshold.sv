@@ -30,41 +30,50 @@ module taa_reproj_threshold (
   logic [15:0] scale;
   logic [4:0]  count;
   logic [16:0] quotient;
-  logic [16:0] remainder;
-  logic [17:0] trial;
+  logic [15:0] remainder;
+  logic [16:0] trial;
+  logic [17:0] difference;
+  logic [15:0] headroom;
   logic [20:0] multiple;
-  logic [20:0] multiple_next;
   logic [15:0] accumulator;
-  logic [16:0] accumulator_sum;
   logic        wrap;
-  logic [15:0] accumulator_next;
-  logic [4:0]  carries_next;
   logic [4:0]  carries;
   logic [20:0] sum;
   logic [16:0] value;
 
-  assign ready = (state == IDLE) && computed && (scale == disp_scale);
+  // ready is registered to keep the scale compare off the issue path. The
+  // scale changes only at frame start, long before a frame's first command.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= (state == IDLE) && computed && (scale == disp_scale);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Division of 2^16 by the scale
   // ---------------------------------------------------------------------------
 
   // Restoring division, one quotient bit a cycle from bit 16 down. Only bit
-  // 16 of the dividend is set.
-  assign trial = {remainder, count == 5'd16};
+  // 16 of the dividend is set, and the remainder stays below the scale.
+  assign trial      = {remainder, count == 5'd16};
+  assign difference = {1'b0, trial} - {2'd0, scale};
+
+  // Without a borrow the difference is below the scale, so bit 16 is zero.
+  logic unused_difference;
+  assign unused_difference = difference[16];
 
   // ---------------------------------------------------------------------------
-  // Threshold of k = count, from the values of k - 1
+  // Thresholds
   // ---------------------------------------------------------------------------
 
-  assign multiple_next    = multiple + {4'd0, quotient};
-  assign accumulator_sum  = {1'b0, accumulator} + {1'b0, remainder[15:0]};
-  assign wrap             = accumulator_sum >= {1'b0, scale};
-  assign accumulator_next = wrap ? 16'(accumulator_sum - {1'b0, scale}) : accumulator_sum[15:0];
-  assign carries_next     = carries + {4'd0, wrap};
-  assign sum              = multiple_next + {16'd0, carries_next} +
-                            {20'd0, accumulator_next != 16'd0};
-  assign value            = (sum > 21'd65535) ? 17'h10000 : sum[16:0];
+  // Step k (count) moves multiple, accumulator and carries from k - 1 to k,
+  // and T(k - 1) is formed from the registered values of k - 1. Adding r
+  // wraps the accumulator when it is at least headroom = scale - r.
+  assign wrap  = accumulator >= headroom;
+  assign sum   = multiple + {16'd0, carries} + {20'd0, accumulator != 16'd0};
+  assign value = (sum > 21'd65535) ? 17'h10000 : sum[16:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -73,7 +82,8 @@ module taa_reproj_threshold (
       scale       <= 16'd0;
       count       <= 5'd0;
       quotient    <= 17'd0;
-      remainder   <= 17'd0;
+      remainder   <= 16'd0;
+      headroom    <= 16'd0;
       multiple    <= 21'd0;
       accumulator <= 16'd0;
       carries     <= 5'd0;
@@ -86,15 +96,15 @@ module taa_reproj_threshold (
             scale     <= disp_scale;
             count     <= 5'd16;
             quotient  <= 17'd0;
-            remainder <= 17'd0;
+            remainder <= 16'd0;
           end
         end
         DIVIDE: begin
-          if ((scale != 16'd0) && (trial >= {2'd0, scale})) begin
-            remainder       <= 17'(trial - {2'd0, scale});
+          if ((scale != 16'd0) && !difference[17]) begin
+            remainder       <= difference[15:0];
             quotient[count] <= 1'b1;
           end else begin
-            remainder <= trial[16:0];
+            remainder <= trial[15:0];
           end
           if (count == 5'd0) begin
             state       <= STEP;
@@ -107,11 +117,18 @@ module taa_reproj_threshold (
           end
         end
         default: begin
-          multiple    <= multiple_next;
-          accumulator <= accumulator_next;
-          carries     <= carries_next;
-          count       <= count + 5'd1;
-          if (count == 5'd17) begin
+          headroom    <= scale - remainder;
+          multiple    <= multiple + {4'd0, quotient};
+          carries     <= carries + {4'd0, (count != 5'd1) && wrap};
+          if (count == 5'd1) begin
+            accumulator <= remainder;
+          end else if (wrap) begin
+            accumulator <= accumulator - headroom;
+          end else begin
+            accumulator <= accumulator + remainder;
+          end
+          count <= count + 5'd1;
+          if (count == 5'd18) begin
             state    <= IDLE;
             computed <= 1'b1;
           end
@@ -130,7 +147,7 @@ module taa_reproj_threshold (
 
     taa_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((state == STEP) && (count == 5'(k))),
+      .enable      ((state == STEP) && (count == 5'(k + 1))),
       .test_enable (test_scan_en),
       .gclk        (threshold_clk)
     );

@@ -3,7 +3,8 @@
 // ===========================================================================
 
 module taa_reproj_window #(
-  parameter int FIRST_WORD = 0
+  parameter int FIRST_WORD = 0,
+  parameter int OWN_WORD   = 0
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -33,15 +34,16 @@ module taa_reproj_window #(
   input  logic         release_row,
   output logic [3:0]   head,
 
-  // Partner read
-  input  logic [3:0]   partner_base,
-  input  logic [2:0]   partner_word,
-  input  logic [1:0]   partner_column,
-  output logic [15:0]  partner_depth
+  // One read port: the own depth at issue, or a partner in stage B, given
+  // as a one-hot select of entry and column
+  input  logic         partner_read,
+  input  logic [1:0]   own_column,
+  input  logic [39:0]  partner_select,
+  output logic [15:0]  read_depth
 );
 
   // Ten words hold the five in use and the next row's first five, so the
-  // row change needs no refill cycle.
+  // row change needs no refill cycle. partner_select has four bits an entry.
   localparam int ENTRIES   = 10;
   localparam int ROW_WORDS = 28;
 
@@ -57,7 +59,8 @@ module taa_reproj_window #(
   logic                     arrive_2;
   logic [3:0]               advance_count;
   logic [3:0]               release_count;
-  logic [3:0]               partner_entry;
+  logic [3:0]               own_entry;
+  logic [39:0]              read_select;
   logic [63:0]              arrive_depths;
 
   function automatic logic [3:0] wrap(input logic [4:0] value);
@@ -159,10 +162,25 @@ module taa_reproj_window #(
   end
 
   // ---------------------------------------------------------------------------
-  // Partner read
+  // Read port
   // ---------------------------------------------------------------------------
 
-  assign partner_entry = wrap({1'b0, partner_base} + {2'd0, partner_word});
-  assign partner_depth = entry[partner_entry][16*partner_column +: 16];
+  // The own word is head + OWN_WORD. The read is an AND-OR of one-hot
+  // terms, which maps far smaller than an indexed part-select.
+  assign own_entry = wrap({1'b0, head} + 5'(OWN_WORD));
+
+  always_comb begin
+    for (int index = 0; index < ENTRIES; index++) begin
+      for (int column = 0; column < 4; column++) begin
+        read_select[4*index + column] = partner_read ? partner_select[4*index + column]
+                                                     : (own_entry == 4'(index)) &&
+                                                       (own_column == 2'(column));
+      end
+    end
+    read_depth = 16'd0;
+    for (int index = 0; index < 4 * ENTRIES; index++) begin
+      read_depth = read_depth | (entry[index / 4][16*(index % 4) +: 16] & {16{read_select[index]}});
+    end
+  end
 
 endmodule

@@ -220,9 +220,13 @@ module taa_reproj_tb;
   // Scene
   // ---------------------------------------------------------------------------
 
-  // Depths come from eight levels with a small offset, so ties and passing
-  // cross checks are frequent. Half the motions are short.
+  // Most depths come from eight levels with a small offset, so ties and
+  // passing cross checks are frequent. The rest are small, for large scales.
+  // Half the motions are short.
   function automatic int random_depth();
+    if ($urandom_range(3) == 0) begin
+      return int'($urandom_range(1023));
+    end
     return (int'($urandom_range(7)) * 8192) + int'($urandom_range(2));
   endfunction
 
@@ -394,6 +398,8 @@ module taa_reproj_tb;
                            bit measure, int abort = 0);
     int commands;
     int timeout;
+    int own_count;
+    int cross_count;
 
     stripes      = frame_stripes;
     height       = frame_height;
@@ -406,7 +412,9 @@ module taa_reproj_tb;
     abort_at     = abort;
     make_scene();
 
-    commands = stripes * height * 192;
+    commands    = stripes * height * 192;
+    own_count   = 0;
+    cross_count = 0;
     for (int lane = 0; lane < 4; lane++) begin
       received[lane] = 0;
       expected_queue[lane].delete();
@@ -420,16 +428,21 @@ module taa_reproj_tb;
         end
       end
       expected_frame[lane] = expected_queue[lane];
+      foreach (expected_queue[lane][index]) begin
+        own_count   += int'(expected_queue[lane][index][8]);
+        cross_count += int'(expected_queue[lane][index][9]);
+      end
     end
 
-    // The active set changes before the lanes start, as at frame start.
+    // The active set changes at frame start, at most a few cycles before
+    // the first transfers.
     @(negedge clk);
     cfg_stripes    = 4'(stripes);
     cfg_height     = 12'(height);
     cfg_disp_scale = 16'(disp_scale);
     cfg_depth_tol  = 16'(depth_tol);
     cfg_history_en = 1'(history_en);
-    repeat (4) @(negedge clk);
+    repeat (int'($urandom_range(4))) @(negedge clk);
 
     fork
       drive_lane(0);
@@ -458,8 +471,8 @@ module taa_reproj_tb;
         errors++;
       end
     end
-    $display("frame %s: %0d stripes x %0d rows, %0d commands a band, errors %0d",
-             name, stripes, height, commands, errors);
+    $display("frame %s: %0d stripes x %0d rows, %0d commands a band, %0d own and %0d cross valid, errors %0d",
+             name, stripes, height, commands, own_count, cross_count, errors);
 
     // Command rate after the first two rows
     if (measure) begin
@@ -538,7 +551,8 @@ module taa_reproj_tb;
     if ($test$plusargs("bist_only")) begin
       run_bist(expect_fail);
     end else begin
-      // name, stripes, height, scale, tolerance, history, gap %, pop %, credit delay, rate
+      // name, stripes, height, scale, tolerance, history, gap %, pop %, credit delay,
+      // rate check, restart point
       run_frame("random",    2, 6, 21, 2,   1, 30, 50, 2, 1'b0);
       run_frame("no_history", 1, 5, 21, 2,  0, 10, 80, 1, 1'b0);
       run_frame("wide",      3, 4, 45, 100, 1, 60, 30, 3, 1'b0);
@@ -547,6 +561,9 @@ module taa_reproj_tb;
       run_bist(expect_fail);
       run_frame("after_bist", 2, 5, 21, 2,  1, 20, 60, 2, 1'b0);
       run_frame("restart",    2, 6, 21, 2,  1, 20, 40, 2, 1'b0, 700);
+      run_frame("scale_zero", 1, 4, 0, 3,   1, 10, 70, 2, 1'b0);
+      run_frame("scale_max",  1, 4, 65535, 40, 1, 10, 70, 2, 1'b0);
+      run_frame("scale_mid",  2, 4, 1337, 60, 1, 10, 70, 2, 1'b0);
     end
 
     if (errors == 0) begin
