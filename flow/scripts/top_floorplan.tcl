@@ -1,0 +1,142 @@
+# ===========================================================================
+# top_floorplan.tcl : top outline, partitions, notch and tap cells
+# ===========================================================================
+
+set build build/taa_top
+source flow/taa_top/settings.tcl
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach level $block_levels {
+    read_lef build/$level/views/$level.lef
+}
+read_verilog $build/orfs/results/1_2_yosys.v
+link_design taa_top
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+proc snap_down {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+set slice_master  [$db findMaster taa_slice]
+set reproj_master [$db findMaster taa_reproj]
+set slice_width   [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height  [ord::dbu_to_microns [$slice_master getHeight]]
+set reproj_width  [ord::dbu_to_microns [$reproj_master getWidth]]
+set reproj_height [ord::dbu_to_microns [$reproj_master getHeight]]
+
+# Steps are rounded down, so no channel grows past its width. The die is as
+# wide as the slice row or as twice reprojection, whichever is wider, and
+# the slice row is centred in it.
+set slice_step  [snap_down [expr {$slice_width + $slice_channel}] $block_grid]
+set row_width   [expr {3 * $slice_step + $slice_width}]
+set die_width   [snap_up [expr {max($row_width + 2 * $edge_margin,
+                                    2 * ($reproj_width + $edge_margin))}] $block_grid]
+set slice_x     [snap_down [expr {($die_width - $row_width) / 2}] $block_grid]
+set slice_y     [snap_up $south_strip $block_grid]
+set reproj_y    [expr {$slice_y + [snap_down [expr {$slice_height + $row_channel}] $block_grid]}]
+set die_height  [expr {2 * $reproj_y}]
+set reproj_x    [snap_down [expr {$die_width / 2 - $reproj_width}] $block_grid]
+
+# The notch corner is reprojection's southeast corner.
+set notch [list [expr {$reproj_x + $reproj_width}] $reproj_y $die_width $die_height]
+
+if {$reproj_x < 0 || $reproj_height > $die_height - $reproj_y} {
+    error "reprojection ($reproj_width x $reproj_height) does not fit the northwest quarter"
+}
+
+set outline [list 0 0 $die_width $die_height]
+set core [list $core_margin $core_margin \
+    [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $core
+source $platform/openRoad/make_tracks.tcl
+
+puts [format "die %.3f x %.3f um, notch from (%.3f %.3f)" $die_width $die_height \
+    [lindex $notch 0] [lindex $notch 1]]
+
+# ---------------------------------------------------------------------------
+# Partitions
+# ---------------------------------------------------------------------------
+
+set placements {}
+set index 0
+foreach name $slice_instances {
+    lappend placements $name [expr {$slice_x + $index * $slice_step}] $slice_y
+    incr index
+}
+lappend placements $reproj_instance $reproj_x $reproj_y
+
+foreach {name x y} $placements {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "taa_top has no partition $name"
+    }
+    place_macro -macro_name $name -location [list $x $y] -orientation $block_orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "%-10s at (%.3f %.3f)" $name $x $y]
+}
+
+# ---------------------------------------------------------------------------
+# Compositor notch
+# ---------------------------------------------------------------------------
+
+lassign [lmap value $notch {ord::microns_to_dbu $value}] notch_x1 notch_y1 notch_x2 notch_y2
+
+# Rows that reach into the notch end at its west edge.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $notch_y1 || [$box xMax] <= $notch_x1} {
+        continue
+    }
+    set site    [$row getSite]
+    set sites   [expr {($notch_x1 - [$box xMin]) / [$site getWidth]}]
+    set name    [$row getName]
+    set origin  [$row getOrigin]
+    set orient  [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+
+create_blockage -region $notch
+
+# Routing and cut layers alike, so that no top wire or via enters the notch
+foreach layer [[$db getTech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        odb::dbObstruction_create $block $layer $notch_x1 $notch_y1 $notch_x2 $notch_y2
+    }
+}
+
+# ---------------------------------------------------------------------------
+# Tap cells
+# ---------------------------------------------------------------------------
+
+# Rows are cut back from each partition by its halo, which is the keep-out.
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $block_halo \
+    -halo_width_y $block_halo
+
+# ---------------------------------------------------------------------------
+# Routing layers
+# ---------------------------------------------------------------------------
+
+# Kept in the database for every later stage
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+write_db $build/2_1_floorplan.odb

@@ -1,0 +1,95 @@
+# ===========================================================================
+# settings.tcl : floorplan settings of the top level
+# ===========================================================================
+
+set threads 4
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# The bounding box follows from the partitions' abstracts. It is four
+# slices and three channels wide, or twice reprojection if that is wider,
+# and twice the south strip, a slice and the channel above it tall. The
+# northeast quarter is the display compositor's.
+set edge_margin    6.0
+set south_strip    6.0
+set slice_channel  12.0
+set row_channel    12.0
+
+# Rows start two rows in from the die edge, so that the edge rails and
+# their vias lie inside the die.
+set core_margin    0.54
+
+# Partition origins stand on a common multiple of the M5 and M7 track
+# pitches, so that the partitions' pins and straps meet the top's tracks.
+set block_grid     0.192
+set block_halo     2.0
+set place_density  0.55
+
+# Signals up to M7, which alone crosses the partitions. M8 and M9 carry
+# the power grid.
+set signal_layers  M2-M7
+set clock_layers   M4-M7
+
+# ---------------------------------------------------------------------------
+# Partitions
+# ---------------------------------------------------------------------------
+
+# Slices west to east along the south edge, all in one orientation
+set slice_instances   {u_slice0 u_slice1 u_slice2 u_slice3}
+set reproj_instance   u_reproj
+set block_orientation R0
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Lane N enters on the south edge below slice N. The west edge holds the
+# remaining ports within the northwest quarter, listed south to north.
+set lane_ports {valid ready data sof frame}
+
+set west_ports {
+    axi_awvalid axi_awready axi_awaddr axi_awlen axi_awsize axi_awburst
+    axi_wvalid axi_wready axi_wdata axi_wstrb axi_wlast
+    axi_bvalid axi_bready axi_bresp
+    axi_arvalid axi_arready axi_araddr axi_arlen axi_arsize axi_arburst
+    axi_rvalid axi_rready axi_rdata axi_rresp axi_rlast
+    clk rst_n pclk presetn
+    apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
+    apb_prdata apb_pready apb_pslverr apb_irq
+    test_mode test_scan_en test_scan_in test_scan_out
+}
+
+# Pins keep clear of the corners and of the partitions' halos
+set pin_clearance  2.0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# Straps as {width pitch offset}; each rail has one strap per pitch, the
+# ground strap half a pitch after the power strap.
+set strap_m5  {0.120 5.40  0.300}
+set strap_m6  {0.288 5.40  0.513}
+set strap_m7  {0.544 10.80 2.000}
+set strap_m8  {1.600 8.00  1.000}
+set strap_m9  {1.600 8.00  1.000}
+
+# Bumps of the SoC, each rail on its own square grid
+set bump_pitch 40.0
+set bump_pad   16.0
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+# Partition views, written from each partition's own database
+set block_levels {taa_slice taa_reproj}
