@@ -35,11 +35,13 @@ Read latency                  200 cycles from the address handshake
                               (``+read_latency``)
 Ready gaps                    ``axi_arready``, ``axi_awready`` and
                               ``axi_wready`` low in 12% of cycles at random
+                              (``+axi_gap_pct``)
 Write response                1 to 25 cycles after the write, with the
                               same 12% gaps before ``axi_bvalid``
 Clumped read data             returned beats held until 8 are due or the
                               oldest has waited 64 cycles, then sent back
                               to back against ``axi_rready``
+                              (``+clump``, or set by the run)
 Reset                         ``rst_n`` drops every request in flight, as
                               the interconnect port does
 ============================  ===========================================
@@ -119,11 +121,11 @@ plusargs.
        macro's number and name are printed, and it must be the only one.
      - Specification 7.1
    * - ``+test=reset_core``
-     - Core reset of 16 cycles during frame 1 of the small case, with read
-       beats and writes outstanding. Lanes offer frame 1's sof through the
-       reset and an APB read follows in the first ``pclk`` cycle. Enable,
-       ``FRAMES`` and the pending commit read 0, the set is kept, and frame 1
-       run again matches.
+     - Core reset of 16 cycles during the workload case, with read beats and
+       writes outstanding. The lanes offer the small case's first sof through
+       the reset, and an APB read follows in the first ``pclk`` cycle.
+       Enable, ``FRAMES`` and the pending commit read 0, and both frames of
+       the small case then match.
      - R4, specification 5
    * - ``+test=reset_apb``
      - APB reset of 4 cycles in the middle of frame 0, then an APB read in the
@@ -133,7 +135,7 @@ plusargs.
    * - ``+test=reset_both``
      - Both resets at their minimum lengths from a random start
        (``+verilator+rand+reset+2``), with lane and APB accesses in the first
-       cycle after. Then a core reset at 10 points spread over a commit
+       cycle after. Then a core reset at 16 points spread over a commit
        handshake, each followed by a commit, enable and a correct frame.
      - R4, S4, specification 5
    * - ``+test=lanes``
@@ -170,3 +172,18 @@ Figure                 Definition
 ``build/bench`` and runs every run, or those named on its command line. It
 prints one line per run and a closing count of passed and failed runs. All
 runs together must take less than 40 seconds of simulation.
+
+The plusargs below change a run without changing its checks.
+
+=====================  ===================================================
+Plusarg                Effect
+=====================  ===================================================
+``+case=NAME``         case folder in place of the run's own
+``+cases=DIR``         folder of the cases (default ``tests/cases``)
+``+read_latency=N``    AXI read latency in cycles (default 200)
+``+axi_gap_pct=N``     ready and response gaps in percent (default 12)
+``+watchdog=N``        ``clk`` cycles before the watchdog fails the run
+``+sweep_points=N``    core resets over the commit handshake (default 16)
+``+corrupt_macro=N``   expected failing macro where the instance name in
+                       ``+corrupt`` does not give it
+=====================  ===================================================

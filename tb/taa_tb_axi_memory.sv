@@ -203,7 +203,6 @@ module taa_tb_axi_memory #(
   logic [255:0] w_data_q     = '0;
   bit           r_taken      = 1'b0;
   bit           b_taken      = 1'b0;
-  int           run_cycles   = 0;
 
   initial begin
     arready = 1'b0;
@@ -241,7 +240,6 @@ module taa_tb_axi_memory #(
     if (!rst_n) begin
       // The AXI ports share the core reset, so everything in flight is dropped
       alive     = 1'b1;
-      run_cycles = 0;
       releasing = 0;
       read_word.delete();
       read_due.delete();
@@ -253,8 +251,6 @@ module taa_tb_axi_memory #(
       aw_held   = 1'b0;
       w_held    = 1'b0;
     end else if (alive) begin
-      run_cycles = run_cycles + 1;
-
       // stability of held requests
       if (ar_held && (!arvalid || araddr != ar_addr_q || arlen != ar_len_q))
         fail($sformatf("read request 0x%08x changed or dropped before arready", ar_addr_q));

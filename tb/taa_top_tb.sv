@@ -27,8 +27,11 @@
 /* verilator lint_off PROCASSINIT */
 // Register reads are compared under masks, and the scan outputs are not
 // observed in functional runs. The clk half period comes from +period_ns.
+// The reset checks sample rst_n and presetn on clock edges, while the reset
+// synchronizers in the design take them asynchronously.
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off ZERODLY */
+/* verilator lint_off SYNCASYNCNET */
 
 module taa_top_tb;
 
@@ -432,8 +435,10 @@ module taa_top_tb;
 
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
                             output logic [31:0] read_data, output int status);
+    string kind;
+    kind = write ? "write" : "read";
     apb.transfer(write, addr, data, read_data, status);
-    if (status == 2) fail($sformatf("APB %s of 0x%03x got no pready", write ? "write" : "read", addr));
+    if (status == 2) fail($sformatf("APB %s of 0x%03x got no pready", kind, addr));
   endtask
 
   task automatic write_ok(input logic [11:0] addr, input logic [31:0] data);
@@ -1106,7 +1111,7 @@ module taa_top_tb;
     int step;
     logic [31:0] data;
 
-    if (!$value$plusargs("sweep_points=%d", points)) points = 10;
+    if (!$value$plusargs("sweep_points=%d", points)) points = 16;
 
     // From a random state, both resets together at their minimum length
     rst_n   = 1'b1;

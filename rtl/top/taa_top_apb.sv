@@ -100,7 +100,7 @@ module taa_top_apb (
   // ---------------------------------------------------------------------------
 
   logic [9:0]  word;
-  logic        setup;
+  logic        respond;
   logic        access;
   logic        set_register;
   logic        commit_pending;
@@ -123,7 +123,7 @@ module taa_top_apb (
   logic        status_capture;
 
   assign word           = apb_paddr[11:2];
-  assign setup          = apb_psel && !apb_penable;
+  assign respond        = apb_psel && !apb_pready;
   assign access         = apb_psel && apb_penable && apb_pready;
   assign set_register   = (word[9:3] == 7'd1);
   assign commit_pending = commit_req || commit_ack_seen;
@@ -170,7 +170,8 @@ module taa_top_apb (
   // ---------------------------------------------------------------------------
 
   // The response is decided in the setup cycle and registered, so every
-  // transfer completes with no wait state.
+  // transfer completes with no wait state. A transfer whose setup cycle fell
+  // in the APB reset is answered with one wait state.
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
       apb_pready  <= 1'b0;
@@ -178,10 +179,10 @@ module taa_top_apb (
       apb_prdata  <= 32'd0;
       write_ok    <= 1'b0;
     end else begin
-      apb_pready  <= setup;
-      apb_pslverr <= setup && write_error;
-      apb_prdata  <= (setup && !apb_pwrite) ? read_value : 32'd0;
-      write_ok    <= setup && apb_pwrite && !write_error;
+      apb_pready  <= respond;
+      apb_pslverr <= respond && write_error;
+      apb_prdata  <= (respond && !apb_pwrite) ? read_value : 32'd0;
+      write_ok    <= respond && apb_pwrite && !write_error;
     end
   end
 

@@ -50,6 +50,8 @@ module taa_top_fill (
   logic [2:0]        req_pair    [SLICES];
   logic              req_eye     [SLICES];
   logic [21:0]       req_rowoff  [SLICES];
+  logic [21:0]       req_rownext [SLICES];
+  logic [21:0]       req_offset  [SLICES];
   logic [7:0]        req_colbase [SLICES];
   logic [7:0]        req_col     [SLICES];
   logic              req_last_y  [SLICES];
@@ -57,7 +59,7 @@ module taa_top_fill (
   logic [3:0]        req_ahead   [SLICES];
   logic [SLICES-1:0] req_done;
   logic [SLICES-1:0] req_ok;
-  logic [SLICES-1:0] req_holdoff;
+  logic [1:0]        req_holdoff [SLICES];
   logic [SLICES-1:0] eligible;
   logic [SLICES-1:0] grant;
   logic [1:0]        round;
@@ -66,36 +68,33 @@ module taa_top_fill (
 
   logic              a_valid;
   logic              a_fresh;
-  logic              a_next_row;
   logic [1:0]        a_slice;
-  logic              a_eye;
-  logic [21:0]       a_rowoff;
-  logic [7:0]        a_col;
+  logic [25:0]       a_base;
+  logic [21:0]       a_offset;
   logic              a_move;
-  logic              b_valid;
-  logic [1:0]        b_slice;
-  logic              b_eye;
-  logic [21:0]       b_offset;
-  logic              b_move;
   logic [1:0]        ar_slice;
   logic              order_pop;
 
   // A slice may read row g once every result of row g-10 is back. req_ahead
   // counts the rows it may still start, ten at frame start and one more for
-  // each completed row.
+  // each completed row. A granted slice moves on to its next pair in the
+  // following cycle, from stage A, and sits out two cycles so that its
+  // registered flags and offset catch up.
   for (genvar s = 0; s < SLICES; s++) begin : g_request
     localparam logic [7:0] COLBASE_START = 8'(6 * s - 1);
     localparam logic [2:0] PAIR_START    = (s == 0) ? 3'd1 : 3'd0;
 
     logic [2:0] first_pair;
     logic [2:0] last_pair;
+    logic       step;
     logic       row_end;
 
     // Slice 0 skips the pair left of the frame and slice 3 the pair right
     // of it. Those beats are sent as zeros without a read.
     assign first_pair = ((s == 0) && (req_stripe[s] == 4'd0)) ? 3'd1 : 3'd0;
     assign last_pair  = ((s == 3) && req_last_s[s]) ? 3'd6 : 3'd7;
-    assign row_end    = take && grant[s] && req_eye[s] && (req_pair[s] == last_pair);
+    assign step       = a_fresh && (a_slice == 2'(s));
+    assign row_end    = step && req_eye[s] && (req_pair[s] == last_pair);
 
     always_ff @(posedge clk) begin
       if (rst || frame_start) begin
@@ -105,7 +104,8 @@ module taa_top_fill (
         req_eye[s]     <= 1'b0;
         req_colbase[s] <= COLBASE_START;
         req_col[s]     <= COLBASE_START + {5'd0, PAIR_START};
-      end else if (take && grant[s]) begin
+        req_rowoff[s]  <= 22'd0;
+      end else if (step) begin
         req_eye[s] <= !req_eye[s];
         if (req_eye[s]) begin
           if (!row_end) begin
@@ -117,24 +117,14 @@ module taa_top_fill (
             req_colbase[s] <= req_colbase[s] + 8'd24;
             req_pair[s]    <= 3'd0;
             req_col[s]     <= req_colbase[s] + 8'd24;
+            req_rowoff[s]  <= 22'd0;
           end else begin
-            req_y[s]    <= req_y[s] + 12'd1;
-            req_pair[s] <= first_pair;
-            req_col[s]  <= req_colbase[s] + {5'd0, first_pair};
+            req_y[s]      <= req_y[s] + 12'd1;
+            req_pair[s]   <= first_pair;
+            req_col[s]    <= req_colbase[s] + {5'd0, first_pair};
+            req_rowoff[s] <= req_rownext[s];
           end
         end
-      end
-    end
-
-    // The row offset of a new row is written back from stage A a cycle
-    // later, through the one adder shared by all slices.
-    always_ff @(posedge clk) begin
-      if (rst || frame_start) begin
-        req_rowoff[s] <= 22'd0;
-      end else if (row_end && req_last_y[s]) begin
-        req_rowoff[s] <= 22'd0;
-      end else if (a_fresh && a_next_row && (a_slice == 2'(s))) begin
-        req_rowoff[s] <= a_rowoff + {12'd0, cfg_pitch};
       end
     end
 
@@ -153,20 +143,25 @@ module taa_top_fill (
       end
     end
 
-    // Flags are registered, so a slice sits out the cycle after its grant.
+    // Offsets are formed a cycle ahead and settle while the slice sits out.
+    always_ff @(posedge clk) begin
+      req_rownext[s] <= req_rowoff[s] + {12'd0, cfg_pitch};
+      req_offset[s]  <= req_rowoff[s] + {14'd0, req_col[s]};
+    end
+
     always_ff @(posedge clk) begin
       req_last_y[s] <= (req_y[s] == height_m1);
       req_last_s[s] <= (req_stripe[s] == stripes_m1);
       if (rst || frame_start) begin
         req_ok[s]      <= 1'b0;
-        req_holdoff[s] <= 1'b0;
+        req_holdoff[s] <= 2'd0;
       end else begin
         req_ok[s]      <= !req_done[s] && (req_ahead[s] != 4'd0);
-        req_holdoff[s] <= take && grant[s];
+        req_holdoff[s] <= {req_holdoff[s][0], take && grant[s]};
       end
     end
 
-    assign eligible[s] = req_ok[s] && !req_holdoff[s];
+    assign eligible[s] = req_ok[s] && (req_holdoff[s] == 2'd0);
   end
 
   // Round robin from the slice after the last grant
@@ -184,32 +179,23 @@ module taa_top_fill (
     end
   end
 
-  assign b_move = b_valid && !axi_arvalid;
-  assign a_move = a_valid && (!b_valid || b_move);
-  assign take   = (!a_valid || a_move) && (reserved < 7'(ORDER_DEPTH)) && (|eligible);
+  assign a_move = a_valid && !axi_arvalid;
+  assign take   = (!a_valid || a_move) && !reserved[6] && (|eligible);
 
-  // Request pipeline: select, offset, address
+  // Request pipeline: select with the base of its eye, then address
   always_ff @(posedge clk) begin
     if (take) begin
       for (int s = 0; s < SLICES; s++) begin
         if (grant[s]) begin
-          a_slice    <= 2'(s);
-          a_eye      <= req_eye[s];
-          a_rowoff   <= req_rowoff[s];
-          a_col      <= req_col[s];
-          a_next_row <= req_eye[s] && !req_last_y[s]
-                        && (req_pair[s] == (((s == 3) && req_last_s[s]) ? 3'd6 : 3'd7));
+          a_slice  <= 2'(s);
+          a_base   <= req_eye[s] ? cfg_hist_base_r : cfg_hist_base_l;
+          a_offset <= req_offset[s];
         end
       end
     end
     if (a_move) begin
-      b_slice  <= a_slice;
-      b_eye    <= a_eye;
-      b_offset <= a_rowoff + {14'd0, a_col};
-    end
-    if (b_move) begin
-      ar_slice   <= b_slice;
-      axi_araddr <= {(b_eye ? cfg_hist_base_r : cfg_hist_base_l) + {4'd0, b_offset}, 6'd0};
+      ar_slice   <= a_slice;
+      axi_araddr <= {a_base + {4'd0, a_offset}, 6'd0};
     end
   end
 
@@ -219,7 +205,6 @@ module taa_top_fill (
       reserved    <= 7'd0;
       a_valid     <= 1'b0;
       a_fresh     <= 1'b0;
-      b_valid     <= 1'b0;
       axi_arvalid <= 1'b0;
     end else begin
       if (take) begin
@@ -232,8 +217,7 @@ module taa_top_fill (
       reserved    <= reserved + {6'd0, take} - {6'd0, order_pop};
       a_valid     <= take || (a_valid && !a_move);
       a_fresh     <= take;
-      b_valid     <= a_move || (b_valid && !b_move);
-      axi_arvalid <= b_move || (axi_arvalid && !axi_arready);
+      axi_arvalid <= a_move || (axi_arvalid && !axi_arready);
     end
   end
 
@@ -249,6 +233,8 @@ module taa_top_fill (
   logic [1:0] order_slice [ORDER_DEPTH];
   logic [6:0] order_count;
   logic [6:0] count_now;
+  logic       any_now;
+  logic       two_now;
   logic       beat_odd;
   logic       odd_now;
   logic       order_push;
@@ -257,9 +243,13 @@ module taa_top_fill (
   logic       r_taken;
   logic [1:0] r_slice;
 
+  // any_now and two_now compare the registered count, so that ready does
+  // not wait for the count arithmetic.
   assign order_pop  = r_taken && beat_odd;
   assign odd_now    = beat_odd ^ r_taken;
   assign count_now  = order_count - {6'd0, order_pop};
+  assign any_now    = (order_count > 7'd1) || ((order_count == 7'd1) && !order_pop);
+  assign two_now    = (order_count > 7'd2) || ((order_count == 7'd2) && !order_pop);
   assign head_slice = order_pop ? order_slice[1] : order_slice[0];
   assign next_slice = order_pop ? order_slice[2] : order_slice[1];
   assign order_push = axi_arvalid && axi_arready;
@@ -306,19 +296,18 @@ module taa_top_fill (
   // A beat is written straight from the bus into its entry and counted in
   // occupied a cycle later, when r_taken shows it.
   for (genvar s = 0; s < SLICES; s++) begin : g_buffer
-    logic [1:0] expected;
     logic       write_entry;
     logic       select;
 
     assign beat_counted[s]  = r_taken && (r_slice == 2'(s));
     assign occupied_next[s] = occupied[s] + {1'b0, beat_counted[s]} - {1'b0, send_pop[s]};
     assign write_entry      = beat_wr[s] ^ beat_counted[s];
-    assign select           = axi_rready && (count_now != 7'd0) && (head_slice == 2'(s));
+    assign select           = axi_rready && any_now && (head_slice == 2'(s));
 
-    // Beats that may be stored by the end of the next cycle, assuming the
-    // beat on the bus now is taken and nothing is sent.
-    assign expected = occupied_next[s] + {1'b0, select};
-    assign room[s]  = (expected <= 2'd1);
+    // Room for one more beat by the end of the next cycle, assuming the beat
+    // on the bus now is taken and none is sent
+    assign room[s] = (occupied[s] == 2'd0) ? !(beat_counted[s] && select)
+                                           : ((occupied[s] == 2'd1) && !beat_counted[s] && !select);
 
     for (genvar entry = 0; entry < 2; entry++) begin : g_entry
       logic         entry_clk;
@@ -355,8 +344,8 @@ module taa_top_fill (
     if (rst) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= (count_now != 7'd0) && room[head_slice]
-                    && (!(odd_now && axi_rready) || ((count_now > 7'd1) && room[next_slice]));
+      axi_rready <= any_now && room[head_slice]
+                    && (!(odd_now && axi_rready) || (two_now && room[next_slice]));
     end
   end
 

@@ -41,7 +41,7 @@ module taa_top_lane (
   logic [130:0] entry0;
   logic [130:0] entry1;
   logic [1:0]  count;
-  logic [1:0]  pops;
+  logic        pop;
   logic [1:0]  count_left;
   logic        drop;
   logic        send;
@@ -53,6 +53,7 @@ module taa_top_lane (
 
   logic [6:0]  column;
   logic [15:0] row;
+  logic        row_step;
   logic        first_row;
   logic        last_row;
   logic [3:0]  colour_credits;
@@ -67,8 +68,8 @@ module taa_top_lane (
   // entry0 itself, marked by dm_valid and removed at the end of that cycle.
   // The data inputs load whichever entry is free whether or not a transfer
   // is offered, so the late lane valid only reaches the count.
-  assign pops       = {1'b0, dm_valid} + {1'b0, drop};
-  assign count_left = count - pops;
+  assign pop        = dm_valid || drop;
+  assign count_left = count - {1'b0, pop};
 
   assign next_valid = (count > {1'b0, dm_valid});
   assign next_sof   = dm_valid ? entry1[128]     : entry0[128];
@@ -76,7 +77,7 @@ module taa_top_lane (
 
   taa_clock_gate u_entry0_gate (
     .clk         (clk),
-    .enable      ((count_left == 2'd0) || ((pops == 2'd1) && (count == 2'd2))),
+    .enable      ((count_left == 2'd0) || (pop && (count == 2'd2))),
     .test_enable (test_scan_en),
     .gclk        (entry0_clk)
   );
@@ -89,7 +90,7 @@ module taa_top_lane (
   );
 
   always_ff @(posedge entry0_clk) begin
-    entry0 <= ((pops == 2'd1) && (count == 2'd2)) ? entry1 : {lane_frame, lane_sof, lane_data};
+    entry0 <= (count == 2'd2) ? entry1 : {lane_frame, lane_sof, lane_data};
   end
 
   always_ff @(posedge entry1_clk) begin
@@ -116,9 +117,12 @@ module taa_top_lane (
   assign send          = (state == RUN) && next_valid && (dm_credits != 4'd0)
                          && (!colour_column || (colour_credits != 4'd0));
 
+  // A transfer is dropped only when none is on the links, so at most one
+  // entry leaves in a cycle and entry0 reloads from entry1 or the pins by
+  // the count alone.
   always_comb begin
     case (state)
-      SEEK:    drop = next_valid && !next_sof;
+      SEEK:    drop = next_valid && !next_sof && !dm_valid;
       OFFER:   drop = discard;
       default: drop = 1'b0;
     endcase
@@ -133,7 +137,6 @@ module taa_top_lane (
     if (rst) begin
       state     <= SEEK;
       column    <= 7'd0;
-      row       <= 16'd0;
       first_row <= 1'b1;
     end else begin
       case (state)
@@ -148,7 +151,6 @@ module taa_top_lane (
           end else if (start) begin
             state     <= RUN;
             column    <= 7'd0;
-            row       <= 16'd0;
             first_row <= 1'b1;
           end
         end
@@ -156,7 +158,6 @@ module taa_top_lane (
           if (send) begin
             column <= column + 7'd1;
             if (column == 7'd127) begin
-              row       <= row + 16'd1;
               first_row <= 1'b0;
               if (last_row) begin
                 state <= SEEK;
@@ -169,8 +170,22 @@ module taa_top_lane (
     end
   end
 
-  // Compared a row ahead of its use, so the lag of this flop never matters.
+  // The row count and its compare trail the column by a cycle or two, long
+  // before the end of the row needs them.
   always_ff @(posedge clk) begin
+    if (rst) begin
+      row_step <= 1'b0;
+    end else begin
+      row_step <= (state == RUN) && send && (column == 7'd127);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ((state == OFFER) && start)) begin
+      row <= 16'd0;
+    end else if (row_step) begin
+      row <= row + 16'd1;
+    end
     last_row <= (row == cfg_rows_m1);
   end
 

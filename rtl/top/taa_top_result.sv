@@ -29,24 +29,28 @@ module taa_top_result (
 
   localparam int         SLICES          = 4;
   localparam logic [3:0] GROUPS_PER_ROW  = 4'd12;
-  localparam logic [7:0] MAX_OUTSTANDING = 8'd255;
+  localparam logic [7:0] MAX_OUTSTANDING = 8'd254;
 
   // Results arrive L0, R0, L1, R1 and so on. Sixteen of them, a group, fill
-  // one left and one right write beat, so the 16 entries behind the result
-  // credit are the pack registers themselves. Write addresses are in units
-  // of 32 bytes, row offsets in units of 64 bytes.
+  // one left and one right write beat. Each slice has pack registers for two
+  // groups, halves 0 and 1, so a group can arrive while the one before waits
+  // for the write channel. The result buffer behind the credit is still 16
+  // entries: the credit for result k goes back once result k-16 is in and
+  // the pack register of result k-32 has been written out. Write addresses
+  // are in units of 32 bytes, row offsets in units of 64 bytes.
 
-  logic [7:0]        ready_beat;
-  logic [7:0]        take_beat;
-  logic [7:0]        chosen;
+  logic [3:0]        ready_slice;
+  logic [3:0]        take_slice;
+  logic [SLICES-1:0] next_half;
+  logic [SLICES-1:0] next_eye;
+  logic [15:0]       load_beat;
+  logic [15:0]       written_beat;
   logic              load;
-  logic [255:0]      beat_data  [SLICES][2];
-  logic [8:0]        column     [SLICES];
-  logic [21:0]       rowoff     [SLICES];
+  logic [255:0]      beat_data  [SLICES][4];
+  logic [26:0]       row_column [SLICES];
   logic [SLICES-1:0] slice_done;
   logic [SLICES-1:0] slice_idle;
   logic [11:0]       height_m1;
-  logic [21:0]       next_rowoff;
 
   always_ff @(posedge clk) begin
     height_m1 <= cfg_height - 12'd1;
@@ -56,31 +60,32 @@ module taa_top_result (
   // Pack registers, credits and row counts
   // ---------------------------------------------------------------------------
 
+  // Beat b of a slice is half b[1] and eye b[0]; its pixel j sits in pack
+  // register 16 b[1] + 2 j + b[0].
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    logic [3:0]  position;
+    logic [4:0]  position;
     logic [3:0]  group;
     logic [15:0] done_rows;
-    logic        full_l;
-    logic        full_r;
-    logic [3:0]  credit_position;
-    logic        credit_round;
-    logic        moved_l;
-    logic        moved_r;
+    logic [3:0]  pending;
+    logic [4:0]  credit_slot;
+    logic [4:0]  uncredited;
     logic        credit_free;
-    logic        load_l;
     logic        load_r;
     logic [3:0]  beat_column;
+    logic [8:0]  column;
     logic [8:0]  stripe_column;
     logic [11:0] y;
     logic        last_y;
+    logic [21:0] rowoff;
+    logic [21:0] rownext;
 
-    for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    for (genvar entry = 0; entry < 32; entry++) begin : g_entry
       logic        entry_clk;
       logic [31:0] value;
 
       taa_clock_gate u_gate (
         .clk         (clk),
-        .enable      (result_valid[s] && (position == 4'(entry))),
+        .enable      (result_valid[s] && (position == 5'(entry))),
         .test_enable (test_scan_en),
         .gclk        (entry_clk)
       );
@@ -90,113 +95,123 @@ module taa_top_result (
       end
     end
 
-    for (genvar pixel = 0; pixel < 8; pixel++) begin : g_pixel
-      assign beat_data[s][0][32*pixel +: 32] = g_entry[2*pixel].value;
-      assign beat_data[s][1][32*pixel +: 32] = g_entry[2*pixel+1].value;
+    for (genvar beat = 0; beat < 4; beat++) begin : g_beat
+      for (genvar pixel = 0; pixel < 8; pixel++) begin : g_pixel
+        assign beat_data[s][beat][32*pixel +: 32] = g_entry[16*(beat/2) + 2*pixel + (beat%2)].value;
+      end
     end
 
+    // pending marks a complete beat that has not yet been written out.
     always_ff @(posedge clk) begin
       if (rst) begin
-        position    <= 4'd0;
+        position    <= 5'd0;
         group       <= 4'd0;
         done_rows   <= 16'd0;
         row_done[s] <= 1'b0;
-        full_l      <= 1'b0;
-        full_r      <= 1'b0;
+        pending     <= 4'd0;
       end else begin
         row_done[s] <= 1'b0;
         if (result_valid[s]) begin
-          position <= position + 4'd1;
+          position <= position + 5'd1;
         end
         if (frame_start) begin
           group     <= 4'd0;
           done_rows <= 16'd0;
-        end else if (result_valid[s] && (position == 4'd15)) begin
-          if (group == GROUPS_PER_ROW - 4'd1) begin
-            group       <= 4'd0;
-            done_rows   <= done_rows + 16'd1;
-            row_done[s] <= 1'b1;
-          end else begin
-            group <= group + 4'd1;
+        end else begin
+          if (result_valid[s] && (position[3:0] == 4'd15)) begin
+            if (group == GROUPS_PER_ROW - 4'd1) begin
+              group       <= 4'd0;
+              row_done[s] <= 1'b1;
+            end else begin
+              group <= group + 4'd1;
+            end
+          end
+          if (row_done[s]) begin
+            done_rows <= done_rows + 16'd1;
           end
         end
-        if (result_valid[s] && (position == 4'd14)) begin
-          full_l <= 1'b1;
-        end else if (take_beat[2*s]) begin
-          full_l <= 1'b0;
-        end
-        if (result_valid[s] && (position == 4'd15)) begin
-          full_r <= 1'b1;
-        end else if (take_beat[2*s+1]) begin
-          full_r <= 1'b0;
+        for (int beat = 0; beat < 4; beat++) begin
+          if (result_valid[s] && (position[3:1] == 3'd7) && ({position[4], position[0]} == 2'(beat))) begin
+            pending[beat] <= 1'b1;
+          end else if (load_beat[4*s + beat]) begin
+            pending[beat] <= 1'b0;
+          end
         end
       end
     end
 
-    assign ready_beat[2*s]   = full_l;
-    assign ready_beat[2*s+1] = full_r && !full_l;
-    assign slice_done[s]     = (done_rows == cfg_rows);
-    assign slice_idle[s]     = !full_l && !full_r;
+    assign ready_slice[s] = pending[{next_half[s], next_eye[s]}];
+    always_ff @(posedge clk) begin
+      slice_done[s] <= !frame_start && (done_rows == cfg_rows);
+    end
 
-    // Credits go back in position order. A position of the next group is
-    // free once the beat of the same eye has left for the write channel,
-    // which flips moved_l or moved_r.
-    assign credit_free = (credit_position[0] ? moved_r : moved_l) != credit_round;
-    assign load_l      = load && chosen[2*s];
-    assign load_r      = load && chosen[2*s+1];
+    assign slice_idle[s]  = (pending == 4'd0);
+
+    assign credit_free = (uncredited != 5'd0) && !pending[{credit_slot[4], credit_slot[0]}];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        credit_position  <= 4'd0;
-        credit_round     <= 1'b0;
-        moved_l          <= 1'b0;
-        moved_r          <= 1'b0;
+        credit_slot      <= 5'd16;
+        uncredited       <= 5'd0;
         result_credit[s] <= 1'b0;
       end else begin
         result_credit[s] <= credit_free;
-        if (credit_free) begin
-          credit_position <= credit_position + 4'd1;
-          if (credit_position == 4'd15) begin
-            credit_round <= !credit_round;
-          end
-        end
-        moved_l <= moved_l ^ load_l;
-        moved_r <= moved_r ^ load_r;
+        credit_slot      <= credit_slot + {4'd0, credit_free};
+        uncredited       <= uncredited + {4'd0, result_valid[s]} - {4'd0, credit_free};
       end
     end
 
-    // Write position of the current group, advanced with its right beat.
-    // A right beat waits until its left beat has been chosen, so the left
-    // beat always leaves first.
+    // Beats of a slice leave in arrival order: left, right, then the next
+    // group in the other half.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        next_half[s] <= 1'b0;
+        next_eye[s]  <= 1'b0;
+      end else if (take_slice[s]) begin
+        next_eye[s] <= !next_eye[s];
+        if (next_eye[s]) begin
+          next_half[s] <= !next_half[s];
+        end
+      end
+    end
+
+    // Write position of the current group, advanced the cycle after its
+    // right beat has been loaded
+    assign load_r = written_beat[4*s + 1] || written_beat[4*s + 3];
+
     always_ff @(posedge clk) begin
       if (rst || frame_start) begin
         beat_column   <= 4'd0;
-        column[s]     <= 9'(12 * s);
+        column        <= 9'(12 * s);
         stripe_column <= 9'(12 * s);
         y             <= 12'd0;
-        rowoff[s]     <= 22'd0;
+        rowoff        <= 22'd0;
       end else if (load_r) begin
         if (beat_column != GROUPS_PER_ROW - 4'd1) begin
           beat_column <= beat_column + 4'd1;
-          column[s]   <= column[s] + 9'd1;
+          column      <= column + 9'd1;
         end else begin
           beat_column <= 4'd0;
           if (last_y) begin
             y             <= 12'd0;
-            rowoff[s]     <= 22'd0;
+            rowoff        <= 22'd0;
             stripe_column <= stripe_column + 9'd48;
-            column[s]     <= stripe_column + 9'd48;
+            column        <= stripe_column + 9'd48;
           end else begin
-            y         <= y + 12'd1;
-            rowoff[s] <= next_rowoff;
-            column[s] <= stripe_column;
+            y      <= y + 12'd1;
+            rowoff <= rownext;
+            column <= stripe_column;
           end
         end
       end
     end
 
+    // Formed a cycle or two after each change, long before the next group
+    // of this slice can be taken
     always_ff @(posedge clk) begin
-      last_y <= (y == height_m1);
+      last_y        <= (y == height_m1);
+      rownext       <= rowoff + {12'd0, cfg_pitch};
+      row_column[s] <= {4'd0, rowoff, 1'b0} + {18'd0, column};
     end
   end
 
@@ -204,78 +219,106 @@ module taa_top_result (
   // Beat selection
   // ---------------------------------------------------------------------------
 
-  // take picks a beat, the next cycle forms its row and column offset, and
-  // load moves it to the write channels from the cycle after.
-  logic       chosen_valid;
-  logic       offset_valid;
-  logic [2:0] round;
-  logic       take;
-  logic [7:0] outstanding;
-  logic       b_taken;
-  logic [1:0] chosen_slice;
-  logic [26:0] offset;
+  // Two stages: take picks a slice's next beat into chosen, with the base
+  // of its eye and its row and column offset, and the move to the address
+  // stage adds them. load then sends the beat to the write channels, at most
+  // one a cycle.
+  logic        chosen_valid;
+  logic [15:0] chosen;
+  logic [25:0] chosen_base;
+  logic [26:0] chosen_offset;
+  logic        address_valid;
+  logic [15:0] address_beat;
+  logic [26:0] address;
+  logic        advance;
+  logic        take;
+  logic [1:0]  round;
+  logic [7:0]  outstanding;
+  logic        b_taken;
 
   always_comb begin
     logic       found;
-    logic [2:0] index;
-    take_beat = 8'd0;
-    found     = 1'b0;
-    for (int k = 0; k < 8; k++) begin
-      index = round + 3'(k);
-      if (!found && ready_beat[index]) begin
-        take_beat[index] = 1'b1;
-        found            = 1'b1;
+    logic [1:0] index;
+    take_slice = 4'd0;
+    found      = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      index = round + 2'(k);
+      if (!found && ready_slice[index]) begin
+        take_slice[index] = 1'b1;
+        found             = 1'b1;
       end
     end
     if (!take) begin
-      take_beat = 8'd0;
+      take_slice = 4'd0;
     end
   end
 
-  // The write registers are reloaded only once both have emptied, one beat
-  // every other cycle, which covers four slices at one result a cycle.
-  assign load = offset_valid && !axi_awvalid && !axi_wvalid && (outstanding != MAX_OUTSTANDING);
+  // The write registers reload in the cycle their beat is taken. The ready
+  // inputs reach only the write clock gate, the valid flags and the address
+  // stage gate, and take is decided from registers alone, so it assumes no
+  // load unless the write registers are empty. outstanding counts a write a
+  // cycle after its load, which the limit allows for.
+  assign load    = address_valid && (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready)
+                   && (outstanding != MAX_OUTSTANDING);
+  assign advance = chosen_valid && (!address_valid || load);
+  assign take    = (!chosen_valid || !address_valid
+                    || (!axi_awvalid && !axi_wvalid && (outstanding != MAX_OUTSTANDING)))
+                   && (|ready_slice);
 
-  assign take = (!chosen_valid || load) && (|ready_beat);
-
-  always_comb begin
-    chosen_slice = 2'd0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (chosen[2*s] || chosen[2*s+1]) begin
-        chosen_slice = 2'(s);
-      end
-    end
-  end
-
-  assign next_rowoff = rowoff[chosen_slice] + {12'd0, cfg_pitch};
+  assign load_beat = load ? address_beat : 16'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      chosen_valid <= 1'b0;
-      offset_valid <= 1'b0;
-      chosen       <= 8'd0;
-      round        <= 3'd0;
+      chosen_valid  <= 1'b0;
+      address_valid <= 1'b0;
+      round         <= 2'd0;
+      written_beat  <= 16'd0;
     end else begin
       if (take) begin
         chosen_valid <= 1'b1;
-        offset_valid <= 1'b0;
-        chosen       <= take_beat;
-        for (int k = 0; k < 8; k++) begin
-          if (take_beat[k]) begin
-            round <= 3'(k + 1);
+        for (int k = 0; k < SLICES; k++) begin
+          if (take_slice[k]) begin
+            round <= 2'(k + 1);
           end
         end
-      end else if (load) begin
+      end else if (advance) begin
         chosen_valid <= 1'b0;
-        offset_valid <= 1'b0;
-      end else begin
-        offset_valid <= chosen_valid;
       end
+      if (advance) begin
+        address_valid <= 1'b1;
+      end else if (load) begin
+        address_valid <= 1'b0;
+      end
+      written_beat <= load_beat;
     end
   end
 
   always_ff @(posedge clk) begin
-    offset <= {4'd0, rowoff[chosen_slice], 1'b0} + {18'd0, column[chosen_slice]};
+    if (take) begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (take_slice[k]) begin
+          chosen        <= 16'd1 << (4 * k + 2 * int'(next_half[k]) + int'(next_eye[k]));
+          chosen_base   <= next_eye[k] ? cfg_result_base_r : cfg_result_base_l;
+          chosen_offset <= row_column[k];
+        end
+      end
+    end
+  end
+
+  // The address stage is clocked only when it takes a beat, which keeps the
+  // late ready inputs off its data inputs.
+  logic address_clk;
+
+  taa_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (test_scan_en),
+    .gclk        (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    address_beat <= chosen;
+    address      <= {chosen_base, 1'b0} + chosen_offset;
   end
 
   // ---------------------------------------------------------------------------
@@ -283,16 +326,12 @@ module taa_top_result (
   // ---------------------------------------------------------------------------
 
   logic         write_clk;
-  logic         chosen_right;
-  logic [255:0] chosen_data;
-
-  assign chosen_right = |(chosen & 8'hAA);
+  logic [255:0] beat_out;
 
   always_comb begin
-    chosen_data = 256'd0;
-    for (int s = 0; s < SLICES; s++) begin
-      chosen_data = chosen_data | ({256{chosen[2*s]}} & beat_data[s][0])
-                                | ({256{chosen[2*s+1]}} & beat_data[s][1]);
+    beat_out = 256'd0;
+    for (int k = 0; k < 16; k++) begin
+      beat_out = beat_out | ({256{address_beat[k]}} & beat_data[k / 4][k % 4]);
     end
   end
 
@@ -304,8 +343,8 @@ module taa_top_result (
   );
 
   always_ff @(posedge write_clk) begin
-    axi_awaddr <= {{(chosen_right ? cfg_result_base_r : cfg_result_base_l), 1'b0} + offset, 5'd0};
-    axi_wdata  <= chosen_data;
+    axi_awaddr <= {address, 5'd0};
+    axi_wdata  <= beat_out;
   end
 
   always_ff @(posedge clk) begin
@@ -320,7 +359,7 @@ module taa_top_result (
       axi_wvalid  <= load || (axi_wvalid && !axi_wready);
       axi_bready  <= 1'b1;
       b_taken     <= axi_bvalid && axi_bready;
-      outstanding <= outstanding + {7'd0, load} - {7'd0, b_taken};
+      outstanding <= outstanding + {7'd0, |written_beat} - {7'd0, b_taken};
     end
   end
 
@@ -328,12 +367,20 @@ module taa_top_result (
   // Frame drain
   // ---------------------------------------------------------------------------
 
+  // Two registered halves, both taken from the same cycle
+  logic results_in;
+  logic writes_done;
+
   always_ff @(posedge clk) begin
     if (rst || frame_start) begin
-      drained <= 1'b0;
+      results_in  <= 1'b0;
+      writes_done <= 1'b0;
+      drained     <= 1'b0;
     end else begin
-      drained <= (&slice_done) && (&slice_idle) && !chosen_valid && !axi_awvalid
-                 && !axi_wvalid && (outstanding == 8'd0) && !b_taken;
+      results_in  <= (&slice_done) && (&slice_idle) && !chosen_valid && !address_valid;
+      writes_done <= !axi_awvalid && !axi_wvalid && (written_beat == 16'd0)
+                     && (outstanding == 8'd0) && !b_taken;
+      drained     <= results_in && writes_done;
     end
   end
 
