@@ -1,0 +1,83 @@
+.. ===========================================================================
+.. budgets.rst : partition port budgets and outlines
+.. ===========================================================================
+
+==================================
+Batiste-TAA partition budgets
+==================================
+
+1 Port budgets
+==============
+
+Every port of ``taa_slice`` and ``taa_reproj`` is registered inside the
+partition, and the top drives or captures it with a flop of its own. The top
+floorplan places up to about 200 um of route between the two flops (slice 3
+to the link stage midway to reprojection). The time outside the partition is
+estimated at the slow corner as follows.
+
+- The top register's clock-to-output is about 55 ps (SDFHx1, derated).
+- 200 um of M6 or M7 at about 12 ohm and 0.17 fF per um is 2.4 kohm and
+  35 fF. Its own Elmore delay is about 40 ps, and a BUFx4-size driver adds
+  about 70 ps. With one repeater on the way the route takes about 190 ps.
+- The top's clock may reach its register up to about 60 ps apart from the
+  partition's registers.
+
+This comes to about 305 ps, which is rounded up to 40% of the period for
+inputs and outputs alike. The partition keeps the rest for its port buffer
+and the register's setup or clock-to-output. The minimum external delay is
+0, so hold is checked with the ports switching right at the mean clock
+arrival. Drivers are BUFx4_ASAP7_75t_R and loads are 10 fF, as at the top.
+
+The budget of each mode is given below. Delays count from the mean clock
+arrival at the partition's registers.
+
+=======  ========  ==============  ===============  ================
+Mode     Period    Input delay     Output delay     Left inside
+=======  ========  ==============  ===============  ================
+func     888 ps    0 to 355 ps     0 to 355 ps      508 ps
+bist     888 ps    0 to 355 ps     0 to 355 ps      508 ps
+shift    5000 ps   0 to 2000 ps    0 to 2000 ps     2975 ps
+=======  ========  ==============  ===============  ================
+
+The time left inside is the period less the external delay and the 25 ps
+setup uncertainty.
+
+2 Outlines
+==========
+
+Each outline is sized from the first synthesis of the level so that the
+final standard-cell area fills 52% of the core less the macros. Taps, clock
+tree and repair buffers count as cells, fill does not. The final area is the
+synthesized area plus the scan swap (0.0729 um2 for each flop, SDFHx1 over
+DFFHQNx1), with 15% added for taps, the clock tree, repair and hold buffers.
+
+The macro arrangement fixes the core height, and the logic channels between
+the macros' pin edges take the remaining width. The slice has four macro
+columns three macros tall (126 um) and two channels. Reprojection has eight
+macros of 84 um side by side and four channels. The core height is rounded
+up to whole rows of 0.27 um and the width to whole sites of 0.054 um. The
+die has a margin of 1.08 um around the core, which keeps the edge rails
+inside it.
+
+The figures of each level are listed below.
+
+=========================  ==============  ==============
+Figure                     taa_slice       taa_reproj
+=========================  ==============  ==============
+Synthesized cells          56,973          59,686
+Synthesized area           7,437 um2       8,882 um2
+Flops                      8,531           15,016
+Scan swap                  622 um2         1,095 um2
+Final area (+15%)          9,268 um2       11,473 um2
+Free area at 52%           17,822 um2      22,063 um2
+Macro area                 7,022 um2       11,236 um2
+Core height                126.09 um       84.24 um
+Core width                 197.05 um       395.39 um
+Channel width              2 x 65.08 um    4 x 65.41 um
+=========================  ==============  ==============
+
+Macros are placed flush with the core edges and with each other, back to
+back where two columns meet, so that no short row is left without a tap.
+Rows are cut 2 um from every macro edge. The slice's right-eye columns hold
+four banks in six slots, and the two free slots at their south end are logic
+area that joins channel B.

@@ -1,0 +1,84 @@
+# =============================================================================
+# partitions.mk : synthesis, floorplan and placement of the partitions
+# =============================================================================
+
+PARTITIONS         := taa_slice taa_reproj
+PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+PARTITION_OPENROAD := openroad -threads 4 -exit -no_init
+PYTHON_EXE         ?= python3
+
+.PHONY: $(foreach level,$(PARTITIONS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level))
+.PHONY: partition-force
+
+# -----------------------------------------------------------------------------
+# Hash stamps
+# -----------------------------------------------------------------------------
+
+# A stamp holds the hash of a step's inputs, and its date moves only when that
+# hash changes, so a step reruns for changed content, never for a touched file.
+# $(1) stamp, $(2) earlier stamp or nothing, $(3) input files, $(4) settings
+define partition_stamp
+	@mkdir -p $(dir $(1))
+	@{ cat $(2) $(3); echo '$(4)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+partition-force:
+
+# -----------------------------------------------------------------------------
+# Steps of one partition
+# -----------------------------------------------------------------------------
+
+# $(1) level
+define partition_rules
+
+$(1)_BUILD := build/$(1)
+$(1)_ORFS  := $$(CURDIR)/build/$(1)/orfs
+$(1)_RTL   := $$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+
+# Synthesis by ORFS, from a clean folder each time
+$$($(1)_BUILD)/synth.stamp: partition-force
+	$$(call partition_stamp,$$@,,designs/$(1).json $$($(1)_RTL) flow/$(1)/config.mk flow/sdc/$(1).sdc,$(PARTITION_DONT_USE))
+
+$$($(1)_BUILD)/orfs/results/1_synth.odb: $$($(1)_BUILD)/synth.stamp
+	rm -rf $$($(1)_ORFS)
+	$$(MAKE) -C $$(FLOW_HOME) synth \
+	    DESIGN_CONFIG=$$(CURDIR)/flow/$(1)/config.mk \
+	    WORK_HOME=$$($(1)_ORFS) \
+	    RESULTS_DIR=$$($(1)_ORFS)/results \
+	    LOG_DIR=$$($(1)_ORFS)/logs \
+	    REPORTS_DIR=$$($(1)_ORFS)/reports \
+	    OBJECTS_DIR=$$($(1)_ORFS)/objects \
+	    DONT_USE_CELLS='$(PARTITION_DONT_USE)'
+
+# Own stages, each from the database of the one before. The earlier database
+# is an order-only input because its stamp already stands in the step's own.
+$(call partition_step,$(1),2_1_floorplan,floorplan,synth,flow/$(1)/settings.tcl)
+$(call partition_step,$(1),2_2_pins,pins,2_1_floorplan,flow/$(1)/settings.tcl)
+$(call partition_step,$(1),2_3_pdn,pdn,2_2_pins,flow/$(1)/settings.tcl)
+$(call partition_step,$(1),2_4_scan,scan_swap,2_3_pdn,flow/$(1)/settings.tcl)
+$(call partition_step,$(1),3_place,place,2_4_scan,flow/$(1)/settings.tcl flow/sdc/$(1).sdc)
+
+synth-$(1):     $$($(1)_BUILD)/orfs/results/1_synth.odb
+floorplan-$(1): $$($(1)_BUILD)/2_4_scan.odb
+place-$(1):     $$($(1)_BUILD)/3_place.odb
+
+picture-$(1): place-$(1)
+	$(PYTHON_EXE) flow/scripts/picture.py $$($(1)_BUILD)/3_place.def runs/$(1)_place.png
+
+endef
+
+# $(1) level, $(2) database, $(3) script, $(4) earlier step, $(5) more inputs
+define partition_step
+
+$$($(1)_BUILD)/$(2).stamp: $$($(1)_BUILD)/$(4).stamp partition-force
+	$$(call partition_stamp,$$@,$$($(1)_BUILD)/$(4).stamp,flow/scripts/$(3).tcl $(5),)
+
+$$($(1)_BUILD)/$(2).odb: $$($(1)_BUILD)/$(2).stamp | $$(if $$(filter synth,$(4)),$$($(1)_BUILD)/orfs/results/1_synth.odb,$$($(1)_BUILD)/$(4).odb)
+	@mkdir -p $$($(1)_BUILD)/logs
+	TAA_LEVEL=$(1) TAA_MODE=func $(PARTITION_OPENROAD) flow/scripts/$(3).tcl \
+	    > $$($(1)_BUILD)/logs/$(2).log 2>&1 || { tail -20 $$($(1)_BUILD)/logs/$(2).log; exit 1; }
+
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))

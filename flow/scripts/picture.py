@@ -1,0 +1,120 @@
+# ===========================================================================
+# picture.py : placement picture of a partition from its DEF
+# ===========================================================================
+
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+LEF_FOLDER = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+
+# Colours of the top-level units, in order of first appearance
+PALETTE = [0x4e79a7, 0xf28e2b, 0xe15759, 0x76b7b2, 0x59a14f, 0xedc948, 0xb07aa1,
+           0xff9da7, 0x9c755f, 0xbab0ac, 0x1f77b4, 0x2ca02c, 0xd62728, 0x9467bd]
+
+
+def master_sizes():
+    sizes = {}
+    for name in os.listdir(LEF_FOLDER):
+        if not name.endswith(".lef"):
+            continue
+        text = open(os.path.join(LEF_FOLDER, name)).read()
+        for master, width, height in re.findall(r"^MACRO (\S+)\s*\n[^$]*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.M):
+            sizes.setdefault(master, (float(width), float(height)))
+    return sizes
+
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
+    block = text[text.index("COMPONENTS"):text.index("END COMPONENTS")]
+    components = []
+    for name, master, x, y, orient in re.findall(
+            r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", block):
+        components.append((name, master, int(x) / units, int(y) / units, orient))
+    pins = []
+    if "PINS" in text:
+        block = text[text.index("\nPINS"):text.index("END PINS")]
+        for entry in block.split("\n    - ")[1:]:
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+            if place and "USE SIGNAL" in entry:
+                pins.append((int(place[1]) / units, int(place[2]) / units))
+    return die, components, pins
+
+
+def unit_of(name):
+    parts = name.replace("\\", "").split("/")
+    if len(parts) == 1:
+        return "top"
+    if parts[0] in ("u_resolve", "u_colour") and len(parts) > 2:
+        return "/".join(parts[:2])
+    return parts[0]
+
+
+def main(def_path, png_path):
+    sizes = master_sizes()
+    die, components, pins = read_def(def_path)
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("picture")
+    outline = layout.layer(1, 0)
+    macros = layout.layer(2, 0)
+    taps = layout.layer(3, 0)
+    terminals = layout.layer(4, 0)
+    units = {}
+
+    top.shapes(outline).insert(db.DBox(*die))
+    for name, master, x, y, orient in components:
+        width, height = sizes.get(master, (0.0, 0.0))
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        box = db.DBox(x, y, x + width, y + height)
+        if master.startswith("fakeram"):
+            top.shapes(macros).insert(box)
+        elif master.startswith("TAPCELL"):
+            top.shapes(taps).insert(box)
+        else:
+            unit = unit_of(name)
+            if unit not in units:
+                units[unit] = layout.layer(10 + len(units), 0)
+            top.shapes(units[unit]).insert(box)
+    for x, y in pins:
+        top.shapes(terminals).insert(db.DBox(x - 0.4, y - 0.4, x + 0.4, y + 0.4))
+
+    view = lay.LayoutView()
+    view.show_layout(layout, False)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+
+    def show(layer, colour, pattern):
+        info = lay.LayerPropertiesNode()
+        info.source = f"{layout.get_info(layer).layer}/0@1"
+        info.fill_color = colour
+        info.frame_color = colour
+        info.dither_pattern = pattern
+        view.insert_layer(view.end_layers(), info)
+
+    view.clear_layers()
+    show(outline, 0x000000, 1)
+    for index, layer in enumerate(units.values()):
+        show(layer, PALETTE[index % len(PALETTE)], 0)
+    show(macros, 0x404040, 5)
+    show(taps, 0xc0c0c0, 0)
+    show(terminals, 0xd00000, 0)
+    view.max_hier()
+    view.zoom_fit()
+
+    width = 1600
+    height = max(400, int(width * (die[3] - die[1]) / (die[2] - die[0])))
+    view.save_image(png_path, width, height)
+    print(f"{png_path}: {len(components)} instances, units {', '.join(units)}")
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2])

@@ -1,0 +1,130 @@
+# ===========================================================================
+# place.tcl : timing-driven placement and repair
+# ===========================================================================
+
+set level $::env(TAA_LEVEL)
+set build build/$level
+source flow/$level/settings.tcl
+set_thread_count $threads
+
+# Slow and fast corners. fakeram has one typical view, read in both.
+set platform $::env(FLOW_HOME)/platforms/asap7
+suppress_message STA 1212
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+    foreach flavour {L R SL} {
+        foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
+                       OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib
+                       SIMPLE_%sVT_%s_nldm_211120.lib.gz} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $process]
+        }
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+}
+
+read_db $build/2_4_scan.odb
+read_sdc flow/sdc/$level.sdc
+source $platform/setRC.tcl
+
+proc instance_slack {cell} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Same exclusions as synthesis. DFFHQx4 has no scan twin.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
+
+# Port buffers. The func mode holds the scan enable by case analysis, which
+# would hide its fanout from the port buffers and repair, so it is freed
+# until electrical repair is done.
+unset_case_analysis [get_ports test_scan_en]
+buffer_ports
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Threshold-voltage recovery. SLVT must end at most 28% of the cells, so
+# SLVT cells go back to LVT, those with the most slack first, while their
+# slack stays above the margin and until 24% are left. It comes ahead of
+# repair, which mends the slower slews.
+estimate_parasitics -placement
+set slvt_target 0.24
+set slvt_margin 50.0
+set instances [get_cells -hierarchical *]
+set fast      {}
+foreach cell $instances {
+    if {[string match *_SL [get_property $cell ref_name]]} {
+        lappend fast [list [instance_slack $cell] $cell]
+    }
+}
+set excess [expr {[llength $fast] - int($slvt_target * [llength $instances])}]
+set swapped 0
+foreach entry [lsort -real -decreasing -index 0 $fast] {
+    if {$swapped >= $excess} {
+        break
+    }
+    set cell [lindex $entry 1]
+    if {[instance_slack $cell] < $slvt_margin} {
+        continue
+    }
+    set twin [lindex [get_lib_cells */[regsub {_SL$} [get_property $cell ref_name] _L]] 0]
+    replace_cell $cell $twin
+    incr swapped
+}
+puts "SLVT cells returned to LVT: $swapped"
+
+# Electrical and setup repair
+repair_design
+set_case_analysis 0 [get_ports test_scan_en]
+repair_timing -setup
+
+# Legalisation
+detailed_placement
+check_placement -verbose
+write_db $build/3_place.odb
+write_def $build/3_place.def
+
+# Figures
+estimate_parasitics -placement
+report_wns
+report_tns
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -format end
+report_checks -path_delay max -corner slow -fields {fanout capacitance slew}
+report_check_types -max_slew -max_capacitance -max_fanout
+
+set block    [ord::get_db_block]
+set cells    0.0
+set macros   0.0
+set count    0
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macros [expr {$macros + $area}]
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER"} {
+        continue
+    }
+    set cells [expr {$cells + $area}]
+    incr count
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+        dict incr flavours $flavour
+    }
+}
+set core [[$block getCoreArea] area]
+set core [expr {$core / 1e6}]
+puts [format "cells %d, cell area %.1f um2, utilization %.1f%%" \
+    $count $cells [expr {100.0 * $cells / ($core - $macros)}]]
+puts [format "flavours LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" \
+    [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] \
+    [expr {100.0 * [dict get $flavours SL] / $count}]]

@@ -1,0 +1,69 @@
+# ===========================================================================
+# settings.tcl : floorplan settings of the reprojection partition
+# ===========================================================================
+
+set threads 4
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+
+# Eight macros side by side, upright, as four facing pairs with one band's
+# logic channel between the pin edges of each pair. The outline and channels
+# are derived in the partition budgets document.
+set macro_width    16.720
+set channel_width  {65.407 65.407 65.407 65.407}
+set core_height    84.240
+set core_width     [expr {8 * $macro_width + [tcl::mathop::+ {*}$channel_width]}]
+
+set die_margin     1.08
+set macro_halo     2.0
+set place_density  0.60
+
+# ---------------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------------
+
+# Columns west to east as {x orientation}, from the core's corner. MY turns
+# the west pin edge east. Band b's macros are columns 2b and 2b+1.
+set macro_columns {}
+set channel_start {}
+set x 0.0
+foreach width $channel_width {
+    lappend macro_columns [list $x MY]
+    lappend channel_start [expr {$x + $macro_width}]
+    lappend macro_columns [list [expr {$x + $macro_width + $width}] R0]
+    set x [expr {$x + 2 * $macro_width + $width}]
+}
+
+# Each entry is {name pattern, column, y}
+set macro_slots {
+    {/u_ram_b0_l/}  0  0.0
+    {/u_ram_b0_r/}  1  0.0
+    {/u_ram_b1_l/}  2  0.0
+    {/u_ram_b1_r/}  3  0.0
+    {/u_ram_b2_l/}  4  0.0
+    {/u_ram_b2_r/}  5  0.0
+    {/u_ram_b3_l/}  6  0.0
+    {/u_ram_b3_r/}  7  0.0
+}
+
+# ---------------------------------------------------------------------------
+# Pins
+# ---------------------------------------------------------------------------
+
+# Each group is {side, x from, x to, port names in order}. Pins keep 2 um
+# clear of the macro edges. Band b's lane and link sit under channel b.
+set pin_groups {}
+foreach band {0 1 2 3} start $channel_start width $channel_width {
+    lappend pin_groups [list south [expr {$start + 2.0}] [expr {$start + $width - 2.0}] \
+        [list dm${band}_valid dm${band}_data dm${band}_sof dm${band}_credit \
+              cmd${band}_valid cmd${band}_data cmd${band}_credit]]
+}
+lappend pin_groups \
+    [list north [expr {[lindex $channel_start 1] + 2.0}] \
+                [expr {[lindex $channel_start 1] + [lindex $channel_width 1] - 2.0}] \
+        {clk rst cfg_stripes cfg_height cfg_disp_scale cfg_depth_tol cfg_history_en}] \
+    [list north [expr {[lindex $channel_start 2] + 2.0}] \
+                [expr {[lindex $channel_start 2] + [lindex $channel_width 2] - 2.0}] \
+        {bist_start bist_done bist_fail test_mode test_scan_en test_scan_in test_scan_out}]
