@@ -119,11 +119,15 @@ module taa_top (
   logic [3:0]  set_stripes;
   logic [11:0] set_height;
   logic [15:0] set_rows;
+  // Bases and pitch are multiples of 64 bytes, so their low six bits stay
+  // in the register file.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] set_hist_base_l;
   logic [31:0] set_hist_base_r;
   logic [31:0] set_result_base_l;
   logic [31:0] set_result_base_r;
   logic [15:0] set_pitch;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] set_disp_scale;
   logic [15:0] set_depth_tol;
   logic [7:0]  set_alpha;
@@ -188,14 +192,6 @@ module taa_top (
   logic [15:0] cfg_depth_tol;
   logic [7:0]  cfg_alpha;
   logic        cfg_history_en;
-
-  // Bases and pitch are multiples of 64 bytes, so their low six bits stay
-  // in the register file.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [5:0] unused_low_bits;
-  assign unused_low_bits = set_hist_base_l[5:0] ^ set_hist_base_r[5:0] ^ set_result_base_l[5:0]
-                           ^ set_result_base_r[5:0] ^ set_pitch[5:0];
-  /* verilator lint_on UNUSEDSIGNAL */
 
   taa_top_config u_config (
     .clk               (clk),
@@ -500,9 +496,6 @@ module taa_top (
   logic [127:0] result_data;
   logic [3:0]   result_credit;
   logic [3:0]   row_done;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic         fill_idle;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   taa_top_fill u_fill (
     .clk             (clk),
@@ -523,8 +516,7 @@ module taa_top (
     .axi_rdata       (axi_rdata),
     .fill_valid      (fill_valid),
     .fill_data       (fill_data),
-    .fill_credit     (fill_credit),
-    .idle            (fill_idle)
+    .fill_credit     (fill_credit)
   );
 
   taa_top_result u_result (

@@ -114,7 +114,7 @@ module taa_top_apb (
   logic [1:0]  irq_mask;
   logic [15:0] status_frames;
   logic [31:0] status_fill_stalls;
-  logic [3:0]  status_flags;         // {bist failed, bist done, bist active, frame active}
+  logic [3:0]  status_flags;
   logic [4:0]  status_partition_done;
   logic [43:0] status_bist_done;
   logic [43:0] status_bist_fail;
@@ -133,6 +133,7 @@ module taa_top_apb (
   assign write_error = apb_pwrite && ((set_register && commit_pending)
                        || (commit_write && (commit_pending || core_rst_pclk)));
 
+  // status_flags holds BIST failed, BIST done, BIST active and frame active.
   // Until two snapshots have arrived after the start was taken, the copy of
   // the core status may predate it, so the run is reported as active here.
   assign bist_busy = status_flags[1] || bist_req || bist_ack_seen || (bist_wait != 2'd0);
@@ -303,7 +304,7 @@ module taa_top_apb (
     end
   end
 
-  // Done flags by macro: slice i owns 9i to 9i+8, reprojection 36 to 43
+  // Done flags by macro number
   for (genvar slice = 0; slice < 4; slice++) begin : g_done
     assign status_bist_done[9*slice +: 9] = {9{status_partition_done[slice]}};
   end

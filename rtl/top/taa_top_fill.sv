@@ -21,8 +21,7 @@ module taa_top_fill (
   input  logic [255:0] axi_rdata,
   output logic [3:0]   fill_valid,
   output logic [255:0] fill_data,
-  input  logic [3:0]   fill_credit,
-  output logic         idle
+  input  logic [3:0]   fill_credit
 );
 
   localparam int         SLICES      = 4;
@@ -164,35 +163,56 @@ module taa_top_fill (
     assign eligible[s] = req_ok[s] && (req_holdoff[s] == 2'd0);
   end
 
-  // Round robin from the slice after the last grant
-  always_comb begin
-    logic       found;
-    logic [1:0] index;
-    grant = '0;
-    found = 1'b0;
-    for (int k = 0; k < SLICES; k++) begin
-      index = round + 2'(k);
-      if (!found && eligible[index]) begin
-        grant[index] = 1'b1;
-        found        = 1'b1;
+  // Requests go out at most every other cycle, so the round robin picks in
+  // one cycle and the grant is taken in the next, from registers. A pick is
+  // checked again against eligible, which only a frame start can clear.
+  logic              pick_phase;
+  logic [SLICES-1:0] pick;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_phase <= 1'b0;
+      pick       <= '0;
+    end else begin
+      pick_phase <= !pick_phase;
+      if (!pick_phase) begin
+        pick <= '0;
+        for (int k = SLICES - 1; k >= 0; k--) begin
+          if (eligible[2'(round + 2'(k))]) begin
+            pick <= SLICES'(1) << (2'(round + 2'(k)));
+          end
+        end
       end
     end
   end
 
-  assign a_move = a_valid && !axi_arvalid;
-  assign take   = (!a_valid || a_move) && !reserved[6] && (|eligible);
+  assign grant = (pick_phase && (!a_valid || a_move) && !reserved[6]) ? (pick & eligible) : '0;
+  assign take  = |grant;
 
-  // Request pipeline: select with the base of its eye, then address
-  always_ff @(posedge clk) begin
-    if (take) begin
-      for (int s = 0; s < SLICES; s++) begin
-        if (grant[s]) begin
-          a_slice  <= 2'(s);
-          a_base   <= req_eye[s] ? cfg_hist_base_r : cfg_hist_base_l;
-          a_offset <= req_offset[s];
-        end
+  assign a_move = a_valid && !axi_arvalid;
+
+  // Request pipeline, selection then address. Stage A is clocked only on a
+  // take, which keeps the fanout of take small.
+  logic a_clk;
+
+  taa_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_scan_en),
+    .gclk        (a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (grant[s]) begin
+        a_slice  <= 2'(s);
+        a_base   <= req_eye[s] ? cfg_hist_base_r : cfg_hist_base_l;
+        a_offset <= req_offset[s];
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (a_move) begin
       ar_slice   <= a_slice;
       axi_araddr <= {a_base + {4'd0, a_offset}, 6'd0};
@@ -221,8 +241,6 @@ module taa_top_fill (
     end
   end
 
-  assign idle = (reserved == 7'd0);
-
   // ---------------------------------------------------------------------------
   // Read order
   // ---------------------------------------------------------------------------
@@ -241,11 +259,13 @@ module taa_top_fill (
   logic [1:0] head_slice;
   logic [1:0] next_slice;
   logic       r_taken;
+  logic       order_shift;
   logic [1:0] r_slice;
 
-  // any_now and two_now compare the registered count, so that ready does
-  // not wait for the count arithmetic.
-  assign order_pop  = r_taken && beat_odd;
+  // The pop of the last beat is registered straight from the bus, and the
+  // shift of the entries has a copy of its own that skips a lone entry. Both
+  // keep the fanout of the pop off the ready path. any_now and two_now
+  // compare the registered count.
   assign odd_now    = beat_odd ^ r_taken;
   assign count_now  = order_count - {6'd0, order_pop};
   assign any_now    = (order_count > 7'd1) || ((order_count == 7'd1) && !order_pop);
@@ -258,7 +278,7 @@ module taa_top_fill (
     for (int k = 0; k < ORDER_DEPTH; k++) begin
       if (order_push && (count_now == 7'(k))) begin
         order_slice[k] <= ar_slice;
-      end else if (order_pop && (k < ORDER_DEPTH - 1)) begin
+      end else if (order_shift && (k < ORDER_DEPTH - 1)) begin
         order_slice[k] <= order_slice[(k + 1) % ORDER_DEPTH];
       end
     end
@@ -269,10 +289,14 @@ module taa_top_fill (
       order_count <= 7'd0;
       beat_odd    <= 1'b0;
       r_taken     <= 1'b0;
+      order_pop   <= 1'b0;
+      order_shift <= 1'b0;
     end else begin
       order_count <= count_now + {6'd0, order_push};
       beat_odd    <= odd_now;
       r_taken     <= axi_rvalid && axi_rready;
+      order_pop   <= axi_rvalid && axi_rready && odd_now;
+      order_shift <= axi_rvalid && axi_rready && odd_now && (two_now || (any_now && order_push));
     end
   end
 
@@ -365,10 +389,10 @@ module taa_top_fill (
     logic [2:0]  credits;
     logic        zero_pair;
     logic        row_end;
-    logic [7:0]  pick;
+    logic [7:0]  word_pick;
     logic [63:0] stored_word;
 
-    // Word order in a row: pair (3 bits), eye, beat of the pair, word of the beat
+    // Word index bits, high to low, are pair, eye, beat of the pair and word
     assign zero_pair   = ((s == 0) && (stripe == 4'd0) && (word[6:4] == 3'd0))
                          || ((s == 3) && last_s && (word[6:4] == 3'd7));
     assign send[s]     = row_ok && (credits != 3'd0) && (zero_pair || (occupied[s] != 2'd0));
@@ -379,11 +403,11 @@ module taa_top_fill (
     always_comb begin
       stored_word = 64'd0;
       for (int index = 0; index < 8; index++) begin
-        pick[index] = !zero_pair && (beat_rd[s] == index[2]) && (word[1:0] == index[1:0]);
+        word_pick[index] = !zero_pair && (beat_rd[s] == index[2]) && (word[1:0] == index[1:0]);
       end
       for (int index = 0; index < 4; index++) begin
-        stored_word = stored_word | ({64{pick[index]}} & g_buffer[s].g_entry[0].data[64*index +: 64])
-                                  | ({64{pick[index+4]}} & g_buffer[s].g_entry[1].data[64*index +: 64]);
+        stored_word = stored_word | ({64{word_pick[index]}} & g_buffer[s].g_entry[0].data[64*index +: 64])
+                                  | ({64{word_pick[index+4]}} & g_buffer[s].g_entry[1].data[64*index +: 64]);
       end
     end
 

@@ -37,28 +37,28 @@ module taa_top_lane (
     RUN   = 2'd2
   } state_t;
 
-  state_t      state;
+  state_t       state;
   logic [130:0] entry0;
   logic [130:0] entry1;
-  logic [1:0]  count;
-  logic        pop;
-  logic [1:0]  count_left;
-  logic        drop;
-  logic        send;
-  logic        next_valid;
-  logic        next_sof;
-  logic [1:0]  next_frame;
-  logic        entry0_clk;
-  logic        entry1_clk;
+  logic [1:0]   count;
+  logic         pop;
+  logic [1:0]   count_left;
+  logic         drop;
+  logic         send;
+  logic         next_valid;
+  logic         next_sof;
+  logic [1:0]   next_frame;
+  logic         entry0_clk;
+  logic         entry1_clk;
 
-  logic [6:0]  column;
-  logic [15:0] row;
-  logic        row_step;
-  logic        first_row;
-  logic        last_row;
-  logic [3:0]  colour_credits;
-  logic [3:0]  dm_credits;
-  logic        colour_column;
+  logic [6:0]   column;
+  logic [15:0]  row;
+  logic         row_step;
+  logic         first_row;
+  logic         last_row;
+  logic [3:0]   colour_credits;
+  logic [3:0]   dm_credits;
+  logic         colour_column;
 
   // ---------------------------------------------------------------------------
   // Input buffer

@@ -35,7 +35,7 @@ module taa_top_result (
   // one left and one right write beat. Each slice has pack registers for two
   // groups, halves 0 and 1, so a group can arrive while the one before waits
   // for the write channel. The result buffer behind the credit is still 16
-  // entries: the credit for result k goes back once result k-16 is in and
+  // entries. The credit for result k goes back once result k-16 is in and
   // the pack register of result k-32 has been written out. Write addresses
   // are in units of 32 bytes, row offsets in units of 64 bytes.
 
@@ -60,8 +60,8 @@ module taa_top_result (
   // Pack registers, credits and row counts
   // ---------------------------------------------------------------------------
 
-  // Beat b of a slice is half b[1] and eye b[0]; its pixel j sits in pack
-  // register 16 b[1] + 2 j + b[0].
+  // Beat b of a slice belongs to half b[1] and eye b[0]. Its pixel j sits in
+  // pack register 16 b[1] + 2 j + b[0].
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     logic [4:0]  position;
     logic [3:0]  group;
@@ -141,13 +141,12 @@ module taa_top_result (
     end
 
     assign ready_slice[s] = pending[{next_half[s], next_eye[s]}];
+    assign slice_idle[s]  = (pending == 4'd0);
+    assign credit_free    = (uncredited != 5'd0) && !pending[{credit_slot[4], credit_slot[0]}];
+
     always_ff @(posedge clk) begin
       slice_done[s] <= !frame_start && (done_rows == cfg_rows);
     end
-
-    assign slice_idle[s]  = (pending == 4'd0);
-
-    assign credit_free = (uncredited != 5'd0) && !pending[{credit_slot[4], credit_slot[0]}];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -161,8 +160,8 @@ module taa_top_result (
       end
     end
 
-    // Beats of a slice leave in arrival order: left, right, then the next
-    // group in the other half.
+    // Beats of a slice leave in arrival order, left then right, then the
+    // next group in the other half.
     always_ff @(posedge clk) begin
       if (rst) begin
         next_half[s] <= 1'b0;
@@ -219,22 +218,28 @@ module taa_top_result (
   // Beat selection
   // ---------------------------------------------------------------------------
 
-  // Two stages: take picks a slice's next beat into chosen, with the base
-  // of its eye and its row and column offset, and the move to the address
-  // stage adds them. load then sends the beat to the write channels, at most
-  // one a cycle.
+  // Three stages: take picks a slice's next beat into chosen, the operand
+  // stage selects the base of its eye and its row and column offset, and
+  // the address stage adds them. load then sends the beat to the write
+  // channels, at most one a cycle.
   logic        chosen_valid;
-  logic [15:0] chosen;
-  logic [25:0] chosen_base;
-  logic [26:0] chosen_offset;
+  logic [3:0]  chosen_slice;
+  logic        chosen_half;
+  logic        chosen_eye;
+  logic        operand_valid;
+  logic [15:0] operand_beat;
+  logic [25:0] operand_base;
+  logic [26:0] operand_offset;
   logic        address_valid;
   logic [15:0] address_beat;
   logic [26:0] address;
-  logic        advance;
+  logic        operand_move;
+  logic        address_move;
   logic        take;
   logic [1:0]  round;
   logic [7:0]  outstanding;
   logic        b_taken;
+  logic        writes_free;
 
   always_comb begin
     logic       found;
@@ -254,22 +259,24 @@ module taa_top_result (
   end
 
   // The write registers reload in the cycle their beat is taken. The ready
-  // inputs reach only the write clock gate, the valid flags and the address
-  // stage gate, and take is decided from registers alone, so it assumes no
-  // load unless the write registers are empty. outstanding counts a write a
-  // cycle after its load, which the limit allows for.
-  assign load    = address_valid && (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready)
-                   && (outstanding != MAX_OUTSTANDING);
-  assign advance = chosen_valid && (!address_valid || load);
-  assign take    = (!chosen_valid || !address_valid
-                    || (!axi_awvalid && !axi_wvalid && (outstanding != MAX_OUTSTANDING)))
-                   && (|ready_slice);
+  // inputs reach only the write clock gate, the valid flags and the stage
+  // gates. take is decided from registers alone, so it needs a hole in the
+  // stages or empty write registers, which guarantee a load. outstanding
+  // counts a write a cycle after its load, which the limit allows for.
+  assign writes_free  = !axi_awvalid && !axi_wvalid && (outstanding != MAX_OUTSTANDING);
+  assign load         = address_valid && (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready)
+                        && (outstanding != MAX_OUTSTANDING);
+  assign address_move = operand_valid && (!address_valid || load);
+  assign operand_move = chosen_valid && (!operand_valid || address_move);
+  assign take         = (!chosen_valid || !operand_valid || !address_valid || writes_free)
+                        && (|ready_slice);
 
   assign load_beat = load ? address_beat : 16'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       chosen_valid  <= 1'b0;
+      operand_valid <= 1'b0;
       address_valid <= 1'b0;
       round         <= 2'd0;
       written_beat  <= 16'd0;
@@ -281,10 +288,15 @@ module taa_top_result (
             round <= 2'(k + 1);
           end
         end
-      end else if (advance) begin
+      end else if (operand_move) begin
         chosen_valid <= 1'b0;
       end
-      if (advance) begin
+      if (operand_move) begin
+        operand_valid <= 1'b1;
+      end else if (address_move) begin
+        operand_valid <= 1'b0;
+      end
+      if (address_move) begin
         address_valid <= 1'b1;
       end else if (load) begin
         address_valid <= 1'b0;
@@ -295,30 +307,49 @@ module taa_top_result (
 
   always_ff @(posedge clk) begin
     if (take) begin
+      chosen_slice <= take_slice;
       for (int k = 0; k < SLICES; k++) begin
         if (take_slice[k]) begin
-          chosen        <= 16'd1 << (4 * k + 2 * int'(next_half[k]) + int'(next_eye[k]));
-          chosen_base   <= next_eye[k] ? cfg_result_base_r : cfg_result_base_l;
-          chosen_offset <= row_column[k];
+          chosen_half <= next_half[k];
+          chosen_eye  <= next_eye[k];
         end
       end
     end
   end
 
-  // The address stage is clocked only when it takes a beat, which keeps the
-  // late ready inputs off its data inputs.
+  // The operand and address stages are clocked only when they take a beat,
+  // which keeps the late ready inputs off their data inputs.
+  logic operand_clk;
   logic address_clk;
+
+  taa_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_move),
+    .test_enable (test_scan_en),
+    .gclk        (operand_clk)
+  );
 
   taa_clock_gate u_address_gate (
     .clk         (clk),
-    .enable      (advance),
+    .enable      (address_move),
     .test_enable (test_scan_en),
     .gclk        (address_clk)
   );
 
+  always_ff @(posedge operand_clk) begin
+    operand_base   <= chosen_eye ? cfg_result_base_r : cfg_result_base_l;
+    operand_offset <= 27'd0;
+    for (int k = 0; k < SLICES; k++) begin
+      operand_beat[4*k +: 4] <= {4{chosen_slice[k]}} & (4'd1 << {chosen_half, chosen_eye});
+      if (chosen_slice[k]) begin
+        operand_offset <= row_column[k];
+      end
+    end
+  end
+
   always_ff @(posedge address_clk) begin
-    address_beat <= chosen;
-    address      <= {chosen_base, 1'b0} + chosen_offset;
+    address_beat <= operand_beat;
+    address      <= {operand_base, 1'b0} + operand_offset;
   end
 
   // ---------------------------------------------------------------------------
@@ -377,7 +408,7 @@ module taa_top_result (
       writes_done <= 1'b0;
       drained     <= 1'b0;
     end else begin
-      results_in  <= (&slice_done) && (&slice_idle) && !chosen_valid && !address_valid;
+      results_in  <= (&slice_done) && (&slice_idle) && !chosen_valid && !operand_valid && !address_valid;
       writes_done <= !axi_awvalid && !axi_wvalid && (written_beat == 16'd0)
                      && (outstanding == 8'd0) && !b_taken;
       drained     <= results_in && writes_done;

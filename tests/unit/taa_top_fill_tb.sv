@@ -34,7 +34,6 @@ module taa_top_fill_tb;
   logic [3:0]   fill_valid;
   logic [255:0] fill_data;
   logic [3:0]   fill_credit = 4'd0;
-  logic         idle;
 
   taa_top_fill u_fill (
     .clk             (clk),
@@ -55,8 +54,7 @@ module taa_top_fill_tb;
     .axi_rdata       (rdata),
     .fill_valid      (fill_valid),
     .fill_data       (fill_data),
-    .fill_credit     (fill_credit),
-    .idle            (idle)
+    .fill_credit     (fill_credit)
   );
 
   int errors = 0;
@@ -85,6 +83,7 @@ module taa_top_fill_tb;
   int          pending_cycle  [$];
   logic [31:0] released_reads [$];
   int          clump_target = 4;
+  int          held_beats   = 0;
   int          reads_seen   = 0;
   logic        beat_second  = 1'b0;
   int          gap          = 0;
@@ -120,6 +119,9 @@ module taa_top_fill_tb;
       clump_target = 1 + ($urandom % 24);
     end
 
+    if (rvalid && !rready) begin
+      held_beats++;
+    end
     if (rvalid && rready) begin
       if (beat_second) begin
         void'(released_reads.pop_front());
@@ -280,12 +282,13 @@ module taa_top_fill_tb;
       $display("ERROR: %0d reads, expected %0d", reads_seen, expected_reads);
       errors++;
     end
-    if (!idle || rvalid || (released_reads.size() != 0)) begin
+    if ((u_fill.reserved != 7'd0) || rvalid || (released_reads.size() != 0)) begin
       $display("ERROR: reads left over at the end of the frame");
       errors++;
     end
-    $display("frame of %0d stripes x %0d rows: %0d reads, %0d cycles", stripes, height, reads_seen,
-             cycle - started);
+    $display("frame of %0d stripes x %0d rows: %0d reads, %0d cycles, read data held back in %0d",
+             stripes, height, reads_seen, cycle - started, held_beats);
+    held_beats = 0;
   endtask
 
   initial begin
