@@ -492,6 +492,9 @@ module taa_top (
   logic [3:0]   fill_valid;
   logic [255:0] fill_data;
   logic [3:0]   fill_credit;
+  logic [3:0]   slice_fill_valid;
+  logic [255:0] slice_fill_data;
+  logic [3:0]   slice_fill_credit;
   logic [3:0]   result_valid;
   logic [127:0] result_data;
   logic [3:0]   result_credit;
@@ -544,6 +547,61 @@ module taa_top (
     .drained           (drained)
   );
 
+  // The fill buses cross the row of slices, so each has a link stage like
+  // the command links.
+
+  taa_top_link #(
+    .WIDTH (64)
+  ) u_fill_link0 (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (fill_valid[0]),
+    .in_data    (fill_data[63:0]),
+    .in_credit  (fill_credit[0]),
+    .out_valid  (slice_fill_valid[0]),
+    .out_data   (slice_fill_data[63:0]),
+    .out_credit (slice_fill_credit[0])
+  );
+
+  taa_top_link #(
+    .WIDTH (64)
+  ) u_fill_link1 (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (fill_valid[1]),
+    .in_data    (fill_data[127:64]),
+    .in_credit  (fill_credit[1]),
+    .out_valid  (slice_fill_valid[1]),
+    .out_data   (slice_fill_data[127:64]),
+    .out_credit (slice_fill_credit[1])
+  );
+
+  taa_top_link #(
+    .WIDTH (64)
+  ) u_fill_link2 (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (fill_valid[2]),
+    .in_data    (fill_data[191:128]),
+    .in_credit  (fill_credit[2]),
+    .out_valid  (slice_fill_valid[2]),
+    .out_data   (slice_fill_data[191:128]),
+    .out_credit (slice_fill_credit[2])
+  );
+
+  taa_top_link #(
+    .WIDTH (64)
+  ) u_fill_link3 (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (fill_valid[3]),
+    .in_data    (fill_data[255:192]),
+    .in_credit  (fill_credit[3]),
+    .out_valid  (slice_fill_valid[3]),
+    .out_data   (slice_fill_data[255:192]),
+    .out_credit (slice_fill_credit[3])
+  );
+
   // Fixed burst fields: reads are two beats, writes one
   assign axi_arlen   = 8'd1;
   assign axi_arsize  = 3'd5;
@@ -572,9 +630,9 @@ module taa_top (
     .cmd_valid     (cmd_valid[0]),
     .cmd_data      (cmd_data[0]),
     .cmd_credit    (cmd_credit[0]),
-    .fill_valid    (fill_valid[0]),
-    .fill_data     (fill_data[63:0]),
-    .fill_credit   (fill_credit[0]),
+    .fill_valid    (slice_fill_valid[0]),
+    .fill_data     (slice_fill_data[63:0]),
+    .fill_credit   (slice_fill_credit[0]),
     .result_valid  (result_valid[0]),
     .result_data   (result_data[31:0]),
     .result_credit (result_credit[0]),
@@ -602,9 +660,9 @@ module taa_top (
     .cmd_valid     (cmd_valid[1]),
     .cmd_data      (cmd_data[1]),
     .cmd_credit    (cmd_credit[1]),
-    .fill_valid    (fill_valid[1]),
-    .fill_data     (fill_data[127:64]),
-    .fill_credit   (fill_credit[1]),
+    .fill_valid    (slice_fill_valid[1]),
+    .fill_data     (slice_fill_data[127:64]),
+    .fill_credit   (slice_fill_credit[1]),
     .result_valid  (result_valid[1]),
     .result_data   (result_data[63:32]),
     .result_credit (result_credit[1]),
@@ -632,9 +690,9 @@ module taa_top (
     .cmd_valid     (cmd_valid[2]),
     .cmd_data      (cmd_data[2]),
     .cmd_credit    (cmd_credit[2]),
-    .fill_valid    (fill_valid[2]),
-    .fill_data     (fill_data[191:128]),
-    .fill_credit   (fill_credit[2]),
+    .fill_valid    (slice_fill_valid[2]),
+    .fill_data     (slice_fill_data[191:128]),
+    .fill_credit   (slice_fill_credit[2]),
     .result_valid  (result_valid[2]),
     .result_data   (result_data[95:64]),
     .result_credit (result_credit[2]),
@@ -662,9 +720,9 @@ module taa_top (
     .cmd_valid     (cmd_valid[3]),
     .cmd_data      (cmd_data[3]),
     .cmd_credit    (cmd_credit[3]),
-    .fill_valid    (fill_valid[3]),
-    .fill_data     (fill_data[255:192]),
-    .fill_credit   (fill_credit[3]),
+    .fill_valid    (slice_fill_valid[3]),
+    .fill_data     (slice_fill_data[255:192]),
+    .fill_credit   (slice_fill_credit[3]),
     .result_valid  (result_valid[3]),
     .result_data   (result_data[127:96]),
     .result_credit (result_credit[3]),

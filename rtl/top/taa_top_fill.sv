@@ -395,7 +395,10 @@ module taa_top_fill (
     // Word index bits, high to low, are pair, eye, beat of the pair and word
     assign zero_pair   = ((s == 0) && (stripe == 4'd0) && (word[6:4] == 3'd0))
                          || ((s == 3) && last_s && (word[6:4] == 3'd7));
-    assign send[s]     = row_ok && (credits != 3'd0) && (zero_pair || (occupied[s] != 2'd0));
+    // A returning credit is spent in the cycle it arrives, which takes one
+    // cycle off the round trip through the fill link stage.
+    assign send[s]     = row_ok && ((credits != 3'd0) || fill_credit[s])
+                         && (zero_pair || (occupied[s] != 2'd0));
     assign send_pop[s] = send[s] && !zero_pair && (word[1:0] == 2'd3);
     assign row_end     = send[s] && (word == 7'd127);
 

@@ -26,6 +26,9 @@ module taa_top_frame (
 
   logic [1:0] frame_number [4];
   logic       same_frame;
+  logic [3:0] live;
+  logic [3:0] discard_next;
+  logic       go_next;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     assign frame_number[lane] = offer_frame[2*lane +: 2];
@@ -35,30 +38,48 @@ module taa_top_frame (
                       && (frame_number[2] == frame_number[0])
                       && (frame_number[3] == frame_number[0]);
 
+  // An offer whose discard is already registered is ignored, so it cannot
+  // count against the other lanes in the cycle before the lane lets go.
+  assign live = offer & ~discard;
+
   // A lane drops its sof when another held sof is one frame ahead, or two
   // ahead. Two apart is ambiguous modulo 4, so only the lane holding frame
   // 0 or 1 counts as behind, which keeps one side of the pair.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      discard[lane] = 1'b0;
+      discard_next[lane] = 1'b0;
       for (int other = 0; other < 4; other++) begin
         logic [1:0] ahead;
         ahead = frame_number[other] - frame_number[lane];
-        if ((other != lane) && offer[other]
+        if ((other != lane) && live[other]
             && ((ahead == 2'd1) || ((ahead == 2'd2) && !frame_number[lane][1]))) begin
-          discard[lane] = offer[lane];
+          discard_next[lane] = live[lane];
         end
       end
     end
   end
 
-  assign frame_go = enable && (&offer) && same_frame && !bist_hold && !frame_active;
+  // The decisions are registered because the lanes sit far from the gate.
+  // frame_active rises with frame_go, which keeps the lanes' offers, still
+  // high in that cycle, from starting the frame twice.
+  assign go_next = enable && (&offer) && same_frame && !(|discard) && !bist_hold && !frame_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_go <= 1'b0;
+      discard  <= 4'd0;
+    end else begin
+      frame_go <= go_next;
+      discard  <= discard_next;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Frame state
   // ---------------------------------------------------------------------------
 
-  // drained still shows the previous frame in the cycle of frame_start.
+  // drained still shows the previous frame in the cycles of frame_go and
+  // frame_start.
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_start  <= 1'b0;
@@ -68,9 +89,9 @@ module taa_top_frame (
     end else begin
       frame_start <= frame_go;
       frame_done  <= 1'b0;
-      if (frame_go) begin
+      if (go_next) begin
         frame_active <= 1'b1;
-      end else if (frame_active && drained && !frame_start) begin
+      end else if (frame_active && drained && !frame_go && !frame_start) begin
         frame_active <= 1'b0;
         frame_done   <= 1'b1;
         frames       <= frames + 16'd1;
@@ -100,7 +121,7 @@ module taa_top_frame (
       end else if (frame_active) begin
         stall_sum <= stall_sum + {29'd0, stall_count};
       end
-      if (frame_active && drained && !frame_start) begin
+      if (frame_active && drained && !frame_go && !frame_start) begin
         fill_stalls <= stall_sum;
       end
     end

@@ -47,7 +47,6 @@ module taa_top_lane (
   logic         send;
   logic         next_valid;
   logic         next_sof;
-  logic [1:0]   next_frame;
   logic         entry0_clk;
   logic         entry1_clk;
 
@@ -72,8 +71,7 @@ module taa_top_lane (
   assign count_left = count - {1'b0, pop};
 
   assign next_valid = (count > {1'b0, dm_valid});
-  assign next_sof   = dm_valid ? entry1[128]     : entry0[128];
-  assign next_frame = dm_valid ? entry1[130:129] : entry0[130:129];
+  assign next_sof   = dm_valid ? entry1[128] : entry0[128];
 
   taa_clock_gate u_entry0_gate (
     .clk         (clk),
@@ -128,14 +126,15 @@ module taa_top_lane (
     endcase
   end
 
-  assign offer       = (state == OFFER);
-  assign offer_frame = next_frame;
+  // No transfer is on the links in OFFER, so the held sof is entry0.
+  assign offer_frame = entry0[130:129];
 
   // A lane that has seen its last transfer, or is reset, drops transfers up
   // to the next sof. A sof inside a running frame is taken as data.
   always_ff @(posedge clk) begin
     if (rst) begin
       state     <= SEEK;
+      offer     <= 1'b0;
       column    <= 7'd0;
       first_row <= 1'b1;
     end else begin
@@ -143,13 +142,16 @@ module taa_top_lane (
         SEEK: begin
           if (next_valid && next_sof) begin
             state <= OFFER;
+            offer <= 1'b1;
           end
         end
         OFFER: begin
           if (discard) begin
             state <= SEEK;
+            offer <= 1'b0;
           end else if (start) begin
             state     <= RUN;
+            offer     <= 1'b0;
             column    <= 7'd0;
             first_row <= 1'b1;
           end
@@ -165,7 +167,10 @@ module taa_top_lane (
             end
           end
         end
-        default: state <= SEEK;
+        default: begin
+          state <= SEEK;
+          offer <= 1'b0;
+        end
       endcase
     end
   end

@@ -1,16 +1,18 @@
 // ===========================================================================
-// taa_top_link.sv : command link register stage
+// taa_top_link.sv : credited link register stage
 // ===========================================================================
 
-module taa_top_link (
-  input  logic        clk,
-  input  logic        rst,
-  input  logic        in_valid,
-  input  logic [47:0] in_data,
-  output logic        in_credit,
-  output logic        out_valid,
-  output logic [47:0] out_data,
-  input  logic        out_credit
+module taa_top_link #(
+  parameter int WIDTH = 48
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             in_valid,
+  input  logic [WIDTH-1:0] in_data,
+  output logic             in_credit,
+  output logic             out_valid,
+  output logic [WIDTH-1:0] out_data,
+  input  logic             out_credit
 );
 
   always_ff @(posedge clk) begin
