@@ -93,7 +93,8 @@
   "spec": "doc/spec.rst",
   "model": "model/taa_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram_256x64"
   ],
   "platform": "asap7",
   "flow": {

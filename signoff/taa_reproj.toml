@@ -51,6 +51,11 @@ output_pct = [0, 40]
 name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The slices' history banks, which the top's bench holds beside this level
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------

@@ -71,6 +71,7 @@ module taa_top_result (
     logic [4:0]  uncredited;
     logic        credit_free;
     logic        load_r;
+    logic        advancing;
     logic [3:0]  beat_column;
     logic [8:0]  column;
     logic [8:0]  stripe_column;
@@ -140,7 +141,10 @@ module taa_top_result (
       end
     end
 
-    assign ready_slice[s] = pending[{next_half[s], next_eye[s]}];
+    // row_column moves on only once the right beat of the group before has
+    // been loaded, and a stalled write channel can hold that beat while the
+    // next group reaches the operand stage. The next group waits for it.
+    assign ready_slice[s] = pending[{next_half[s], next_eye[s]}] && !advancing;
     assign slice_idle[s]  = (pending == 4'd0);
     assign credit_free    = (uncredited != 5'd0) && !pending[{credit_slot[4], credit_slot[0]}];
 
@@ -179,6 +183,16 @@ module taa_top_result (
     assign load_r = written_beat[4*s + 1] || written_beat[4*s + 3];
 
     always_ff @(posedge clk) begin
+      if (rst) begin
+        advancing <= 1'b0;
+      end else if (take_slice[s] && next_eye[s]) begin
+        advancing <= 1'b1;
+      end else if (load_r) begin
+        advancing <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (rst || frame_start) begin
         beat_column   <= 4'd0;
         column        <= 9'(12 * s);
@@ -205,8 +219,8 @@ module taa_top_result (
       end
     end
 
-    // Formed a cycle or two after each change, long before the next group
-    // of this slice can be taken
+    // Formed in the cycle after each change, before advancing lets the next
+    // group of this slice be taken
     always_ff @(posedge clk) begin
       last_y        <= (y == height_m1);
       rownext       <= rowoff + {12'd0, cfg_pitch};
