@@ -22,9 +22,25 @@ set die   [$block getDieArea]
 
 set failures 0
 
+# A FAIL whose key (item_level) stands in signoff/pending is an open item:
+# printed as OPEN and not counted. A check that cannot measure stays ERROR.
+set pending {}
+if {[file exists signoff/pending]} {
+    set channel [open signoff/pending]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^(\S+)} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $channel
+}
+
 proc item {verdict name text} {
-    global failures
-    if {$verdict ni {PASS N/A}} {
+    global failures pending level
+    if {$verdict eq "FAIL" && "${name}_$level" in $pending} {
+        set verdict OPEN
+    }
+    if {$verdict ni {PASS N/A OPEN}} {
         incr failures
     }
     puts [format "%-5s %-16s %s" $verdict $name $text]

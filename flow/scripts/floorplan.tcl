@@ -50,4 +50,7 @@ tapcell -distance 25 \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
 
+# Routing layers, kept in the database for every later stage
+set_routing_layers -signal M2-M6 -clock M2-M6
+
 write_db $build/2_1_floorplan.odb
