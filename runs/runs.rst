@@ -88,6 +88,15 @@ and hold have not been reached by any run, so those columns stay empty.
      - not run
      - not run
      - 42,438 own cells, 5,164 um2
+   * - top-place-2
+     - dd03285
+     - placement
+     - -73.1
+     - -376.5
+     - not run
+     - not run
+     - not run
+     - 41,042 own cells, 5,659 um2
 
 2 Records
 =========
@@ -129,7 +138,23 @@ ran from a lane splitter's entry count through the frame gate's start and
 discard logic back into the same lane, across up to 600 um for lanes 2 and 3.
 The fill bus from the fill engine to slice 3 missed by 84 ps on its own. The
 frame gate now registers its decisions and every fill bus has one link stage,
-the same on all four. The top has not been placed again with that RTL.
+the same on all four. Placed again with that RTL (top-place-2), the top
+misses by 73.1 ps. The worst paths now run inside the fill engine, from the
+word select of slice 3's beat buffer into the fill output register, and from
+the lane count into the lane buffer.
+
+.. code-block:: text
+
+   u_fill.fill_data[209]$_DFF_P_/D   813.84  886.94  -73.10 (VIOLATED)
+   u_result.u_write_gate.u_icg/ENA   807.80  843.30  -35.51 (VIOLATED)
+   u_lane0.count[1]$_SDFF_PP0_/D     855.44  889.23  -33.79 (VIOLATED)
+
+==============  ============  ============
+Figure          top-place-1   top-place-2
+==============  ============  ============
+WNS (ps)        -186.3        -73.1
+TNS (ps)        -1761.1       -376.5
+==============  ============  ============
 
 2.3 Partition placements
 ------------------------
