@@ -41,10 +41,16 @@ proc instance_slack {cell} {
 # Same exclusions as synthesis. DFFHQx4 has no scan twin.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
 
-# Port buffers. The func mode holds the scan enable by case analysis, which
-# would hide its fanout from the port buffers and repair, so it is freed
-# until electrical repair is done.
+# Tie cells. Synthesis keeps one tie cell in each module, whose net then
+# reaches hundreds of pins, so every load gets its own.
+repair_tie_fanout [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
+# Port buffers. The func mode holds the scan enable and the collar select by
+# case analysis, which hides their fanout from port buffering and repair, so
+# both are freed until electrical repair is done and the SDC is read again.
 unset_case_analysis [get_ports test_scan_en]
+unset_case_analysis [get_pins {u_mbist/running*/QN}]
 buffer_ports
 
 # Global placement
@@ -81,8 +87,9 @@ foreach entry [lsort -real -decreasing -index 0 $fast] {
 puts "SLVT cells returned to LVT: $swapped"
 
 # Electrical and setup repair
+estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports test_scan_en]
+read_sdc flow/sdc/$level.sdc
 repair_timing -setup
 
 # Legalisation
