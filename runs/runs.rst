@@ -79,6 +79,24 @@ and hold have not been reached by any run, so those columns stay empty.
      - not run
      - not run
      - 66,328 cells, 10,427 um2, 47.2%
+   * - slice-place-3
+     - fcea494
+     - placement
+     - +59.1
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 45.3%, 24.0% SLVT
+   * - reproj-place-3
+     - fcea494
+     - placement
+     - -3.1
+     - -12.6
+     - not run
+     - not run
+     - not run
+     - 47.3%, 20.4% SLVT
    * - top-place-1
      - 2252d17
      - placement
@@ -159,7 +177,10 @@ TNS (ps)        -1761.1       -376.5
 2.3 Partition placements
 ------------------------
 
-Both partitions place with no setup violation at the slow corner. Their
+Both partitions place within the -44 ps bar at the slow corner (slice
++59.1 ps, reprojection -3.1 ps in the third runs, after setup repair, tie
+splitting and buffering of the collar select and scan enable, whose case
+analysis had hidden 1,200 ps of slew on the collar select). Their
 utilization is 45% to 47% against the specification's 52%, and their cell
 counts are about three times the plan's estimates, because the slice's colour
 window and reprojection's row windows are register-heavy. Reprojection's

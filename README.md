@@ -25,11 +25,11 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Testbench runs on RTL | all pass | 11 of 11, seeds 1 to 5 | RTL testbench, dd03285 | closed on RTL |
 | Coverage, lines and branches | 90% | passes (slice, top) | signoff coverage, 16ff935 | closed on RTL |
 | Mutants caught | 85% / 70% | passes (slice, top) | signoff mutants, 16ff935 | closed on RTL |
-| Slice placed WNS, slow, func | at least -44 ps | 0.0 ps | slice-place-2, e080701 | closed at placement |
-| Reprojection placed WNS | at least -44 ps | 0.0 ps | reproj-place-2, e080701 | closed at placement |
+| Slice placed WNS, slow, func | at least -44 ps | +59.1 ps | slice-place-3, fcea494 | closed at placement |
+| Reprojection placed WNS | at least -44 ps | -3.1 ps | reproj-place-3, fcea494 | closed at placement |
 | Top placed WNS (own logic) | at least -44 ps | -73.1 ps (TNS -376.5 ps) | top-place-2, dd03285 | open |
-| Utilization, partitions | 52% | 45.3% slice, 47.2% reprojection | place-2 runs | open |
-| SLVT share | at most 28% | 24.0% slice, 20.7% reprojection | place-2 runs | closed at placement |
+| Utilization, partitions | 52% | 45.3% slice, 47.3% reprojection | place-3 runs | open |
+| SLVT share | at most 28% | 24.0% slice, 20.4% reprojection | place-3 runs | closed at placement |
 | Top channels | at most 12 um | 11.9 um | top-place-1, 2252d17 | closed |
 | Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 56,973 | signoff size | closed |
 | Cells, reprojection | 38,000 planned, bar 57,000 | 62,929 | signoff size | open |
