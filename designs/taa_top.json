@@ -95,6 +95,7 @@
       "+test=config",
       "+test=bist",
       "+test=bist_fault +corrupt=u_slice2.u_history.u_bank5",
+      "+test=bist_fault +corrupt=u_reproj.u_ram_b0_r +corrupt_macro=37",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",

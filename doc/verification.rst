@@ -118,7 +118,9 @@ plusargs.
      - Specification 7.1, BIST target
    * - ``+test=bist_fault``
      - As ``bist`` with one macro model corrupted by ``+corrupt``. The failing
-       macro's number and name are printed, and it must be the only one.
+       macro's number and name are printed, and it must be the only one. It
+       runs twice: slice 2's bank 5 (macro 23) and reprojection's band 0
+       right-eye macro (macro 37, given by ``+corrupt_macro``).
      - Specification 7.1
    * - ``+test=reset_core``
      - Core reset of 16 cycles during the workload case, with read beats and

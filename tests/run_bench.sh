@@ -25,12 +25,13 @@ declare -A plusargs=(
   [config]="+test=config"
   [bist]="+test=bist"
   [bist_fault]="+test=bist_fault +corrupt=u_slice2.u_history.u_bank5"
+  [bist_fault_reproj]="+test=bist_fault +corrupt=u_reproj.u_ram_b0_r +corrupt_macro=37"
   [reset_core]="+test=reset_core"
   [reset_apb]="+test=reset_apb"
   [reset_both]="+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
   [lanes]="+test=lanes"
 )
-order=(workload distant seams edges config bist bist_fault reset_core reset_apb reset_both lanes)
+order=(workload distant seams edges config bist bist_fault bist_fault_reproj reset_core reset_apb reset_both lanes)
 
 if [ $# -gt 0 ]; then
   selected=("$@")
