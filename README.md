@@ -23,8 +23,8 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Resolve rate, distant scene | at least 80% | 91% | RTL testbench, dd03285 | closed on RTL |
 | BIST cycles, 44 macros | under 30,000 | 5,202 | RTL testbench, dd03285 | closed on RTL |
 | Testbench runs on RTL | all pass | 11 of 11, seeds 1 to 5 | RTL testbench, dd03285 | closed on RTL |
-| Coverage, lines and branches | 90% | passes (slice, top) | signoff coverage, 16ff935 | closed on RTL |
-| Mutants caught | 85% / 70% | passes (slice, top) | signoff mutants, 16ff935 | closed on RTL |
+| Coverage, lines and branches | 90% | passes on all three levels | CI run, 186e3a5 | closed on RTL |
+| Mutants caught | 85% / 70% | passes on all three levels (reprojection 26 of 30) | CI run, 186e3a5 | closed on RTL |
 | Slice placed WNS, slow, func | at least -44 ps | +59.1 ps | slice-place-3, fcea494 | closed at placement |
 | Reprojection placed WNS | at least -44 ps | -3.1 ps | reproj-place-3, fcea494 | closed at placement |
 | Top placed WNS (own logic) | at least -44 ps | -73.1 ps (TNS -376.5 ps) | top-place-2, dd03285 | open |
@@ -58,5 +58,6 @@ OpenROAD, OpenSTA, Verilator, Icarus and Python 3.
 
 `make check` runs the model's self-test, checks that the committed cases are
 current, runs `signoff run --only lock,design,bench,coverage,mutants` on all
-three levels, the slice's flow through global placement with its constraint
+three levels, the slice's flow through global placement (17.5 minutes in all on
+a clean checkout) with its constraint
 and floorplan checks, and `signoff run --early` on every level.
