@@ -189,3 +189,17 @@ Plusarg                Effect
 ``+corrupt_macro=N``   expected failing macro where the instance name in
                        ``+corrupt`` does not give it
 =====================  ===================================================
+
+5 Known gaps
+============
+
+The gaps below are known and not yet covered by a run.
+
+- No run stalls one slice's result path exactly at a frame boundary while
+  the other lanes offer the next sof. The frame gate's drain rule is
+  exercised only with skewed lanes and AXI ready gaps.
+- Mutant survivors remain in the colour pack, the fill writer's wait ages,
+  the issue stage's first-row check, the lane row count and reprojection's
+  row window and sequencer. The bars are met, but each needs a sharper test.
+- Nothing has been simulated on a netlist yet, and the scan chains are not
+  stitched, so no shift simulation has run.
