@@ -95,4 +95,4 @@ place-taa_top: floorplan-taa_top
 	        > $(TOP_BUILD)/check_floorplan.log 2>&1)
 
 picture-taa_top: place-taa_top
-	$(PYTHON) flow/scripts/top_picture.py $(TOP_BUILD)/3_place.def runs/taa_top_place.png
+	$(PYTHON) flow/scripts/picture.py $(TOP_BUILD)/3_place.def runs/taa_top_place.png top
