@@ -60,8 +60,8 @@ Port                           Dir    Bits  Function
 ``apb_irq``                    out    1     interrupt, pclk domain, high
 ``test_mode``                  in     1     scan test mode
 ``test_scan_en``               in     1     scan shift enable
-``test_scan_in``               in     48    scan chain inputs
-``test_scan_out``              out    48    scan chain outputs
+``test_scan_in``               in     92    scan chain inputs (spec 7.2)
+``test_scan_out``              out    92    scan chain outputs (spec 7.2)
 =============================  =====  ====  ===========================================
 
 AXI uses one ID, so read data returns in request order. A read burst is one or
@@ -101,8 +101,8 @@ Port                       Dir    Bits  Function
 ``bist_fail``              out    9     failing macro flags (held)
 ``test_mode``              in     1     scan test mode
 ``test_scan_en``           in     1     scan shift enable
-``test_scan_in``           in     8     scan chain inputs
-``test_scan_out``          out    8     scan chain outputs
+``test_scan_in``           in     13    scan chain inputs
+``test_scan_out``          out    13    scan chain outputs
 =========================  =====  ====  ==========================================
 
 Buffer depths, which set the senders' initial credits, are 8 for colour, 8 for
@@ -133,8 +133,8 @@ Port                       Dir    Bits  Function
 ``bist_fail``              out    8     failing macro flags (held)
 ``test_mode``              in     1     scan test mode
 ``test_scan_en``           in     1     scan shift enable
-``test_scan_in``           in     8     scan chain inputs
-``test_scan_out``          out    8     scan chain outputs
+``test_scan_in``           in     23    scan chain inputs
+``test_scan_out``          out    23    scan chain outputs
 =========================  =====  ====  ==========================================
 
 ``dmN_data`` holds the left depth in 15:0, left motion in 31:16, right depth in

@@ -404,10 +404,21 @@ macros in ``BIST_DONE`` and ``BIST_FAIL``.
 --------
 
 Every flop but the reset synchronizers is scanned. Flops are swapped for scan
-flops and stitched by location inside each partition after placement; a chain
-holds one clock domain or crosses with a lockup latch. Each slice and the
-reprojection partition have eight chains on ``test_scan_in[7:0]`` and
-``test_scan_out[7:0]``. The top has 48 chains: bits 8i to 8i+7 are slice i's,
-bits 32 to 39 are reprojection's and bits 40 to 47 are the top's own. Clock
-gates are wrapped ICGx1 cells whose test enable is ``test_scan_en``. In the RTL
-the scan outputs are tied low, and the flow rewires them.
+flops and stitched by location inside each level after placement. A chain
+holds one clock domain or crosses to the other through a lockup latch. No chain
+holds more than 700 flops, and the chain lengths of all levels lie within 10%
+of each other. The chain counts below follow from the synthesized flop counts.
+
+==============  ======  ======  ==============================================
+Level           Flops   Chains  Bits of ``test_scan_in`` and ``test_scan_out``
+==============  ======  ======  ==============================================
+slice i         8,531   13      13i to 13i+12 (0 to 51 for the four slices)
+reprojection    15,088  23      52 to 74
+top, own logic  10,931  17      75 to 91
+==============  ======  ======  ==============================================
+
+Each partition has scan ports as wide as its chain count, and the top has 92
+of each. Clock gates are wrapped ICGx1 cells whose test enable is
+``test_scan_en``. In the RTL the outputs of every level's own chains are tied
+low, and the flow rewires them. At the top the partitions' scan outputs drive
+their bits of ``test_scan_out``.

@@ -145,8 +145,8 @@ module taa_top_tb;
 
   logic         test_mode    = 1'b0;
   logic         test_scan_en = 1'b0;
-  logic [47:0]  test_scan_in = '0;
-  logic [47:0]  test_scan_out;
+  logic [91:0]  test_scan_in = '0;
+  logic [91:0]  test_scan_out;
 
   taa_top dut (
     .clk           (clk),

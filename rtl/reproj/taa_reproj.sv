@@ -2,7 +2,9 @@
 // taa_reproj.sv : reprojection partition
 // ===========================================================================
 
-module taa_reproj (
+module taa_reproj #(
+  localparam int SCAN_CHAINS = 23
+) (
   input  logic         clk,
   input  logic         rst,
 
@@ -57,8 +59,8 @@ module taa_reproj (
   // Scan
   input  logic         test_mode,
   input  logic         test_scan_en,
-  input  logic [7:0]   test_scan_in,
-  output logic [7:0]   test_scan_out
+  input  logic [SCAN_CHAINS-1:0] test_scan_in,
+  output logic [SCAN_CHAINS-1:0] test_scan_out
 );
 
   logic [3:0]         dm_valid;
@@ -369,6 +371,6 @@ module taa_reproj (
   // Chains are stitched after placement, which rewires these outputs.
   logic unused_test;
   assign unused_test   = test_mode ^ (^test_scan_in);
-  assign test_scan_out = 8'd0;
+  assign test_scan_out = '0;
 
 endmodule

@@ -2,7 +2,9 @@
 // taa_slice.sv : resolve slice partition
 // ===========================================================================
 
-module taa_slice (
+module taa_slice #(
+  localparam int SCAN_CHAINS = 13
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        col_valid,
@@ -32,9 +34,9 @@ module taa_slice (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        test_scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [7:0]  test_scan_in,
+  input  logic [SCAN_CHAINS-1:0] test_scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [7:0]  test_scan_out
+  output logic [SCAN_CHAINS-1:0] test_scan_out
 );
 
   localparam int CMD_QUEUE     = 8;

@@ -2,7 +2,12 @@
 // taa_top.sv : Batiste-TAA resolve engine top level
 // ===========================================================================
 
-module taa_top (
+module taa_top #(
+  localparam int SLICE_CHAINS  = 13,
+  localparam int REPROJ_CHAINS = 23,
+  localparam int OWN_CHAINS    = 17,
+  localparam int SCAN_CHAINS   = 4 * SLICE_CHAINS + REPROJ_CHAINS + OWN_CHAINS
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         pclk,
@@ -68,11 +73,11 @@ module taa_top (
   output logic         apb_irq,
   input  logic         test_mode,
   input  logic         test_scan_en,
-  // The top's own chains, bits 47:40, are stitched by the flow
+  // The top's own chains, bits 91:75, are stitched by the flow
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [47:0]  test_scan_in,
+  input  logic [SCAN_CHAINS-1:0] test_scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [47:0]  test_scan_out
+  output logic [SCAN_CHAINS-1:0] test_scan_out
 );
 
   // ---------------------------------------------------------------------------
@@ -616,7 +621,7 @@ module taa_top (
   // Resolve slices
   // ---------------------------------------------------------------------------
 
-  logic [7:0] slice_scan_out [4];
+  logic [SLICE_CHAINS-1:0] slice_scan_out [4];
   logic [3:0] slice_bist_done;
 
 
@@ -646,7 +651,7 @@ module taa_top (
     .bist_fail     (slice_fail[8:0]),
     .test_mode     (test_mode),
     .test_scan_en  (test_scan_en),
-    .test_scan_in  (test_scan_in[7:0]),
+    .test_scan_in  (test_scan_in[SLICE_CHAINS*0 +: SLICE_CHAINS]),
     .test_scan_out (slice_scan_out[0])
   );
 
@@ -676,7 +681,7 @@ module taa_top (
     .bist_fail     (slice_fail[17:9]),
     .test_mode     (test_mode),
     .test_scan_en  (test_scan_en),
-    .test_scan_in  (test_scan_in[15:8]),
+    .test_scan_in  (test_scan_in[SLICE_CHAINS*1 +: SLICE_CHAINS]),
     .test_scan_out (slice_scan_out[1])
   );
 
@@ -706,7 +711,7 @@ module taa_top (
     .bist_fail     (slice_fail[26:18]),
     .test_mode     (test_mode),
     .test_scan_en  (test_scan_en),
-    .test_scan_in  (test_scan_in[23:16]),
+    .test_scan_in  (test_scan_in[SLICE_CHAINS*2 +: SLICE_CHAINS]),
     .test_scan_out (slice_scan_out[2])
   );
 
@@ -736,7 +741,7 @@ module taa_top (
     .bist_fail     (slice_fail[35:27]),
     .test_mode     (test_mode),
     .test_scan_en  (test_scan_en),
-    .test_scan_in  (test_scan_in[31:24]),
+    .test_scan_in  (test_scan_in[SLICE_CHAINS*3 +: SLICE_CHAINS]),
     .test_scan_out (slice_scan_out[3])
   );
 
@@ -745,7 +750,7 @@ module taa_top (
   // ---------------------------------------------------------------------------
 
   logic       reproj_bist_done;
-  logic [7:0] reproj_scan_out;
+  logic [REPROJ_CHAINS-1:0] reproj_scan_out;
 
   taa_reproj u_reproj (
     .clk            (clk),
@@ -788,7 +793,7 @@ module taa_top (
     .bist_fail      (reproj_fail),
     .test_mode      (test_mode),
     .test_scan_en   (test_scan_en),
-    .test_scan_in   (test_scan_in[39:32]),
+    .test_scan_in   (test_scan_in[SLICE_CHAINS*4 +: REPROJ_CHAINS]),
     .test_scan_out  (reproj_scan_out)
   );
 
@@ -798,7 +803,7 @@ module taa_top (
   // Scan chains
   // ---------------------------------------------------------------------------
 
-  assign test_scan_out = {8'd0, reproj_scan_out, slice_scan_out[3], slice_scan_out[2],
+  assign test_scan_out = {{OWN_CHAINS{1'b0}}, reproj_scan_out, slice_scan_out[3], slice_scan_out[2],
                           slice_scan_out[1], slice_scan_out[0]};
 
 endmodule

@@ -377,6 +377,26 @@ module taa_top_fill (
   // Fill word senders
   // ---------------------------------------------------------------------------
 
+  // One-hot word select of a send position, all low for a beat sent as
+  // zeros. Word index bits, high to low, are pair, eye, beat of the pair
+  // and word.
+  function automatic logic [7:0] fill_pick(input int          slice,
+                                           // Eye and beat bits play no part, the read entry flag
+                                           // tracks the beat
+                                           /* verilator lint_off UNUSEDSIGNAL */
+                                           input logic [6:0]  word,
+                                           /* verilator lint_on UNUSEDSIGNAL */
+                                           input logic [3:0]  stripe,
+                                           input logic        last_s,
+                                           input logic        beat);
+    logic zero;
+    zero = ((slice == 0) && (stripe == 4'd0) && (word[6:4] == 3'd0))
+           || ((slice == 3) && last_s && (word[6:4] == 3'd7));
+    for (int index = 0; index < 8; index++) begin
+      fill_pick[index] = !zero && (beat == index[2]) && (word[1:0] == index[1:0]);
+    end
+  endfunction
+
   for (genvar s = 0; s < SLICES; s++) begin : g_send
     logic [6:0]  word;
     logic [11:0] y;
@@ -389,12 +409,15 @@ module taa_top_fill (
     logic [2:0]  credits;
     logic        zero_pair;
     logic        row_end;
+    logic        last_s_next;
+    logic [7:0]  pick_stay;
+    logic [7:0]  pick_step;
+    logic [7:0]  pick_start;
     logic [7:0]  word_pick;
     logic [63:0] stored_word;
 
-    // Word index bits, high to low, are pair, eye, beat of the pair and word
-    assign zero_pair   = ((s == 0) && (stripe == 4'd0) && (word[6:4] == 3'd0))
-                         || ((s == 3) && last_s && (word[6:4] == 3'd7));
+    // A beat sent as zeros selects no word
+    assign zero_pair   = (word_pick == 8'd0);
     // A returning credit is spent in the cycle it arrives, which takes one
     // cycle off the round trip through the fill link stage.
     assign send[s]     = row_ok && ((credits != 3'd0) || fill_credit[s])
@@ -402,12 +425,29 @@ module taa_top_fill (
     assign send_pop[s] = send[s] && !zero_pair && (word[1:0] == 2'd3);
     assign row_end     = send[s] && (word == 7'd127);
 
-    // One-hot word select, all low for a zero beat
+    // The word select is registered from the next word, stripe and read
+    // entry. The fill data registers sit by the slices, and the wire to them
+    // leaves no time for the decode.
+    assign last_s_next = (stripe == stripes_m1);
+    assign pick_stay   = fill_pick(s, word, stripe, last_s_next, beat_rd[s]);
+    assign pick_step   = fill_pick(s, word + 7'd1, ((word == 7'd127) && last_y) ? stripe + 4'd1 : stripe,
+                                   last_s_next, beat_rd[s] ^ (!zero_pair && (word[1:0] == 2'd3)));
+    assign pick_start  = fill_pick(s, 7'd0, 4'd0, last_s_next, beat_rd[s] ^ send_pop[s]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        word_pick <= fill_pick(s, 7'd0, 4'd0, 1'b0, 1'b0);
+      end else if (frame_start) begin
+        word_pick <= pick_start;
+      end else if (send[s]) begin
+        word_pick <= pick_step;
+      end else begin
+        word_pick <= pick_stay;
+      end
+    end
+
     always_comb begin
       stored_word = 64'd0;
-      for (int index = 0; index < 8; index++) begin
-        word_pick[index] = !zero_pair && (beat_rd[s] == index[2]) && (word[1:0] == index[1:0]);
-      end
       for (int index = 0; index < 4; index++) begin
         stored_word = stored_word | ({64{word_pick[index]}} & g_buffer[s].g_entry[0].data[64*index +: 64])
                                   | ({64{word_pick[index+4]}} & g_buffer[s].g_entry[1].data[64*index +: 64]);

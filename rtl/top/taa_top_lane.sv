@@ -40,8 +40,9 @@ module taa_top_lane (
   state_t       state;
   logic [130:0] entry0;
   logic [130:0] entry1;
-  logic [1:0]   count;
+  logic [1:0]   filled;
   logic         pop;
+  logic [1:0]   remaining;
   logic [1:0]   count_left;
   logic         drop;
   logic         send;
@@ -66,29 +67,33 @@ module taa_top_lane (
   // Two entries behind a registered ready. The transfer on the links is
   // entry0 itself, marked by dm_valid and removed at the end of that cycle.
   // The data inputs load whichever entry is free whether or not a transfer
-  // is offered, so the late lane valid only reaches the count.
-  assign pop        = dm_valid || drop;
-  assign count_left = count - {1'b0, pop};
+  // is offered, so the late lane valid only reaches the fill flags.
+  // filled[0] marks one entry or more and filled[1] both, and remaining
+  // holds the same after this cycle's pop.
+  assign pop          = dm_valid || drop;
+  assign remaining[0] = pop ? filled[1] : filled[0];
+  assign remaining[1] = !pop && filled[1];
+  assign count_left   = {remaining[1], remaining[0] && !remaining[1]};
 
-  assign next_valid = (count > {1'b0, dm_valid});
+  assign next_valid = dm_valid ? filled[1] : filled[0];
   assign next_sof   = dm_valid ? entry1[128] : entry0[128];
 
   taa_clock_gate u_entry0_gate (
     .clk         (clk),
-    .enable      ((count_left == 2'd0) || (pop && (count == 2'd2))),
+    .enable      (!remaining[0] || (pop && filled[1])),
     .test_enable (test_scan_en),
     .gclk        (entry0_clk)
   );
 
   taa_clock_gate u_entry1_gate (
     .clk         (clk),
-    .enable      (count_left == 2'd1),
+    .enable      (remaining[0] && !remaining[1]),
     .test_enable (test_scan_en),
     .gclk        (entry1_clk)
   );
 
   always_ff @(posedge entry0_clk) begin
-    entry0 <= (count == 2'd2) ? entry1 : {lane_frame, lane_sof, lane_data};
+    entry0 <= filled[1] ? entry1 : {lane_frame, lane_sof, lane_data};
   end
 
   always_ff @(posedge entry1_clk) begin
@@ -97,12 +102,14 @@ module taa_top_lane (
 
   // Ready assumes a transfer in every cycle it is high. A transfer sent now
   // leaves at the end of the next cycle and makes room for that cycle's.
+  // The lane valid arrives late from the pins, so it only selects between
+  // the two next values of each fill flag.
   always_ff @(posedge clk) begin
     if (rst) begin
-      count      <= 2'd0;
+      filled     <= 2'd0;
       lane_ready <= 1'b0;
     end else begin
-      count      <= count_left + {1'b0, lane_valid && lane_ready};
+      filled     <= (lane_valid && lane_ready) ? {remaining[0], 1'b1} : remaining;
       lane_ready <= ({1'b0, count_left} + {2'd0, lane_ready} - {2'd0, send}) < 3'd2;
     end
   end

@@ -102,7 +102,9 @@ module taa_top_result (
       end
     end
 
-    // pending marks a complete beat that has not yet been written out.
+    // pending marks a complete beat that has not yet been written out. It
+    // clears from the registered written flags, a cycle after the load, so
+    // the AXI ready inputs stay off the pack logic.
     always_ff @(posedge clk) begin
       if (rst) begin
         position    <= 5'd0;
@@ -134,7 +136,7 @@ module taa_top_result (
         for (int beat = 0; beat < 4; beat++) begin
           if (result_valid[s] && (position[3:1] == 3'd7) && ({position[4], position[0]} == 2'(beat))) begin
             pending[beat] <= 1'b1;
-          end else if (load_beat[4*s + beat]) begin
+          end else if (written_beat[4*s + beat]) begin
             pending[beat] <= 1'b0;
           end
         end
@@ -234,8 +236,9 @@ module taa_top_result (
 
   // Three stages: take picks a slice's next beat into chosen, the operand
   // stage selects the base of its eye and its row and column offset, and
-  // the address stage adds them. load then sends the beat to the write
-  // channels, at most one a cycle.
+  // the address stage adds them into a queue of two. load then sends the
+  // beat at the head of the queue to the write channels, at most one a
+  // cycle.
   logic        chosen_valid;
   logic [3:0]  chosen_slice;
   logic        chosen_half;
@@ -244,16 +247,20 @@ module taa_top_result (
   logic [15:0] operand_beat;
   logic [25:0] operand_base;
   logic [26:0] operand_offset;
-  logic        address_valid;
-  logic [15:0] address_beat;
-  logic [26:0] address;
+  logic [1:0]  queue_count;
+  logic [1:0]  queue_count_next;
+  logic        queue_write;
+  logic        queue_read;
+  logic [15:0] head_beat;
+  logic [26:0] head_address;
   logic        operand_move;
   logic        address_move;
   logic        take;
   logic [1:0]  round;
   logic [7:0]  outstanding;
+  logic [7:0]  outstanding_next;
+  logic        write_armed;
   logic        b_taken;
-  logic        writes_free;
 
   always_comb begin
     logic       found;
@@ -272,26 +279,33 @@ module taa_top_result (
     end
   end
 
-  // The write registers reload in the cycle their beat is taken. The ready
-  // inputs reach only the write clock gate, the valid flags and the stage
-  // gates. take is decided from registers alone, so it needs a hole in the
-  // stages or empty write registers, which guarantee a load. outstanding
-  // counts a write a cycle after its load, which the limit allows for.
-  assign writes_free  = !axi_awvalid && !axi_wvalid && (outstanding != MAX_OUTSTANDING);
-  assign load         = address_valid && (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready)
-                        && (outstanding != MAX_OUTSTANDING);
-  assign address_move = operand_valid && (!address_valid || load);
+  // The AXI ready inputs arrive late, so they reach only the write clock
+  // gate, the valid flags, the queue head and the written flags. The stages
+  // before the queue move on registered state alone: the queue takes a beat
+  // whenever it holds fewer than two, and take needs a hole in the stages.
+  assign load         = write_armed && (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready);
+  assign address_move = operand_valid && (queue_count != 2'd2);
   assign operand_move = chosen_valid && (!operand_valid || address_move);
-  assign take         = (!chosen_valid || !operand_valid || !address_valid || writes_free)
-                        && (|ready_slice);
+  assign take         = (!chosen_valid || !operand_valid || (queue_count != 2'd2)) && (|ready_slice);
 
-  assign load_beat = load ? address_beat : 16'd0;
+  assign head_beat    = queue_read ? g_queue[1].beat : g_queue[0].beat;
+  assign head_address = queue_read ? g_queue[1].address : g_queue[0].address;
+  assign load_beat    = load ? head_beat : 16'd0;
+
+  // A write may be loaded when the queue holds a beat and the write limit
+  // allows it. outstanding counts a write a cycle after its load, which
+  // the limit allows for.
+  assign queue_count_next = queue_count + {1'b0, address_move} - {1'b0, load};
+  assign outstanding_next = outstanding + {7'd0, |written_beat} - {7'd0, b_taken};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       chosen_valid  <= 1'b0;
       operand_valid <= 1'b0;
-      address_valid <= 1'b0;
+      queue_count   <= 2'd0;
+      queue_write   <= 1'b0;
+      queue_read    <= 1'b0;
+      write_armed   <= 1'b0;
       round         <= 2'd0;
       written_beat  <= 16'd0;
     end else begin
@@ -310,11 +324,10 @@ module taa_top_result (
       end else if (address_move) begin
         operand_valid <= 1'b0;
       end
-      if (address_move) begin
-        address_valid <= 1'b1;
-      end else if (load) begin
-        address_valid <= 1'b0;
-      end
+      queue_count  <= queue_count_next;
+      queue_write  <= queue_write ^ address_move;
+      queue_read   <= queue_read ^ load;
+      write_armed  <= (queue_count_next != 2'd0) && (outstanding_next != MAX_OUTSTANDING);
       written_beat <= load_beat;
     end
   end
@@ -331,23 +344,15 @@ module taa_top_result (
     end
   end
 
-  // The operand and address stages are clocked only when they take a beat,
-  // which keeps the late ready inputs off their data inputs.
+  // The operand stage and the queue entries are clocked only when they
+  // take a beat.
   logic operand_clk;
-  logic address_clk;
 
   taa_clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (operand_move),
     .test_enable (test_scan_en),
     .gclk        (operand_clk)
-  );
-
-  taa_clock_gate u_address_gate (
-    .clk         (clk),
-    .enable      (address_move),
-    .test_enable (test_scan_en),
-    .gclk        (address_clk)
   );
 
   always_ff @(posedge operand_clk) begin
@@ -361,9 +366,22 @@ module taa_top_result (
     end
   end
 
-  always_ff @(posedge address_clk) begin
-    address_beat <= operand_beat;
-    address      <= {operand_base, 1'b0} + operand_offset;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_queue
+    logic        entry_clk;
+    logic [15:0] beat;
+    logic [26:0] address;
+
+    taa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (address_move && (queue_write == 1'(entry))),
+      .test_enable (test_scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      beat    <= operand_beat;
+      address <= {operand_base, 1'b0} + operand_offset;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -376,7 +394,7 @@ module taa_top_result (
   always_comb begin
     beat_out = 256'd0;
     for (int k = 0; k < 16; k++) begin
-      beat_out = beat_out | ({256{address_beat[k]}} & beat_data[k / 4][k % 4]);
+      beat_out = beat_out | ({256{head_beat[k]}} & beat_data[k / 4][k % 4]);
     end
   end
 
@@ -388,7 +406,7 @@ module taa_top_result (
   );
 
   always_ff @(posedge write_clk) begin
-    axi_awaddr <= {address, 5'd0};
+    axi_awaddr <= {head_address, 5'd0};
     axi_wdata  <= beat_out;
   end
 
@@ -404,7 +422,7 @@ module taa_top_result (
       axi_wvalid  <= load || (axi_wvalid && !axi_wready);
       axi_bready  <= 1'b1;
       b_taken     <= axi_bvalid && axi_bready;
-      outstanding <= outstanding + {7'd0, |written_beat} - {7'd0, b_taken};
+      outstanding <= outstanding_next;
     end
   end
 
@@ -422,7 +440,7 @@ module taa_top_result (
       writes_done <= 1'b0;
       drained     <= 1'b0;
     end else begin
-      results_in  <= (&slice_done) && (&slice_idle) && !chosen_valid && !operand_valid && !address_valid;
+      results_in  <= (&slice_done) && (&slice_idle) && !chosen_valid && !operand_valid && (queue_count == 2'd0);
       writes_done <= !axi_awvalid && !axi_wvalid && (written_beat == 16'd0)
                      && (outstanding == 8'd0) && !b_taken;
       drained     <= results_in && writes_done;
