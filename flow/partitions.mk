@@ -7,7 +7,8 @@ PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 PARTITION_OPENROAD := openroad -threads 4 -exit -no_init
 PYTHON_EXE         ?= python3
 
-.PHONY: $(foreach level,$(PARTITIONS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level))
+.PHONY: $(foreach level,$(PARTITIONS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
+    cts-$(level) route-$(level) final-$(level) views-$(level))
 .PHONY: partition-force
 
 # -----------------------------------------------------------------------------
@@ -57,14 +58,36 @@ $(call partition_step,$(1),2_1_floorplan,floorplan,synth,flow/$(1)/settings.tcl)
 $(call partition_step,$(1),2_2_pins,pins,2_1_floorplan,flow/$(1)/settings.tcl)
 $(call partition_step,$(1),2_3_pdn,pdn,2_2_pins,flow/$(1)/settings.tcl)
 $(call partition_step,$(1),2_4_scan,scan_swap,2_3_pdn,flow/$(1)/settings.tcl)
-$(call partition_step,$(1),3_place,place,2_4_scan,flow/$(1)/settings.tcl flow/sdc/$(1).sdc)
+$(call partition_step,$(1),3_place,place,2_4_scan,flow/$(1)/settings.tcl flow/sdc/$(1).sdc flow/scripts/libraries.tcl)
+$(call partition_step,$(1),3_3_stitch,stitch,3_place,flow/$(1)/settings.tcl)
+$(call partition_step,$(1),4_cts,cts,3_3_stitch,flow/$(1)/settings.tcl flow/sdc/$(1).sdc flow/scripts/libraries.tcl)
+$(call partition_step,$(1),5_1_grt,grt,4_cts,flow/$(1)/settings.tcl flow/sdc/$(1).sdc flow/scripts/libraries.tcl)
+$(call partition_step,$(1),5_2_route,drt,5_1_grt,flow/$(1)/settings.tcl)
+$(call partition_step,$(1),final,finish,5_2_route,flow/$(1)/settings.tcl flow/sdc/$(1).sdc flow/scripts/libraries.tcl)
+
+# Layout stream and the top's views of the partition, one corner a session
+$$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.odb flow/scripts/gds.sh
+	bash flow/scripts/gds.sh $(1) > $$($(1)_BUILD)/logs/gds.log 2>&1 || { tail -20 $$($(1)_BUILD)/logs/gds.log; exit 1; }
+
+$$($(1)_BUILD)/views/views.stamp: $$($(1)_BUILD)/final.stamp flow/scripts/views.tcl partition-force
+	$$(call partition_stamp,$$@,$$($(1)_BUILD)/final.stamp,flow/scripts/views.tcl,)
+
+$$($(1)_BUILD)/views/$(1).lef: $$($(1)_BUILD)/views/views.stamp | $$($(1)_BUILD)/final.odb
+	for corner in slow typical fast; do \
+	    TAA_LEVEL=$(1) TAA_CORNER=$$$$corner $(PARTITION_OPENROAD) flow/scripts/views.tcl \
+	        > $$($(1)_BUILD)/logs/views_$$$$corner.log 2>&1 || exit 1; \
+	done
 
 synth-$(1):     $$($(1)_BUILD)/orfs/results/1_synth.odb
 floorplan-$(1): $$($(1)_BUILD)/2_4_scan.odb
 place-$(1):     $$($(1)_BUILD)/3_place.odb
+cts-$(1):       $$($(1)_BUILD)/4_cts.odb
+route-$(1):     $$($(1)_BUILD)/5_2_route.odb
+final-$(1):     $$($(1)_BUILD)/final.gds
+views-$(1):     $$($(1)_BUILD)/views/$(1).lef
 
-picture-$(1): place-$(1)
-	$(PYTHON_EXE) flow/scripts/picture.py $$($(1)_BUILD)/3_place.def runs/$(1)_place.png
+picture-$(1): final-$(1)
+	$(PYTHON_EXE) flow/scripts/picture.py $$($(1)_BUILD)/final.def runs/$(1).png
 
 endef
 

@@ -37,7 +37,7 @@ define top_stage
 	fi
 endef
 
-.PHONY: synth-taa_top floorplan-taa_top place-taa_top picture-taa_top views-taa_slice views-taa_reproj
+.PHONY: synth-taa_top floorplan-taa_top place-taa_top cts-taa_top route-taa_top final-taa_top picture-taa_top
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -51,48 +51,63 @@ synth-taa_top:
 	    $(TOP_ORFS) do-yosys-canonicalize do-yosys > $(TOP_BUILD)/synth.log 2>&1)
 
 # -----------------------------------------------------------------------------
-# Partition views
-# -----------------------------------------------------------------------------
-
-# Abstract and Liberty of each partition from its placed database, one
-# corner to a session
-define top_views
-views-$(1): place-$(1)
-	$$(call top_stage,build/$(1)/views/views.stamp,build/$(1)/3_place.odb flow/scripts/top_views.tcl, \
-	    mkdir -p build/$(1)/views && \
-	    for corner in slow typical fast; do \
-	        TAA_LEVEL=$(1) TAA_CORNER=$$$$corner $$(TOP_OPENROAD) flow/scripts/top_views.tcl \
-	            > build/$(1)/views/$$$$corner.log 2>&1 || exit 1; \
-	    done)
-endef
-$(foreach level,taa_slice taa_reproj,$(eval $(call top_views,$(level))))
-
-# -----------------------------------------------------------------------------
 # Floorplan, pins and power grid
 # -----------------------------------------------------------------------------
 
-TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.stamp build/taa_slice/views/views.stamp \
-    build/taa_reproj/views/views.stamp flow/taa_top/settings.tcl \
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.stamp build/taa_slice/views/taa_slice.lef \
+    build/taa_reproj/views/taa_reproj.lef flow/taa_top/settings.tcl \
     flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
 
 floorplan-taa_top: synth-taa_top views-taa_slice views-taa_reproj
 	$(call top_stage,$(TOP_BUILD)/floorplan.stamp,$(TOP_FLOORPLAN_INPUTS), \
 	    $(TOP_OPENROAD) flow/scripts/top_floorplan.tcl > $(TOP_BUILD)/2_1_floorplan.log 2>&1 && \
 	    $(TOP_OPENROAD) flow/scripts/top_pins.tcl > $(TOP_BUILD)/2_2_pins.log 2>&1 && \
-	    $(TOP_OPENROAD) flow/scripts/top_pdn.tcl > $(TOP_BUILD)/2_3_pdn.log 2>&1)
+	    $(TOP_OPENROAD) flow/scripts/top_pdn.tcl > $(TOP_BUILD)/2_3_pdn.log 2>&1 && \
+	    TAA_LEVEL=taa_top $(TOP_OPENROAD) flow/scripts/scan_swap.tcl > $(TOP_BUILD)/2_4_scan.log 2>&1)
 
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 
-TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.stamp flow/scripts/top_place.tcl \
-    flow/sdc/taa_top.sdc
+TOP_VIEWS = $(foreach level,taa_slice taa_reproj,$(foreach corner,slow fast, \
+    build/$(level)/views/$(level)_$(corner).lib))
+
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.stamp flow/scripts/place.tcl \
+    flow/scripts/libraries.tcl flow/sdc/taa_top.sdc $(TOP_VIEWS)
 
 place-taa_top: floorplan-taa_top
 	$(call top_stage,$(TOP_BUILD)/place.stamp,$(TOP_PLACE_INPUTS), \
-	    $(TOP_OPENROAD) flow/scripts/top_place.tcl > $(TOP_BUILD)/3_place.log 2>&1 && \
+	    TAA_LEVEL=taa_top $(TOP_OPENROAD) flow/scripts/place.tcl > $(TOP_BUILD)/3_place.log 2>&1 && \
 	    TAA_LEVEL=taa_top $(TOP_OPENROAD) scripts/check_floorplan.tcl \
 	        > $(TOP_BUILD)/check_floorplan.log 2>&1)
 
-picture-taa_top: place-taa_top
-	$(PYTHON) flow/scripts/picture.py $(TOP_BUILD)/3_place.def runs/taa_top_place.png top
+# -----------------------------------------------------------------------------
+# Scan chains, clock tree, routing and layout
+# -----------------------------------------------------------------------------
+
+# The partitions' own stage scripts serve the top, with its settings
+TOP_STAGE = TAA_LEVEL=taa_top TAA_MODE=func $(TOP_OPENROAD)
+
+cts-taa_top: place-taa_top
+	$(call top_stage,$(TOP_BUILD)/cts.stamp,$(TOP_BUILD)/place.stamp flow/scripts/stitch.tcl \
+	    flow/scripts/cts.tcl flow/taa_top/settings.tcl, \
+	    $(TOP_STAGE) flow/scripts/stitch.tcl > $(TOP_BUILD)/3_3_stitch.log 2>&1 && \
+	    $(TOP_STAGE) flow/scripts/cts.tcl > $(TOP_BUILD)/4_cts.log 2>&1)
+
+route-taa_top: cts-taa_top
+	$(call top_stage,$(TOP_BUILD)/route.stamp,$(TOP_BUILD)/cts.stamp flow/scripts/grt.tcl \
+	    flow/scripts/drt.tcl, \
+	    $(TOP_STAGE) flow/scripts/grt.tcl > $(TOP_BUILD)/5_1_grt.log 2>&1 && \
+	    $(TOP_STAGE) flow/scripts/drt.tcl > $(TOP_BUILD)/5_2_route.log 2>&1)
+
+final-taa_top: route-taa_top final-taa_slice final-taa_reproj
+	$(call top_stage,$(TOP_BUILD)/final.stamp,$(TOP_BUILD)/route.stamp flow/scripts/finish.tcl \
+	    flow/scripts/gds.sh build/taa_slice/final.gds build/taa_reproj/final.gds, \
+	    $(TOP_STAGE) flow/scripts/finish.tcl > $(TOP_BUILD)/final.log 2>&1 && \
+	    bash flow/scripts/gds.sh taa_top \
+	        build/taa_slice/views/taa_slice.lef build/taa_slice/final.gds \
+	        build/taa_reproj/views/taa_reproj.lef build/taa_reproj/final.gds \
+	        > $(TOP_BUILD)/gds.log 2>&1)
+
+picture-taa_top: final-taa_top
+	$(PYTHON) flow/scripts/picture.py $(TOP_BUILD)/final.def runs/taa_top.png top

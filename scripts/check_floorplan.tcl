@@ -144,9 +144,18 @@ if {[dict get $rule partition]} {
     if {$free <= 0 || $cell_area == 0} {
         item ERROR utilization "no placeable area or no cells"
     } else {
-        set percent [expr {100.0 * $cell_area / $free}]
-        set verdict [expr {abs($percent - 52.0) <= 3.0 ? "PASS" : "FAIL"}]
-        item $verdict utilization [format "%.1f%% of core less macros (target 52 +-3)" $percent]
+        # The target holds for the finished layout. Before the clock tree,
+        # hold buffers and repair, a placed level may sit up to 10 points
+        # lower, which the partition budgets document allows for.
+        set percent  [expr {100.0 * $cell_area / $free}]
+        set finished [expr {[llength [lsearch -all -inline -glob [lmap inst $cells {[$inst getMaster] getName}] FILLER*]] > 0}]
+        if {$finished} {
+            set verdict [expr {abs($percent - 52.0) <= 3.0 ? "PASS" : "FAIL"}]
+            item $verdict utilization [format "%.1f%% of core less macros, finished (target 52 +-3)" $percent]
+        } else {
+            set verdict [expr {$percent >= 42.0 && $percent <= 55.0 ? "PASS" : "FAIL"}]
+            item $verdict utilization [format "%.1f%% of core less macros, placed (42 to 55 before the tree, 52 +-3 finished)" $percent]
+        }
     }
 } else {
     item N/A utilization "no target at the top level"

@@ -1,5 +1,5 @@
 # ===========================================================================
-# place.tcl : timing-driven placement and repair
+# place.tcl : timing-driven placement and repair of any level
 # ===========================================================================
 
 set level $::env(TAA_LEVEL)
@@ -7,21 +7,8 @@ set build build/$level
 source flow/$level/settings.tcl
 set_thread_count $threads
 
-# Slow and fast corners. fakeram has one typical view, read in both.
-set platform $::env(FLOW_HOME)/platforms/asap7
-suppress_message STA 1212
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
-    foreach flavour {L R SL} {
-        foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                       OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib
-                       SIMPLE_%sVT_%s_nldm_211120.lib.gz} {
-            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $process]
-        }
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-    read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
-}
+set corners {slow fast}
+source flow/scripts/libraries.tcl
 
 read_db $build/2_4_scan.odb
 read_sdc flow/sdc/$level.sdc
@@ -50,7 +37,10 @@ repair_tie_fanout [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 # case analysis, which hides their fanout from port buffering and repair, so
 # both are freed until electrical repair is done and the SDC is read again.
 unset_case_analysis [get_ports test_scan_en]
-unset_case_analysis [get_pins {u_mbist/running*/QN}]
+set collar_select [get_pins -quiet {u_mbist/running*/QN}]
+if {[llength $collar_select] > 0} {
+    unset_case_analysis $collar_select
+}
 buffer_ports
 
 # Global placement

@@ -23,6 +23,11 @@ if {$scan_enable eq "NULL"} {
 set swapped 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    # Reset synchronizers keep their asynchronous flops, which have no scan
+    # twin, and stay out of the chains.
+    if {[string match DFFASRHQN* $master]} {
+        continue
+    }
     if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive flavour]} {
         if {[regexp {^(DFF|ASYNC|SDF|DHL|DLL)} $master]} {
             error "no scan swap for $master ([$inst getName])"

@@ -1,5 +1,5 @@
 # ===========================================================================
-# top_views.tcl : partition abstract and timing view, one corner
+# views.tcl : partition abstract and timing view, one corner
 # ===========================================================================
 
 set level  $::env(TAA_LEVEL)
@@ -9,22 +9,21 @@ set views  $build/views
 file mkdir $views
 set_thread_count 4
 
-set process [dict get {slow SS typical TT fast FF} $corner]
-set platform $::env(FLOW_HOME)/platforms/asap7
-
-# One corner in the session, so that each view keeps its own delays
-suppress_message STA 1212
-foreach flavour {L R SL} {
-    foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
-                   OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib
-                   SIMPLE_%sVT_%s_nldm_211120.lib.gz} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $process]
-    }
+# One corner in the session, so that each view keeps its own delays. The
+# placed database stands in until the partition is routed, so that the top
+# can be floorplanned early.
+set stage final
+if {[info exists ::env(TAA_VIEW_STAGE)]} {
+    set stage $::env(TAA_VIEW_STAGE)
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+set corners [list $corner]
+source flow/scripts/libraries.tcl
 
-read_db $build/3_place.odb
+if {$stage eq "final"} {
+    read_db $build/final.odb
+} else {
+    read_db $build/3_place.odb
+}
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
@@ -36,7 +35,12 @@ set block [ord::get_db_block]
 # otherwise count into every arc.
 create_clock -name clk -period 888 [get_ports clk]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+    set_propagated_clock [all_clocks]
+    read_spef $build/final.spef
+} else {
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 
@@ -44,9 +48,8 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 # Abstract
 # ---------------------------------------------------------------------------
 
-# Before routing only the grid and the macros occupy the partition's
-# layers, so every layer up to M6 is blocked over the whole outline, as
-# the routed partition will be.
+# Every layer up to M6 is blocked over the whole outline, since the
+# partition's own routing fills them. The top crosses it on M7 only.
 if {$corner eq "slow"} {
     set die [$block getDieArea]
     foreach layer [[$db getTech] getLayers] {

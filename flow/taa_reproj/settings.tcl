@@ -3,6 +3,7 @@
 # ===========================================================================
 
 set threads 4
+set route_threads 6
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -12,7 +13,7 @@ set threads 4
 # logic channel between the pin edges of each pair. The outline and channels
 # are derived in the partition budgets document.
 set macro_width    16.720
-set channel_width  {65.407 65.407 65.407 65.407}
+set channel_width  {63.004 63.004 63.004 63.004}
 set core_height    84.240
 set core_width     [expr {8 * $macro_width + [tcl::mathop::+ {*}$channel_width]}]
 
@@ -67,3 +68,13 @@ lappend pin_groups \
     [list north [expr {[lindex $channel_start 2] + 2.0}] \
                 [expr {[lindex $channel_start 2] + [lindex $channel_width 2] - 2.0}] \
         {bist_start bist_done bist_fail test_mode test_scan_en test_scan_in test_scan_out}]
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Signals and the tree stay below M7, which belongs to the top. M2 loses
+# most to pin access and the rails' vias.
+set signal_layers     M2-M6
+set clock_layers      M4-M6
+set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20}

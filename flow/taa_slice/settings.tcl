@@ -3,6 +3,7 @@
 # ===========================================================================
 
 set threads 4
+set route_threads 6
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -12,7 +13,7 @@ set threads 4
 # pin edges of each pair. The outline and channels are derived in the
 # partition budgets document.
 set macro_width    16.720
-set channel_width  {65.083 65.083}
+set channel_width  {59.008 59.008}
 set core_height    126.090
 set core_width     [expr {4 * $macro_width + [lindex $channel_width 0] + [lindex $channel_width 1]}]
 
@@ -63,3 +64,13 @@ set pin_groups [list \
                             frame_start rst clk result_valid result_data result_credit stall_fill}] \
     [list north {*}$span_b {fill_valid fill_data fill_credit bist_start bist_done bist_fail
                             test_mode test_scan_en test_scan_in test_scan_out}]]
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# Signals and the tree stay below M7, which belongs to the top. M2 loses
+# most to pin access and the rails' vias.
+set signal_layers     M2-M6
+set clock_layers      M4-M6
+set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20}

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 set threads 4
+set route_threads 6
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -93,3 +94,11 @@ set cell_lefs [list \
 
 # Partition views, written from each partition's own database
 set block_levels {taa_slice taa_reproj}
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+# M7 alone crosses the partitions, so it carries the long links and gets
+# the least adjustment.
+set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.10}

@@ -1,0 +1,25 @@
+# ===========================================================================
+# drt.tcl : detailed routing
+# ===========================================================================
+
+set level $::env(TAA_LEVEL)
+set build build/$level
+source flow/$level/settings.tcl
+set_thread_count $route_threads
+file mkdir $build/reports
+
+read_db $build/5_1_grt.odb
+
+set route_args [list -output_drc $build/reports/5_2_route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer [lindex [split $signal_layers -] 1] \
+    -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+
+# Diodes for what detailed routing left over, each round routed again
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $build/reports/5_2_antennas.rpt
+
+write_db $build/5_2_route.odb

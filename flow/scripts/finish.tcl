@@ -1,0 +1,54 @@
+# ===========================================================================
+# finish.tcl : fill, extraction, final database and netlist
+# ===========================================================================
+
+set level $::env(TAA_LEVEL)
+set build build/$level
+source flow/$level/settings.tcl
+set_thread_count $threads
+file mkdir $build/reports
+
+set corners {slow fast}
+source flow/scripts/libraries.tcl
+
+read_db $build/5_2_route.odb
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+
+# Decaps first, then plain fillers in what is left
+filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
+                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_power.v
+
+# ---------------------------------------------------------------------------
+# Extraction and timing
+# ---------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+
+set ::clock_tree_built 1
+read_sdc flow/sdc/$level.sdc
+set_propagated_clock [all_clocks]
+foreach corner $corners {
+    read_spef -corner $corner $build/final.spef
+}
+
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner slow -fields {fanout capacitance slew}
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area

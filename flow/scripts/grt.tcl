@@ -1,0 +1,83 @@
+# ===========================================================================
+# grt.tcl : global routing, repair and antenna diodes
+# ===========================================================================
+
+set level $::env(TAA_LEVEL)
+set build build/$level
+source flow/$level/settings.tcl
+set_thread_count $threads
+file mkdir $build/reports
+
+set corners {slow fast}
+source flow/scripts/libraries.tcl
+
+# The partitions' collar select is held by the SDC in func mode. The top
+# has none of its own.
+proc free_collar_select {} {
+    set pins [get_pins -quiet {u_mbist/running*/QN}]
+    if {[llength $pins] > 0} {
+        unset_case_analysis $pins
+    }
+}
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc flow/sdc/$level.sdc
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+free_collar_select
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
+
+# ---------------------------------------------------------------------------
+# Global route
+# ---------------------------------------------------------------------------
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $build/reports/5_1_congestion.rpt
+
+# ---------------------------------------------------------------------------
+# Repair on routed wires
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+unset_case_analysis [get_ports {test_scan_en test_mode}]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+read_sdc flow/sdc/$level.sdc
+set_propagated_clock [all_clocks]
+free_collar_select
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+
+# ---------------------------------------------------------------------------
+# Antennas
+# ---------------------------------------------------------------------------
+
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+
+write_db $build/5_1_grt.odb
+
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -corner slow -fields {fanout capacitance slew}
+report_check_types -max_slew -max_capacitance -max_fanout

@@ -1,0 +1,316 @@
+# ===========================================================================
+# stitch.tcl : scan chains stitched by location
+# ===========================================================================
+
+set level $::env(TAA_LEVEL)
+set build build/$level
+source flow/$level/settings.tcl
+set_thread_count $threads
+
+read_db $build/3_place.odb
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Own chain ports
+# ---------------------------------------------------------------------------
+
+# A scan input bit that reaches no pin, and a scan output bit driven only
+# by a tie cell or its port buffer, belong to this level's own chains. At
+# the top the other bits are wired through to the partitions.
+proc port_bits {pattern} {
+    set bits {}
+    foreach bterm [$::block getBTerms] {
+        if {[regexp "^${pattern}\\\[(\\d+)\\\]$" [$bterm getName] -> index]} {
+            lappend bits [list $index $bterm]
+        }
+    }
+    return [lmap entry [lsort -integer -index 0 $bits] {lindex $entry 1}]
+}
+
+proc tied_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            if {[string match TIE* [$master getName]]} {
+                return [$iterm getInst]
+            }
+            if {[string match BUF* [$master getName]]} {
+                set input [[$iterm getInst] findITerm A]
+                return [tied_driver [$input getNet]]
+            }
+        }
+    }
+    return ""
+}
+
+set scan_inputs {}
+foreach bterm [port_bits test_scan_in] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+        lappend scan_inputs $bterm
+    }
+}
+set scan_outputs {}
+foreach bterm [port_bits test_scan_out] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [tied_driver $net] ne ""} {
+        lappend scan_outputs $bterm
+    }
+}
+if {[llength $scan_inputs] != [llength $scan_outputs] || [llength $scan_inputs] == 0} {
+    error "own scan ports do not pair up: [llength $scan_inputs] inputs, [llength $scan_outputs] outputs"
+}
+set chain_count [llength $scan_inputs]
+
+# ---------------------------------------------------------------------------
+# Scan flops by clock domain
+# ---------------------------------------------------------------------------
+
+# The clock root of a flop is found through clock gates and buffers
+proc clock_root {net} {
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        foreach pin {CLK A} {
+            set input [$inst findITerm $pin]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                return [clock_root [$input getNet]]
+            }
+        }
+    }
+    return ""
+}
+
+# First stages of synchronizers may sit inside a chain, never at its end
+set domains [dict create]
+set first_stages {}
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {$root eq ""} {
+        error "no clock root found for [$inst getName]"
+    }
+    dict lappend domains $root $inst
+    if {[regexp {\.meta} [$inst getName]]} {
+        lappend first_stages $inst
+    }
+}
+
+# Chains go to the domains in proportion to their flops, one at least
+set total 0
+dict for {root flops} $domains {
+    incr total [llength $flops]
+}
+set shares [dict create]
+set given 0
+foreach root [lsort [dict keys $domains]] {
+    set count [llength [dict get $domains $root]]
+    set share [expr {max(1, int(round(double($chain_count) * $count / $total)))}]
+    dict set shares $root $share
+    incr given $share
+}
+set largest [lindex [lsort -decreasing -command {apply {{a b} {
+    expr {[llength [dict get $::domains $a]] - [llength [dict get $::domains $b]]}}}} [dict keys $domains]] 0]
+dict incr shares $largest [expr {$chain_count - $given}]
+
+# ---------------------------------------------------------------------------
+# Order by location
+# ---------------------------------------------------------------------------
+
+# Flops are cut into strips across the longer side of the core, with equal
+# counts, and each strip is walked as a snake in lanes 5 um wide, so a
+# chain stays in one strip.
+set core  [$block getCoreArea]
+set wide  [expr {[$core dx] >= [$core dy]}]
+set lane  [expr {5.0 * [$block getDbUnitsPerMicron]}]
+
+proc location {inst} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    return [expr {$::wide ? [list $x $y] : [list $y $x]}]
+}
+
+set chains {}
+foreach root [lsort [dict keys $domains]] {
+    set flops [lmap inst [dict get $domains $root] {concat [location $inst] [list $inst]}]
+    set flops [lsort -integer -index 0 $flops]
+    set share [dict get $shares $root]
+    set size  [llength $flops]
+    for {set strip 0} {$strip < $share} {incr strip} {
+        set first [expr {$strip * $size / $share}]
+        set last  [expr {($strip + 1) * $size / $share - 1}]
+        set keyed {}
+        foreach entry [lrange $flops $first $last] {
+            lassign $entry along across inst
+            set band [expr {int($along / $lane)}]
+            set key  [expr {$band % 2 ? -$across : $across}]
+            lappend keyed [list $band $key $inst]
+        }
+        # lsort is stable, so the second sort keeps the order inside a lane
+        set keyed   [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+        set ordered [lmap entry $keyed {lindex $entry 2}]
+        lappend chains $ordered
+    }
+}
+
+# A chain must not end on a synchronizer's first stage. Its last two flops
+# trade places if it does, since the second stage follows the first.
+set chains [lmap chain $chains {
+    if {[lindex $chain end] in $first_stages} {
+        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    }
+    set chain
+}]
+
+# ---------------------------------------------------------------------------
+# Stitch
+# ---------------------------------------------------------------------------
+
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block "[$inst getName].scan_out"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Removing the tie and port buffer that held an output low
+proc drop_tie {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || $driver eq ""} {
+            return
+        }
+        set input [$driver findITerm A]
+        set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
+set table [open $build/scan_chains.tsv w]
+set index 0
+foreach chain $chains scan_in $scan_inputs scan_out $scan_outputs {
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block [$scan_in getName]]
+        $scan_in connect $net
+    }
+    foreach inst $chain {
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst]
+    }
+
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    drop_tie $old
+    $scan_out connect $net
+
+    puts $table [join [list $index [$scan_in getName] [$scan_out getName] [llength $chain] \
+        [join [lmap inst $chain {$inst getName}] " "]] "\t"]
+    incr index
+}
+
+# At the top, each partition chain is listed under the top's own port bits,
+# its flops named from the top, so that the table covers every chain.
+proc through_buffers {net} {
+    set ends {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend ends {*}[through_buffers [[$inst findITerm Y] getNet]]
+        } else {
+            lappend ends $iterm
+        }
+    }
+    return $ends
+}
+
+proc port_of {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+foreach scan_in [port_bits test_scan_in] {
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [through_buffers $net] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {![regexp {^test_scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        set listing [open build/$master/scan_chains.tsv]
+        set found 0
+        while {[gets $listing line] >= 0} {
+            set fields [split $line "\t"]
+            if {[lindex $fields 1] ne "test_scan_in\[$bit\]"} {
+                continue
+            }
+            set output [[$inst findITerm [lindex $fields 2]] getNet]
+            set top_out [expr {$output eq "NULL" ? "" : [port_of $output]}]
+            if {$top_out eq ""} {
+                error "[$inst getName]/[lindex $fields 2] reaches no scan output of the top"
+            }
+            set names [lmap name [split [lindex $fields 4] " "] {string cat [$inst getName] / $name}]
+            puts $table [join [list $index [$scan_in getName] $top_out [lindex $fields 3] [join $names " "]] "\t"]
+            incr index
+            set found 1
+        }
+        close $listing
+        if {!$found} {
+            error "no chain of $master starts at test_scan_in\[$bit\]"
+        }
+    }
+}
+close $table
+
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+
+set lengths [lmap chain $chains {llength $chain}]
+puts "scan chains: [llength $chains], flops [tcl::mathop::+ {*}$lengths], lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+dict for {root flops} $domains {
+    puts "  domain $root: [llength $flops] flops in [dict get $shares $root] chains"
+}
+
+write_db $build/3_3_stitch.odb
