@@ -8,7 +8,8 @@ LEVELS      := taa_slice taa_reproj taa_top
 PYTHON      ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all check cases model-test unit bench lint signoff handoff clean
+.PHONY: all check cases model-test unit bench lint signoff handoff clean own-checks \
+        floorplan-checks scan-balance bist-cells latency review-tests
 
 all: check
 
@@ -52,6 +53,42 @@ check:
 
 signoff:
 	bash scripts/signoff_all.sh
+
+# -----------------------------------------------------------------------------
+# Own checks on the finished levels
+# -----------------------------------------------------------------------------
+
+# Each runs every item and fails at the end, so one miss hides no other
+own-checks:
+	status=0; \
+	for target in floorplan-checks scan-balance bist-cells latency review-tests; do \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+floorplan-checks:
+	status=0; \
+	for level in $(LEVELS); do \
+	    TAA_LEVEL=$$level TAA_ODB=build/$$level/final.odb \
+	        openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+scan-balance:
+	$(PYTHON) scripts/check_chains.py build/taa_top/scan_chains.tsv
+
+bist-cells:
+	status=0; \
+	for level in taa_slice taa_reproj; do \
+	    bash scripts/bist_cells.sh $$level build/$$level/final.v || status=1; \
+	done; \
+	exit $$status
+
+latency:
+	bash scripts/latency.sh
+
+review-tests: bench
+	bash scripts/review_tests.sh build/bench
 
 clean:
 	rm -rf build/*

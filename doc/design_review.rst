@@ -93,8 +93,9 @@ followed and the test or run that covers it. Test names are testbench runs
        macro power, and the top's IR share was then over budget.
      - moderate
      - Liberty's power counts, and the configuration adds the difference
-       only where clock gating lowers it. IR split 2.2% top, 0.8% partitions.
-     - Early grid analysis at the top; ``ir`` at every level
+       only where clock gating lowers it. IR split 2.2% top, 0.8% partitions,
+       the top fed at the bump model's points.
+     - ``ir`` at every level
    * - R10
      - In shift mode at 5 ns, an APB input reaching an APB output
        combinationally needs 4 + 4 = 8 ns.

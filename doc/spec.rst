@@ -348,7 +348,10 @@ speed) and ``shift`` (``test_mode`` and ``test_scan_en`` at 1, both clocks at
 
 The latency budget runs from reprojection's command register to the filtered
 history registered at the slice's blend input. The specification allows 11
-cycles without conflicts, and the design uses 10.
+cycles without conflicts, and the design uses 11 when the command finds the
+slice's command queue empty. A command that finds an entry ahead of it waits
+one cycle more, and in the reference workload every command does, because
+the last commands of a row wait for the colour records of the next.
 
 ======  =======  ========================================================
 Edge    Level    Event
@@ -361,7 +364,8 @@ Edge    Level    Event
 5-7     slice    unpack, bilinear weights and sums, own and cross together
 8       slice    cross-eye merge
 9       slice    history to YCoCg
-10      slice    clamp, registered at the blend input
+10      slice    clamp in YCoCg
+11      slice    history back to RGB, registered at the blend input
 ======  =======  ========================================================
 
 Links between partitions are credited. A sender holds a credit count that

@@ -1,5 +1,5 @@
 # ===========================================================================
-# cts.tcl : clock tree, then setup and hold repair
+# cts.tcl : clock tree and setup repair
 # ===========================================================================
 
 set level $::env(TAA_LEVEL)
@@ -19,7 +19,7 @@ proc free_collar_select {} {
     }
 }
 
-read_db $build/3_3_stitch.odb
+read_db $build/3_place.odb
 read_sdc flow/sdc/$level.sdc
 source $platform/setRC.tcl
 
@@ -123,33 +123,23 @@ read_sdc flow/sdc/$level.sdc
 set_propagated_clock [all_clocks]
 
 # Setup is repaired with the collar select free, so that BIST paths at
-# speed count with the functional ones. Hold is repaired with the scan
-# enable free as well, for the shift paths. Shift runs at 5 ns, so the
-# scan enable's own setup at 888 ps is no path of any mode.
+# speed count with the functional ones. Hold waits for the scan chains,
+# which are stitched by clock leaf in the next step.
 free_collar_select
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20
-
-unset_case_analysis [get_ports {test_scan_en test_mode}]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 
-write_db $build/4_cts.odb
+write_db $build/4_1_cts.odb
 
 # ---------------------------------------------------------------------------
 # Figures
 # ---------------------------------------------------------------------------
 
-read_sdc flow/sdc/$level.sdc
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 report_tns -digits 1
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay max -corner slow -fields {fanout capacitance slew}
-report_check_types -max_slew -max_capacitance -max_fanout

@@ -7,7 +7,7 @@ set build build/$level
 source flow/$level/settings.tcl
 set_thread_count $threads
 
-read_db $build/3_place.odb
+read_db $build/4_1_cts.odb
 set block [ord::get_db_block]
 
 # ---------------------------------------------------------------------------
@@ -125,8 +125,11 @@ dict incr shares $largest [expr {$chain_count - $given}]
 # ---------------------------------------------------------------------------
 
 # Flops are cut into strips across the longer side of the core, with equal
-# counts, and each strip is walked as a snake in lanes 5 um wide, so a
-# chain stays in one strip.
+# counts, so a chain stays in one strip. Inside a strip the flops are
+# grouped by the clock net that reaches them, since neighbours on one leaf
+# see no skew and need no hold buffer, and the groups and the flops in each
+# are walked as a snake in lanes 5 um wide. Before the tree every flop of a
+# domain shares one net, and the order is the plain snake.
 set core  [$block getCoreArea]
 set wide  [expr {[$core dx] >= [$core dy]}]
 set lane  [expr {5.0 * [$block getDbUnitsPerMicron]}]
@@ -138,6 +141,11 @@ proc location {inst} {
     return [expr {$::wide ? [list $x $y] : [list $y $x]}]
 }
 
+proc snake {along across} {
+    set band [expr {int($along / $::lane)}]
+    return [list $band [expr {$band % 2 ? -$across : $across}]]
+}
+
 set chains {}
 foreach root [lsort [dict keys $domains]] {
     set flops [lmap inst [dict get $domains $root] {concat [location $inst] [list $inst]}]
@@ -147,17 +155,34 @@ foreach root [lsort [dict keys $domains]] {
     for {set strip 0} {$strip < $share} {incr strip} {
         set first [expr {$strip * $size / $share}]
         set last  [expr {($strip + 1) * $size / $share - 1}]
+
+        # Group centres
+        set sums [dict create]
+        foreach entry [lrange $flops $first $last] {
+            lassign $entry along across inst
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            dict lappend sums $leaf [list $along $across]
+        }
+        set centres [dict create]
+        dict for {leaf points} $sums {
+            set count [llength $points]
+            set along  [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}]
+            set across [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
+            dict set centres $leaf [snake $along $across]
+        }
+
+        # lsort is stable, so each sort keeps the order of the one before
         set keyed {}
         foreach entry [lrange $flops $first $last] {
             lassign $entry along across inst
-            set band [expr {int($along / $lane)}]
-            set key  [expr {$band % 2 ? -$across : $across}]
-            lappend keyed [list $band $key $inst]
+            set leaf [[[$inst findITerm CLK] getNet] getName]
+            lappend keyed [list {*}[dict get $centres $leaf] $leaf {*}[snake $along $across] $inst]
         }
-        # lsort is stable, so the second sort keeps the order inside a lane
-        set keyed   [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
-        set ordered [lmap entry $keyed {lindex $entry 2}]
-        lappend chains $ordered
+        foreach index {4 3 2 1 0} {
+            set type [expr {$index == 2 ? "-ascii" : "-integer"}]
+            set keyed [lsort $type -index $index $keyed]
+        }
+        lappend chains [lmap entry $keyed {lindex $entry 5}]
     }
 }
 
@@ -313,4 +338,4 @@ dict for {root flops} $domains {
     puts "  domain $root: [llength $flops] flops in [dict get $shares $root] chains"
 }
 
-write_db $build/3_3_stitch.odb
+write_db $build/4_2_stitch.odb
