@@ -45,35 +45,35 @@ setup uncertainty.
 2 Outlines
 ==========
 
-Each outline is sized from the first synthesis of the level so that the
-final standard-cell area fills 52% of the core less the macros. Taps, clock
-tree and repair buffers count as cells, fill does not. The final area is the
-synthesized area plus the scan swap (0.0729 um2 for each flop, SDFHx1 over
-DFFHQNx1), with 15% added for taps, the clock tree, repair and hold buffers.
+Each outline is sized so that the finished standard-cell area fills 52% of
+the core less the macros. Taps, clock tree, repair and hold buffers count as
+cells, fill and decap do not. The placed area of the first full placement is
+the starting figure, and the clock tree with its hold buffers added 5% to it
+in the first clock-tree run of the slice, so the placed level stands near
+49.5% and the finished one near 52%.
 
 The macro arrangement fixes the core height, and the logic channels between
 the macros' pin edges take the remaining width. The slice has four macro
 columns three macros tall (126 um) and two channels. Reprojection has eight
 macros of 84 um side by side and four channels. The core height is rounded
-up to whole rows of 0.27 um and the width to whole sites of 0.054 um. The
-die has a margin of 1.08 um around the core, which keeps the edge rails
-inside it.
+up to whole rows of 0.27 um, and the channels are chosen so that the core
+width is a whole number of 0.054 um sites. The die has a margin of 1.08 um
+around the core, which keeps the edge rails inside it.
 
 The figures of each level are listed below.
 
 =========================  ==============  ==============
 Figure                     taa_slice       taa_reproj
 =========================  ==============  ==============
-Synthesized cells          56,973          59,686
-Synthesized area           7,437 um2       8,882 um2
-Flops                      8,531           15,016
-Scan swap                  622 um2         1,095 um2
-Final area (+15%)          9,268 um2       11,473 um2
-Free area at 52%           17,822 um2      22,063 um2
+Synthesized cells          56,987          62,952
+Flops                      8,531           15,088
+Placed cell area           8,063 um2       10,437 um2
+Finished area (+5%)        8,466 um2       10,959 um2
+Free area                  16,292 um2      21,262 um2
 Macro area                 7,022 um2       11,236 um2
 Core height                126.09 um       84.24 um
-Core width                 197.05 um       395.39 um
-Channel width              2 x 65.08 um    4 x 65.41 um
+Core width                 184.90 um       385.78 um
+Channel width              2 x 59.01 um    4 x 63.00 um
 =========================  ==============  ==============
 
 Macros are placed flush with the core edges and with each other, back to
