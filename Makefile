@@ -9,7 +9,7 @@ PYTHON      ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all check cases model-test unit bench lint signoff handoff clean own-checks \
-        floorplan-checks scan-balance bist-cells latency review-tests
+        floorplan-checks scan-balance scan-shift four-state bist-cells latency review-tests
 
 all: check
 
@@ -61,7 +61,7 @@ signoff:
 # Each runs every item and fails at the end, so one miss hides no other
 own-checks:
 	status=0; \
-	for target in floorplan-checks scan-balance bist-cells latency review-tests; do \
+	for target in floorplan-checks scan-balance scan-shift four-state bist-cells latency review-tests; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -76,6 +76,16 @@ floorplan-checks:
 
 scan-balance:
 	$(PYTHON) scripts/check_chains.py build/taa_top/scan_chains.tsv
+
+scan-shift:
+	status=0; \
+	for level in $(LEVELS); do \
+	    bash scripts/scan_shift.sh $$level || status=1; \
+	done; \
+	exit $$status
+
+four-state:
+	bash scripts/four_state.sh
 
 bist-cells:
 	status=0; \

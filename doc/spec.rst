@@ -408,8 +408,12 @@ macros in ``BIST_DONE`` and ``BIST_FAIL``.
 --------
 
 Every flop but the reset synchronizers is scanned. Flops are swapped for scan
-flops and stitched by location inside each level after placement. A chain
-holds one clock domain or crosses to the other through a lockup latch. No chain
+flops before placement and stitched inside each level once the clock tree is
+built. A level's flops are cut into strips of equal count across its longer
+side, one strip to a chain, and each strip is walked by clock leaf and then
+by location, so that neighbours in a chain share a leaf and need no hold
+buffer. A chain holds one clock domain, and the top gives each domain chains
+in proportion to its flops. No chain ends on a synchronizer's first stage. No chain
 holds more than 700 flops, and the chain lengths of all levels lie within 10%
 of each other. The chain counts below follow from the synthesized flop counts.
 
@@ -418,7 +422,7 @@ Level           Flops   Chains  Bits of ``test_scan_in`` and ``test_scan_out``
 ==============  ======  ======  ==============================================
 slice i         8,531   13      13i to 13i+12 (0 to 51 for the four slices)
 reprojection    15,088  23      52 to 74
-top, own logic  10,931  17      75 to 91
+top, own logic  11,004  17      75 to 91
 ==============  ======  ======  ==============================================
 
 Each partition has scan ports as wide as its chain count, and the top has 92
