@@ -9,7 +9,8 @@ PYTHON      ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all check cases model-test unit bench lint signoff handoff clean own-checks \
-        floorplan-checks scan-balance scan-shift four-state bist-cells latency review-tests
+        floorplan-checks scan-balance scan-shift four-state bist-cells latency review-tests \
+        flat-timing
 
 all: check
 
@@ -61,7 +62,8 @@ signoff:
 # Each runs every item and fails at the end, so one miss hides no other
 own-checks:
 	status=0; \
-	for target in floorplan-checks scan-balance scan-shift four-state bist-cells latency review-tests; do \
+	for target in floorplan-checks scan-balance scan-shift four-state bist-cells latency review-tests \
+	              flat-timing; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -81,6 +83,15 @@ scan-shift:
 	status=0; \
 	for level in $(LEVELS); do \
 	    bash scripts/scan_shift.sh $$level || status=1; \
+	done; \
+	exit $$status
+
+flat-timing:
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        TAA_MODE=$$mode TAA_CORNER=$$corner sta -no_init -no_splash -exit scripts/flat_timing.tcl || status=1; \
+	    done; \
 	done; \
 	exit $$status
 

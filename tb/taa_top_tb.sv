@@ -316,6 +316,13 @@ module taa_top_tb;
     if (cycle > watchdog) fail($sformatf("watchdog expired after %0d clk cycles", watchdog));
   end
 
+  // Functional mode. The top's constraints leave the partitions' scan pins
+  // untimed in func and bist, which holds only while the scan enable and
+  // test mode stay low.
+  always @(posedge clk) begin
+    if (test_scan_en !== 1'b0 || test_mode !== 1'b0) fail("scan enable or test mode left functional mode");
+  end
+
   // ===========================================================================
   // Port checks during reset
   // ===========================================================================

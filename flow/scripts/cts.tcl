@@ -129,7 +129,7 @@ free_collar_select
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 20
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
 write_db $build/4_1_cts.odb

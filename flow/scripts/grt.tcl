@@ -57,7 +57,7 @@ repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 read_sdc flow/sdc/$level.sdc
 set_propagated_clock [all_clocks]
 free_collar_select
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
 
 # ---------------------------------------------------------------------------

@@ -33,7 +33,7 @@ unset_case_analysis [get_ports {test_scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
 write_db $build/4_cts.odb

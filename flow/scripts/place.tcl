@@ -83,7 +83,7 @@ read_sdc flow/sdc/$level.sdc
 repair_timing -setup
 
 # Legalisation
-detailed_placement
+detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 write_db $build/3_place.odb
 write_def $build/3_place.def

@@ -103,22 +103,38 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Chains go to the domains in proportion to their flops, one at least
+# Chains go to the domains in proportion to their flops. A domain too small
+# for a chain of mean length rides at the head of the largest domain's
+# first chain, behind a lockup latch, and that chain's own part is cut
+# short by as many flops.
 set total 0
 dict for {root flops} $domains {
     incr total [llength $flops]
 }
+set mean    [expr {double($total) / $chain_count}]
+set largest [lindex [lsort -decreasing -command {apply {{a b} {
+    expr {[llength [dict get $::domains $a]] - [llength [dict get $::domains $b]]}}}} [dict keys $domains]] 0]
 set shares [dict create]
-set given 0
+set riders {}
+set given  0
 foreach root [lsort [dict keys $domains]] {
     set count [llength [dict get $domains $root]]
-    set share [expr {max(1, int(round(double($chain_count) * $count / $total)))}]
+    if {$root eq $largest} {
+        continue
+    }
+    if {$count < 0.9 * $mean} {
+        lappend riders $root
+        continue
+    }
+    set share [expr {max(1, int(round($count / $mean)))}]
     dict set shares $root $share
     incr given $share
 }
-set largest [lindex [lsort -decreasing -command {apply {{a b} {
-    expr {[llength [dict get $::domains $a]] - [llength [dict get $::domains $b]]}}}} [dict keys $domains]] 0]
-dict incr shares $largest [expr {$chain_count - $given}]
+dict set shares $largest [expr {$chain_count - $given}]
+set rider_flops 0
+foreach root $riders {
+    incr rider_flops [llength [dict get $domains $root]]
+}
 
 # ---------------------------------------------------------------------------
 # Order by location
@@ -146,15 +162,38 @@ proc snake {along across} {
     return [list $band [expr {$band % 2 ? -$across : $across}]]
 }
 
+# Strip bounds of a domain, as {first last} pairs of indices
+proc strip_bounds {size share head} {
+    set bounds {}
+    set first 0
+    set head_size [expr {int(round(double($size + $head) / $share)) - $head}]
+    for {set strip 0} {$strip < $share} {incr strip} {
+        if {$strip == 0 && $head > 0} {
+            set last [expr {$head_size - 1}]
+        } else {
+            set left [expr {$share - $strip}]
+            set last [expr {$first + ($size - $first) / $left - 1}]
+        }
+        lappend bounds [list $first $last]
+        set first [expr {$last + 1}]
+    }
+    return $bounds
+}
+
 set chains {}
-foreach root [lsort [dict keys $domains]] {
+set rider_chains {}
+foreach root [concat $riders [lsort [dict keys $shares]]] {
     set flops [lmap inst [dict get $domains $root] {concat [location $inst] [list $inst]}]
     set flops [lsort -integer -index 0 $flops]
-    set share [dict get $shares $root]
     set size  [llength $flops]
-    for {set strip 0} {$strip < $share} {incr strip} {
-        set first [expr {$strip * $size / $share}]
-        set last  [expr {($strip + 1) * $size / $share - 1}]
+    if {$root in $riders} {
+        set bounds [list [list 0 [expr {$size - 1}]]]
+    } else {
+        set bounds [strip_bounds $size [dict get $shares $root] \
+            [expr {$root eq $largest ? $rider_flops : 0}]]
+    }
+    foreach bound $bounds {
+        lassign $bound first last
 
         # Group centres
         set sums [dict create]
@@ -182,7 +221,14 @@ foreach root [lsort [dict keys $domains]] {
             set type [expr {$index == 2 ? "-ascii" : "-integer"}]
             set keyed [lsort $type -index $index $keyed]
         }
-        lappend chains [lmap entry $keyed {lindex $entry 5}]
+        set ordered [lmap entry $keyed {lindex $entry 5}]
+        if {$root in $riders} {
+            lappend rider_chains {*}$ordered
+        } elseif {$root eq $largest && $first == 0} {
+            lappend chains [concat $rider_chains $ordered]
+        } else {
+            lappend chains $ordered
+        }
     }
 }
 
@@ -207,6 +253,25 @@ proc output_net {inst} {
         $iterm connect $net
     }
     return $net
+}
+
+# A lockup latch where a chain changes clock domain. It is open while the
+# launching clock is low, so the next domain captures the value of the
+# cycle before whatever the skew between the two trees.
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set lockups 0
+proc lockup_latch {previous net} {
+    set name "[$previous getName].lockup"
+    set latch [odb::dbInst_create $::block $::lockup_master $name]
+    [$latch findITerm D] connect $net
+    [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
+    set out [odb::dbNet_create $::block $name]
+    [$latch findITerm Q] connect $out
+    set box [$previous getBBox]
+    $latch setLocation [$box xMin] [$box yMin]
+    $latch setPlacementStatus PLACED
+    incr ::lockups
+    return $out
 }
 
 # Removing the tie and port buffer that held an output low
@@ -240,9 +305,15 @@ foreach chain $chains scan_in $scan_inputs scan_out $scan_outputs {
         set net [odb::dbNet_create $block [$scan_in getName]]
         $scan_in connect $net
     }
+    set previous ""
     foreach inst $chain {
+        set clock [[$inst findITerm CLK] getNet]
+        if {$previous ne "" && [clock_root $clock] ne [clock_root [[$previous findITerm CLK] getNet]]} {
+            set net [lockup_latch $previous $net]
+        }
         [$inst findITerm SI] connect $net
         set net [output_net $inst]
+        set previous $inst
     }
 
     set old [$scan_out getNet]
@@ -273,20 +344,21 @@ proc through_buffers {net} {
     return $ends
 }
 
+# The output port that a net reaches through buffers
 proc port_of {net} {
-    while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+    foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            set found [port_of [[$inst findITerm Y] getNet]]
+            if {$found ne ""} {
+                return $found
             }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return ""
-        }
-        set net [[$driver findITerm A] getNet]
     }
-    return [[lindex [$net getBTerms] 0] getName]
+    return ""
 }
 
 foreach scan_in [port_bits test_scan_in] {
@@ -335,7 +407,9 @@ close $table
 set lengths [lmap chain $chains {llength $chain}]
 puts "scan chains: [llength $chains], flops [tcl::mathop::+ {*}$lengths], lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 dict for {root flops} $domains {
-    puts "  domain $root: [llength $flops] flops in [dict get $shares $root] chains"
+    set share [expr {[dict exists $shares $root] ? "[dict get $shares $root] chains" : "the head of a $largest chain"}]
+    puts "  domain $root: [llength $flops] flops in $share"
 }
+puts "lockup latches: $lockups"
 
 write_db $build/4_2_stitch.odb

@@ -10,8 +10,8 @@ file mkdir $views
 set_thread_count 4
 
 # One corner in the session, so that each view keeps its own delays. The
-# placed database stands in until the partition is routed, so that the top
-# can be floorplanned early.
+# database after the clock tree stands in until the partition is routed, so
+# that the top can go ahead early.
 set stage final
 if {[info exists ::env(TAA_VIEW_STAGE)]} {
     set stage $::env(TAA_VIEW_STAGE)
@@ -19,10 +19,12 @@ if {[info exists ::env(TAA_VIEW_STAGE)]} {
 set corners [list $corner]
 source flow/scripts/libraries.tcl
 
+# The placed stage has no clock tree, so its clock pin would carry the
+# whole clock net's load. Early views come from the tree stage.
 if {$stage eq "final"} {
     read_db $build/final.odb
 } else {
-    read_db $build/3_place.odb
+    read_db $build/4_cts.odb
 }
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -35,10 +37,11 @@ set block [ord::get_db_block]
 # otherwise count into every arc.
 create_clock -name clk -period 888 [get_ports clk]
 source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
 if {$stage eq "final"} {
-    set_propagated_clock [all_clocks]
     read_spef $build/final.spef
 } else {
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 

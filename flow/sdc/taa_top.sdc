@@ -93,6 +93,16 @@ set_input_delay  {*}$core_outside -min 0   $test_inputs
 set_output_delay {*}$core_outside -max 445 $test_outputs
 set_output_delay {*}$core_outside -min 0   $test_outputs
 
+# A partition's timing view keeps its scan-in and scan-out arcs whatever the
+# scan enable, which a view cannot hold at 0. In func and bist the enable
+# is 0, so nothing on those pins is captured. The testbench asserts the
+# enable low in every functional run.
+if {$mode ne "shift"} {
+  set_false_path -through [get_pins {u_slice*/test_scan_in* u_reproj/test_scan_in*}]
+  # Scan-out arcs likewise carry no functional data in these modes
+  set_false_path -through [get_pins {u_slice*/test_scan_out* u_reproj/test_scan_out*}]
+}
+
 # ===========================================================================
 # APB clock interface
 # ===========================================================================

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 set threads 4
-set route_threads 6
+set route_threads 5
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -37,16 +37,17 @@ foreach width $channel_width {
     set x [expr {$x + 2 * $macro_width + $width}]
 }
 
-# Each entry is {name pattern, column, y}
+# Each entry is {name pattern, column, y}. Macros stand 0.024 um above a
+# multiple of 0.048 um, so that their M4 pins lie on the M4 tracks.
 set macro_slots {
-    {/u_ram_b0_l/}  0  0.0
-    {/u_ram_b0_r/}  1  0.0
-    {/u_ram_b1_l/}  2  0.0
-    {/u_ram_b1_r/}  3  0.0
-    {/u_ram_b2_l/}  4  0.0
-    {/u_ram_b2_r/}  5  0.0
-    {/u_ram_b3_l/}  6  0.0
-    {/u_ram_b3_r/}  7  0.0
+    {/u_ram_b0_l/}  0  0.024
+    {/u_ram_b0_r/}  1  0.024
+    {/u_ram_b1_l/}  2  0.024
+    {/u_ram_b1_r/}  3  0.024
+    {/u_ram_b2_l/}  4  0.024
+    {/u_ram_b2_r/}  5  0.024
+    {/u_ram_b3_l/}  6  0.024
+    {/u_ram_b3_r/}  7  0.024
 }
 
 # ---------------------------------------------------------------------------
@@ -78,3 +79,10 @@ lappend pin_groups \
 set signal_layers     M2-M6
 set clock_layers      M4-M6
 set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20}
+
+# ---------------------------------------------------------------------------
+# Legalisation
+# ---------------------------------------------------------------------------
+
+# Repair buffers may sit in crowded spots, so a cell may move this far (um)
+set max_displacement {200 40}

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 set threads 4
-set route_threads 6
+set route_threads 5
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -36,17 +36,18 @@ set macro_columns  [list \
     [list [expr {$channel_b + [lindex $channel_width 1]}] R0]]
 
 # Left-eye banks and the colour macro face channel A, right-eye banks
-# channel B. Each entry is {name pattern, column, y}.
+# channel B. Each entry is {name pattern, column, y}. Macros stand 0.024 um
+# above a multiple of 0.048 um, so that their M4 pins lie on the M4 tracks.
 set macro_slots {
-    {/u_bank0/}       0  84.0
-    {/u_bank1/}       0  42.0
-    {/u_bank2/}       0   0.0
-    {/u_bank3/}       1  84.0
-    {/u_colour_ram/}  1   0.0
-    {/u_bank4/}       2  84.0
-    {/u_bank5/}       2  42.0
-    {/u_bank6/}       3  84.0
-    {/u_bank7/}       3  42.0
+    {/u_bank0/}       0  84.024
+    {/u_bank1/}       0  42.024
+    {/u_bank2/}       0   0.024
+    {/u_bank3/}       1  84.024
+    {/u_colour_ram/}  1   0.024
+    {/u_bank4/}       2  84.024
+    {/u_bank5/}       2  42.024
+    {/u_bank6/}       3  84.024
+    {/u_bank7/}       3  42.024
 }
 
 # ---------------------------------------------------------------------------
@@ -74,3 +75,10 @@ set pin_groups [list \
 set signal_layers     M2-M6
 set clock_layers      M4-M6
 set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20}
+
+# ---------------------------------------------------------------------------
+# Legalisation
+# ---------------------------------------------------------------------------
+
+# Repair buffers may sit in crowded spots, so a cell may move this far (um)
+set max_displacement {200 40}

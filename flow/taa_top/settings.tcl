@@ -102,3 +102,10 @@ set block_levels {taa_slice taa_reproj}
 # M7 alone crosses the partitions, so it carries the long links and gets
 # the least adjustment.
 set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.10}
+
+# ---------------------------------------------------------------------------
+# Legalisation
+# ---------------------------------------------------------------------------
+
+# Repair buffers may sit in crowded spots, so a cell may move this far (um)
+set max_displacement {200 40}
