@@ -186,3 +186,98 @@ counts are about three times the plan's estimates, because the slice's colour
 window and reprojection's row windows are register-heavy. Reprojection's
 synthesized netlist (62,929 cells) is above the size bar of 57,000, which an
 ABC-mapped synthesis (61,629) does not cure.
+
+2.4 top-place-3: registered fill select and write arming
+--------------------------------------------------------
+
+The fill engine's word select became a one-hot register, the result writer's
+clock gate and AXI valids follow a registered arm flag, and each lane's count
+became two registered flags (commit e7b03a4). Setup repair reached +1.3 ps
+before legalization, and legalization lost 66 ps on three end points, where
+cells moved up to 86.8 um in the crowded strip west of reprojection. The run
+also carried the new scan ports (92 bits).
+
+.. code-block:: text
+
+   u_result.axi_wdata[17]$_DFF_P_/D     834.35  899.09  -64.74 (VIOLATED)
+   u_frame.frame_active$_SDFFE_PP0P_/D  834.44  874.45  -40.01 (VIOLATED)
+   u_lane0.filled[1]$_SDFF_PP0_/D       839.61  864.25  -24.64 (VIOLATED)
+
+==============  ============  ============
+Figure          top-place-2   top-place-3
+==============  ============  ============
+WNS (ps)        -73.1         -64.7
+TNS (ps)        -376.5        -129.4
+Own cells       41,042        40,949
+SLVT share      not counted   4.8%
+==============  ============  ============
+
+Legalization may now move a cell 200 um across and 40 um up, and the clock
+tree stage repairs setup again with propagated clocks.
+
+2.5 slice-cts-1: hold buffers on scan inputs
+--------------------------------------------
+
+The first clock tree of the slice, with chains stitched by location before
+the tree, needed 10,192 hold buffers (+4.9% area). Of the 6,004 buffers
+that kept the name the repair gives them, 3,611 fed scan inputs and 1,994
+fed other hold buffers, so the chains were the main cause: neighbours by
+location sat on different leaves, and gated branches arrive up to 150 ps
+after free ones. The tree is now built first, then the chains are stitched
+by leaf inside each strip, then hold is repaired. Reprojection's first
+run in that order still needed 10,560 hold buffers on 7,673 end points
+(worst -114.8 ps before repair), 2,846 of them scan inputs, because its
+row windows are split over many small clock gates. The skew between gated
+and free branches, not the chain order, is what is left to cut.
+
+2.6 top-cts-1 and top-cts-2: partition views and the top's tree
+---------------------------------------------------------------
+
+The top's first tree read partition views written from placed databases,
+whose clock pin carried the whole unbuffered clock net of the partition,
+and setup repair saw -6.1 ns. Views written after the partitions' trees
+gave -1.9 ns, on scan inputs of slice 3: a view keeps its scan-in arcs
+whatever the scan enable, so those pins are false paths in func and bist,
+with a testbench check that the enable stays low. Hold repair then failed
+at its buffer limit (RSZ-0060, 8,696 buffers, -313.6 ps left): the tree
+builder had balanced the top's flops against the partitions as macros and
+put chains of 14 delay buffers ahead of them, 900 ps of latency at the fast
+corner with 177 ps of skew between neighbours. The partitions' clock pins
+now stay off the tree builder and join the top's tree at its root buffer,
+since their own trees already match the top's insertion delay (136 to 232
+ps).
+
+2.7 slice-route-1: fakeram pins off the track grid
+--------------------------------------------------
+
+Detailed routing of the slice stopped in its first iteration on banks 6 and
+7, and every fakeram pin was reported off the routing grid.
+
+.. code-block:: text
+
+   [WARNING DRT-0418] Term u_colour/u_colour_ram/u_macro/rd_out[0] has no pins on routing grid
+   [ERROR DRT-0255] Maze Route cannot find path of net u_history/u_bank6/net4931
+
+The fakeram M4 pins lie 0.060 um above the macro's origin, and the M4
+tracks run every 0.048 um from 0.012 um. The macros stood on multiples of
+0.054 um from the core edge, which puts every pin 0.024 um off its track.
+Macros now stand 0.024 um above a multiple of 0.048 um, and the partitions
+are placed again from the floorplan.
+
+2.8 Scan chains across the levels
+---------------------------------
+
+The top's 370 APB-domain flops made a chain of their own, 44% shorter than
+the 665 of the core chains. They now ride at the head of one core chain
+behind a DLLx1 lockup latch, open while the APB clock is low.
+
+.. code-block:: text
+
+   scan chains: 17, flops 11004, lengths 647 to 648
+     domain pclk: 370 flops in the head of a clk chain
+   lockup latches: 1
+   PASS scan_balance: 92 chains, 60216 flops, 647 to 657 flops (spread 1.5%)
+
+The balance check fails on a bad input: the slice's first stitch, with 8
+chains, gave ``FAIL scan_balance: 8 chains, 8531 flops, 1066 to 1067 flops``
+and ``longest chain 1067 flops, limit 700``.
