@@ -1419,3 +1419,8 @@ sources.VSS = [
     ["M9", 873.540, 120.000],
     ["M9", 873.540, 124.000]
 ]
+
+[[allow]]
+what   = "latch"
+names  = ["u_*.lockup"]
+reason = "DLLx1 lockup latch where the APB-domain scan flops hand over to a core-domain chain (specification, scan section)"

@@ -38,10 +38,16 @@ set_wire_rc -clock -layer M5
 # macro tree of their own, clocked well ahead of the flops. Each is hung
 # on the nearest leaf buffer of the register tree afterwards.
 set macro_clocks {}
+set block_clocks {}
 foreach inst [$block getInsts] {
-    if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {[string match fakeram* [$master getName]]} {
         set iterm [$inst findITerm clk]
         lappend macro_clocks [list $iterm [$iterm getNet]]
+        $iterm disconnect
+    } elseif {[$master isBlock]} {
+        set iterm [$inst findITerm clk]
+        lappend block_clocks [list $iterm [$iterm getNet]]
         $iterm disconnect
     }
 }
@@ -49,7 +55,7 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-    -repair_clock_nets
+    -delay_buffer_derate $cts_delay_derate -repair_clock_nets
 
 proc centre {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -110,6 +116,46 @@ foreach entry $macro_clocks {
     $iterm connect $best
     puts [format "macro clock %s on %s, %.1f um away" [[$iterm getInst] getName] [$best getName] \
         [expr {$nearest / 1000.0}]]
+}
+
+# A partition's own tree gives its flops about the insertion delay of the
+# top's, so its clock pin joins the top's tree at the root buffer's input.
+# Balanced as a macro, it drew chains of delay buffers ahead of every top
+# flop instead.
+proc port_root {inst} {
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        set inst $driver
+    }
+}
+
+set root_buffer ""
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_0_* [$inst getName]] && [port_root $inst] eq "clk"} {
+        set root_buffer $inst
+    }
+}
+foreach entry $block_clocks {
+    lassign $entry iterm root
+    if {$root_buffer eq ""} {
+        error "no root buffer of clk found"
+    }
+    $iterm connect [[$root_buffer findITerm A] getNet]
+}
+if {[llength $block_clocks] > 0} {
+    repair_clock_nets
 }
 
 # ---------------------------------------------------------------------------

@@ -82,3 +82,10 @@ set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20}
 
 # Repair buffers may sit in crowded spots, so a cell may move this far (um)
 set max_displacement {200 40}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# Delay buffers balance the free branches against the clock gates' subtrees
+set cts_delay_derate 1.0

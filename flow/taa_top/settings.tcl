@@ -109,3 +109,12 @@ set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.10}
 
 # Repair buffers may sit in crowded spots, so a cell may move this far (um)
 set max_displacement {200 40}
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+# The tree builder would pad the free branches with delay buffers up to the
+# latency of the clock gates' subtrees, which across this die gave 600 ps
+# of latency and chains of 17 buffers. Repair mends the gated branches.
+set cts_delay_derate 0.0
