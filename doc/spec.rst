@@ -389,6 +389,35 @@ beat burst. It counts the results of each slice to find completed rows, which
 release history rows to the fill engine, and counts write responses to find the
 end of the frame.
 
+The partitions' clock trees delay their output registers, and the longest
+wires between a slice and the top's own logic cross about 700 um. Partition
+outputs bound for distant top logic are therefore registered next to their
+partition first, so that a long wire ends at a flop. The registers on each path
+are listed below, with the cycles they add.
+
+=============================  ====================================  ======
+Path                           Registers                             Cycles
+=============================  ====================================  ======
+command, to slice              link stage                            1
+command credit, to reproj      link stage                            1
+fill word, to slice            link stage                            1
+fill credit, to fill engine    by the slice, link stage              2
+result, to result writer       link stage, result writer input       2
+result credit, to slice        link stage                            1
+colour credit, to lane         at the lane                           1
+fill stall flag, to counter    by the slice, at the counter          2
+BIST done and fail flags       by the partition                      1
+frame start and discard        at the frame gate, at each lane       2
+=============================  ====================================  ======
+
+The fill engine spends a returning fill credit in the cycle it arrives. The
+result writer returns a result credit only once the pack register that the
+slice's next result will fill is free, so the credit count stays correct for
+any latency of the result path. The lanes are released by their own start
+registers in the cycle in which the top's ``frame_start`` pulse is high. A lane
+that is told to discard its sof still offers it for two cycles, and the frame
+gate ignores that offer and starts no frame in those cycles.
+
 7 Test
 ======
 

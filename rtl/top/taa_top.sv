@@ -85,6 +85,7 @@ module taa_top #(
   // ---------------------------------------------------------------------------
 
   logic       rst;
+  logic       config_rst;
   logic [3:0] slice_rst;
   logic       reproj_rst;
   logic       apb_rst;
@@ -96,6 +97,7 @@ module taa_top #(
     .rst_n         (rst_n),
     .presetn       (presetn),
     .rst           (rst),
+    .config_rst    (config_rst),
     .slice_rst     (slice_rst),
     .reproj_rst    (reproj_rst),
     .apb_rst       (apb_rst),
@@ -200,7 +202,7 @@ module taa_top #(
 
   taa_top_config u_config (
     .clk               (clk),
-    .rst               (rst),
+    .rst               (config_rst),
     .test_scan_en      (test_scan_en),
     .commit_req        (commit_req),
     .commit_ack        (commit_ack),
@@ -277,6 +279,7 @@ module taa_top #(
   logic [3:0]  discard;
   logic        drained;
   logic [3:0]  stall_fill;
+  logic [3:0]  stall_fill_q;
   logic        frame_start;
   logic        frame_done;
   logic [15:0] frames;
@@ -290,7 +293,7 @@ module taa_top #(
     .offer        (offer),
     .offer_frame  (offer_frame),
     .drained      (drained),
-    .stall_fill   (stall_fill),
+    .stall_fill   (stall_fill_q),
     .frame_go     (frame_go),
     .discard      (discard),
     .frame_start  (frame_start),
@@ -500,9 +503,13 @@ module taa_top #(
   logic [3:0]   slice_fill_valid;
   logic [255:0] slice_fill_data;
   logic [3:0]   slice_fill_credit;
+  logic [3:0]   slice_result_valid;
+  logic [127:0] slice_result_data;
+  logic [3:0]   slice_result_credit;
   logic [3:0]   result_valid;
   logic [127:0] result_data;
   logic [3:0]   result_credit;
+  logic [3:0]   fill_credit_q;
   logic [3:0]   row_done;
 
   taa_top_fill u_fill (
@@ -552,6 +559,73 @@ module taa_top #(
     .drained           (drained)
   );
 
+  // Result links, one stage by each slice ahead of the result writer's own
+  // input register
+
+  taa_top_link #(
+    .WIDTH (32)
+  ) u_result_link0 (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (slice_result_valid[0]),
+    .in_data    (slice_result_data[31:0]),
+    .in_credit  (slice_result_credit[0]),
+    .out_valid  (result_valid[0]),
+    .out_data   (result_data[31:0]),
+    .out_credit (result_credit[0])
+  );
+
+  taa_top_link #(
+    .WIDTH (32)
+  ) u_result_link1 (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (slice_result_valid[1]),
+    .in_data    (slice_result_data[63:32]),
+    .in_credit  (slice_result_credit[1]),
+    .out_valid  (result_valid[1]),
+    .out_data   (result_data[63:32]),
+    .out_credit (result_credit[1])
+  );
+
+  taa_top_link #(
+    .WIDTH (32)
+  ) u_result_link2 (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (slice_result_valid[2]),
+    .in_data    (slice_result_data[95:64]),
+    .in_credit  (slice_result_credit[2]),
+    .out_valid  (result_valid[2]),
+    .out_data   (result_data[95:64]),
+    .out_credit (result_credit[2])
+  );
+
+  taa_top_link #(
+    .WIDTH (32)
+  ) u_result_link3 (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (slice_result_valid[3]),
+    .in_data    (slice_result_data[127:96]),
+    .in_credit  (slice_result_credit[3]),
+    .out_valid  (result_valid[3]),
+    .out_data   (result_data[127:96]),
+    .out_credit (result_credit[3])
+  );
+
+  // Fill credits and stall flags are registered next to each slice, ahead
+  // of the fill link stage and the stall counter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_credit_q <= 4'd0;
+      stall_fill_q  <= 4'd0;
+    end else begin
+      fill_credit_q <= slice_fill_credit;
+      stall_fill_q  <= stall_fill;
+    end
+  end
+
   // The fill buses cross the row of slices, so each has a link stage like
   // the command links.
 
@@ -565,7 +639,7 @@ module taa_top #(
     .in_credit  (fill_credit[0]),
     .out_valid  (slice_fill_valid[0]),
     .out_data   (slice_fill_data[63:0]),
-    .out_credit (slice_fill_credit[0])
+    .out_credit (fill_credit_q[0])
   );
 
   taa_top_link #(
@@ -578,7 +652,7 @@ module taa_top #(
     .in_credit  (fill_credit[1]),
     .out_valid  (slice_fill_valid[1]),
     .out_data   (slice_fill_data[127:64]),
-    .out_credit (slice_fill_credit[1])
+    .out_credit (fill_credit_q[1])
   );
 
   taa_top_link #(
@@ -591,7 +665,7 @@ module taa_top #(
     .in_credit  (fill_credit[2]),
     .out_valid  (slice_fill_valid[2]),
     .out_data   (slice_fill_data[191:128]),
-    .out_credit (slice_fill_credit[2])
+    .out_credit (fill_credit_q[2])
   );
 
   taa_top_link #(
@@ -604,7 +678,7 @@ module taa_top #(
     .in_credit  (fill_credit[3]),
     .out_valid  (slice_fill_valid[3]),
     .out_data   (slice_fill_data[255:192]),
-    .out_credit (slice_fill_credit[3])
+    .out_credit (fill_credit_q[3])
   );
 
   // Fixed burst fields: reads are two beats, writes one
@@ -622,7 +696,8 @@ module taa_top #(
   // ---------------------------------------------------------------------------
 
   logic [SLICE_CHAINS-1:0] slice_scan_out [4];
-  logic [3:0] slice_bist_done;
+  logic [3:0]  slice_bist_done;
+  logic [35:0] slice_bist_fail;
 
 
   taa_slice u_slice0 (
@@ -638,9 +713,9 @@ module taa_top #(
     .fill_valid    (slice_fill_valid[0]),
     .fill_data     (slice_fill_data[63:0]),
     .fill_credit   (slice_fill_credit[0]),
-    .result_valid  (result_valid[0]),
-    .result_data   (result_data[31:0]),
-    .result_credit (result_credit[0]),
+    .result_valid  (slice_result_valid[0]),
+    .result_data   (slice_result_data[31:0]),
+    .result_credit (slice_result_credit[0]),
     .cfg_alpha     (cfg_alpha),
     .cfg_height    (cfg_height),
     .cfg_rows      (cfg_rows),
@@ -648,7 +723,7 @@ module taa_top #(
     .stall_fill    (stall_fill[0]),
     .bist_start    (bist_start),
     .bist_done     (slice_bist_done[0]),
-    .bist_fail     (slice_fail[8:0]),
+    .bist_fail     (slice_bist_fail[8:0]),
     .test_mode     (test_mode),
     .test_scan_en  (test_scan_en),
     .test_scan_in  (test_scan_in[SLICE_CHAINS*0 +: SLICE_CHAINS]),
@@ -668,9 +743,9 @@ module taa_top #(
     .fill_valid    (slice_fill_valid[1]),
     .fill_data     (slice_fill_data[127:64]),
     .fill_credit   (slice_fill_credit[1]),
-    .result_valid  (result_valid[1]),
-    .result_data   (result_data[63:32]),
-    .result_credit (result_credit[1]),
+    .result_valid  (slice_result_valid[1]),
+    .result_data   (slice_result_data[63:32]),
+    .result_credit (slice_result_credit[1]),
     .cfg_alpha     (cfg_alpha),
     .cfg_height    (cfg_height),
     .cfg_rows      (cfg_rows),
@@ -678,7 +753,7 @@ module taa_top #(
     .stall_fill    (stall_fill[1]),
     .bist_start    (bist_start),
     .bist_done     (slice_bist_done[1]),
-    .bist_fail     (slice_fail[17:9]),
+    .bist_fail     (slice_bist_fail[17:9]),
     .test_mode     (test_mode),
     .test_scan_en  (test_scan_en),
     .test_scan_in  (test_scan_in[SLICE_CHAINS*1 +: SLICE_CHAINS]),
@@ -698,9 +773,9 @@ module taa_top #(
     .fill_valid    (slice_fill_valid[2]),
     .fill_data     (slice_fill_data[191:128]),
     .fill_credit   (slice_fill_credit[2]),
-    .result_valid  (result_valid[2]),
-    .result_data   (result_data[95:64]),
-    .result_credit (result_credit[2]),
+    .result_valid  (slice_result_valid[2]),
+    .result_data   (slice_result_data[95:64]),
+    .result_credit (slice_result_credit[2]),
     .cfg_alpha     (cfg_alpha),
     .cfg_height    (cfg_height),
     .cfg_rows      (cfg_rows),
@@ -708,7 +783,7 @@ module taa_top #(
     .stall_fill    (stall_fill[2]),
     .bist_start    (bist_start),
     .bist_done     (slice_bist_done[2]),
-    .bist_fail     (slice_fail[26:18]),
+    .bist_fail     (slice_bist_fail[26:18]),
     .test_mode     (test_mode),
     .test_scan_en  (test_scan_en),
     .test_scan_in  (test_scan_in[SLICE_CHAINS*2 +: SLICE_CHAINS]),
@@ -728,9 +803,9 @@ module taa_top #(
     .fill_valid    (slice_fill_valid[3]),
     .fill_data     (slice_fill_data[255:192]),
     .fill_credit   (slice_fill_credit[3]),
-    .result_valid  (result_valid[3]),
-    .result_data   (result_data[127:96]),
-    .result_credit (result_credit[3]),
+    .result_valid  (slice_result_valid[3]),
+    .result_data   (slice_result_data[127:96]),
+    .result_credit (slice_result_credit[3]),
     .cfg_alpha     (cfg_alpha),
     .cfg_height    (cfg_height),
     .cfg_rows      (cfg_rows),
@@ -738,7 +813,7 @@ module taa_top #(
     .stall_fill    (stall_fill[3]),
     .bist_start    (bist_start),
     .bist_done     (slice_bist_done[3]),
-    .bist_fail     (slice_fail[35:27]),
+    .bist_fail     (slice_bist_fail[35:27]),
     .test_mode     (test_mode),
     .test_scan_en  (test_scan_en),
     .test_scan_in  (test_scan_in[SLICE_CHAINS*3 +: SLICE_CHAINS]),
@@ -750,6 +825,7 @@ module taa_top #(
   // ---------------------------------------------------------------------------
 
   logic       reproj_bist_done;
+  logic [7:0] reproj_bist_fail;
   logic [REPROJ_CHAINS-1:0] reproj_scan_out;
 
   taa_reproj u_reproj (
@@ -790,14 +866,26 @@ module taa_top #(
     .cfg_history_en (cfg_history_en),
     .bist_start     (bist_start),
     .bist_done      (reproj_bist_done),
-    .bist_fail      (reproj_fail),
+    .bist_fail      (reproj_bist_fail),
     .test_mode      (test_mode),
     .test_scan_en   (test_scan_en),
     .test_scan_in   (test_scan_in[SLICE_CHAINS*4 +: REPROJ_CHAINS]),
     .test_scan_out  (reproj_scan_out)
   );
 
-  assign partition_done = {reproj_bist_done, slice_bist_done};
+  // BIST flags
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partition_done <= 5'd0;
+      slice_fail     <= 36'd0;
+      reproj_fail    <= 8'd0;
+    end else begin
+      partition_done <= {reproj_bist_done, slice_bist_done};
+      slice_fail     <= slice_bist_fail;
+      reproj_fail    <= reproj_bist_fail;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Scan chains

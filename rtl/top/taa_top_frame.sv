@@ -29,6 +29,7 @@ module taa_top_frame (
   logic [3:0] live;
   logic [3:0] discard_next;
   logic       go_next;
+  logic [3:0] discard_sent;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     assign frame_number[lane] = offer_frame[2*lane +: 2];
@@ -38,9 +39,11 @@ module taa_top_frame (
                       && (frame_number[2] == frame_number[0])
                       && (frame_number[3] == frame_number[0]);
 
-  // An offer whose discard is already registered is ignored, so it cannot
-  // count against the other lanes in the cycle before the lane lets go.
-  assign live = offer & ~discard;
+  // The lanes register the decisions again, so a discarded lane still offers
+  // for two cycles after its discard is registered here. Its offer is
+  // ignored in both, so it cannot count against the other lanes or be
+  // discarded a second time.
+  assign live = offer & ~discard & ~discard_sent;
 
   // A lane drops its sof when another held sof is one frame ahead, or two
   // ahead. Two apart is ambiguous modulo 4, so only the lane holding frame
@@ -59,18 +62,22 @@ module taa_top_frame (
     end
   end
 
-  // The decisions are registered because the lanes sit far from the gate.
-  // frame_active rises with frame_go, which keeps the lanes' offers, still
-  // high in that cycle, from starting the frame twice.
-  assign go_next = enable && (&offer) && same_frame && !(|discard) && !bist_hold && !frame_active;
+  // The decisions are registered here and again in each lane, because the
+  // lanes sit far from the gate. The lanes therefore start in the cycle of
+  // frame_start. frame_active rises with frame_go, which keeps the lanes'
+  // offers, still high for two more cycles, from starting the frame twice.
+  assign go_next = enable && (&offer) && same_frame && !(|discard) && !(|discard_sent)
+                   && !bist_hold && !frame_active;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      frame_go <= 1'b0;
-      discard  <= 4'd0;
+      frame_go     <= 1'b0;
+      discard      <= 4'd0;
+      discard_sent <= 4'd0;
     end else begin
-      frame_go <= go_next;
-      discard  <= discard_next;
+      frame_go     <= go_next;
+      discard      <= discard_next;
+      discard_sent <= discard;
     end
   end
 

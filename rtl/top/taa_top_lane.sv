@@ -115,6 +115,29 @@ module taa_top_lane (
   end
 
   // ---------------------------------------------------------------------------
+  // Frame gate decisions
+  // ---------------------------------------------------------------------------
+
+  // The gate sits far from the outer lanes, so its decisions and the slice's
+  // colour credit are registered here before any logic. Every lane takes
+  // them a cycle late, so all lanes still start together.
+  logic start_q;
+  logic discard_q;
+  logic col_credit_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_q      <= 1'b0;
+      discard_q    <= 1'b0;
+      col_credit_q <= 1'b0;
+    end else begin
+      start_q      <= start;
+      discard_q    <= discard;
+      col_credit_q <= col_credit;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Frame position and credits
   // ---------------------------------------------------------------------------
 
@@ -128,7 +151,7 @@ module taa_top_lane (
   always_comb begin
     case (state)
       SEEK:    drop = next_valid && !next_sof && !dm_valid;
-      OFFER:   drop = discard;
+      OFFER:   drop = discard_q;
       default: drop = 1'b0;
     endcase
   end
@@ -153,10 +176,10 @@ module taa_top_lane (
           end
         end
         OFFER: begin
-          if (discard) begin
+          if (discard_q) begin
             state <= SEEK;
             offer <= 1'b0;
-          end else if (start) begin
+          end else if (start_q) begin
             state     <= RUN;
             offer     <= 1'b0;
             column    <= 7'd0;
@@ -193,7 +216,7 @@ module taa_top_lane (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || ((state == OFFER) && start)) begin
+    if (rst || ((state == OFFER) && start_q)) begin
       row <= 16'd0;
     end else if (row_step) begin
       row <= row + 16'd1;
@@ -206,7 +229,7 @@ module taa_top_lane (
       colour_credits <= COLOUR_CREDITS;
       dm_credits     <= DM_CREDITS;
     end else begin
-      colour_credits <= colour_credits + {3'd0, col_credit} - {3'd0, send && colour_column};
+      colour_credits <= colour_credits + {3'd0, col_credit_q} - {3'd0, send && colour_column};
       dm_credits     <= dm_credits + {3'd0, dm_credit} - {3'd0, send};
     end
   end

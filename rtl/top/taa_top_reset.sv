@@ -8,6 +8,7 @@ module taa_top_reset (
   input  logic       rst_n,
   input  logic       presetn,
   output logic       rst,
+  output logic       config_rst,
   output logic [3:0] slice_rst,
   output logic       reproj_rst,
   output logic       apb_rst,
@@ -43,10 +44,12 @@ module taa_top_reset (
   // Synchronous resets
   // ---------------------------------------------------------------------------
 
-  // One flop for each partition and one for the top, so that each reset net
-  // starts at its own register and can be placed next to its loads.
+  // One flop for each partition, one for the configuration sets and one for
+  // the rest of the top, so that each reset net starts at its own register
+  // and can be placed next to its loads.
   always_ff @(posedge clk) begin
     rst        <= core_reset;
+    config_rst <= core_reset;
     slice_rst  <= {4{core_reset}};
     reproj_rst <= core_reset;
   end

@@ -57,6 +57,27 @@ module taa_top_result (
   end
 
   // ---------------------------------------------------------------------------
+  // Input register
+  // ---------------------------------------------------------------------------
+
+  // The result links sit by the slices, so the buses reach this register
+  // over a long wire. Entry clock gates and counts see only its outputs.
+  logic [3:0]   arrived_valid;
+  logic [127:0] arrived_data;
+
+  always_ff @(posedge clk) begin
+    arrived_data <= result_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrived_valid <= 4'd0;
+    end else begin
+      arrived_valid <= result_valid;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Pack registers, credits and row counts
   // ---------------------------------------------------------------------------
 
@@ -86,13 +107,13 @@ module taa_top_result (
 
       taa_clock_gate u_gate (
         .clk         (clk),
-        .enable      (result_valid[s] && (position == 5'(entry))),
+        .enable      (arrived_valid[s] && (position == 5'(entry))),
         .test_enable (test_scan_en),
         .gclk        (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        value <= result_data[32*s +: 32];
+        value <= arrived_data[32*s +: 32];
       end
     end
 
@@ -114,14 +135,14 @@ module taa_top_result (
         pending     <= 4'd0;
       end else begin
         row_done[s] <= 1'b0;
-        if (result_valid[s]) begin
+        if (arrived_valid[s]) begin
           position <= position + 5'd1;
         end
         if (frame_start) begin
           group     <= 4'd0;
           done_rows <= 16'd0;
         end else begin
-          if (result_valid[s] && (position[3:0] == 4'd15)) begin
+          if (arrived_valid[s] && (position[3:0] == 4'd15)) begin
             if (group == GROUPS_PER_ROW - 4'd1) begin
               group       <= 4'd0;
               row_done[s] <= 1'b1;
@@ -134,7 +155,7 @@ module taa_top_result (
           end
         end
         for (int beat = 0; beat < 4; beat++) begin
-          if (result_valid[s] && (position[3:1] == 3'd7) && ({position[4], position[0]} == 2'(beat))) begin
+          if (arrived_valid[s] && (position[3:1] == 3'd7) && ({position[4], position[0]} == 2'(beat))) begin
             pending[beat] <= 1'b1;
           end else if (written_beat[4*s + beat]) begin
             pending[beat] <= 1'b0;
@@ -162,7 +183,7 @@ module taa_top_result (
       end else begin
         result_credit[s] <= credit_free;
         credit_slot      <= credit_slot + {4'd0, credit_free};
-        uncredited       <= uncredited + {4'd0, result_valid[s]} - {4'd0, credit_free};
+        uncredited       <= uncredited + {4'd0, arrived_valid[s]} - {4'd0, credit_free};
       end
     end
 
@@ -260,6 +281,8 @@ module taa_top_result (
   logic [7:0]  outstanding;
   logic [7:0]  outstanding_next;
   logic        write_armed;
+  logic        armed_hold;
+  logic        armed_load;
   logic        b_taken;
 
   always_comb begin
@@ -296,6 +319,12 @@ module taa_top_result (
   // allows it. outstanding counts a write a cycle after its load, which
   // the limit allows for.
   assign queue_count_next = queue_count + {1'b0, address_move} - {1'b0, load};
+
+  // The next write_armed is formed for both values of load, so the ready
+  // inputs only select between them.
+  assign armed_hold = ((queue_count != 2'd0) || address_move) && (outstanding_next != MAX_OUTSTANDING);
+  assign armed_load = ((queue_count == 2'd2) || ((queue_count == 2'd1) && address_move))
+                      && (outstanding_next != MAX_OUTSTANDING);
   assign outstanding_next = outstanding + {7'd0, |written_beat} - {7'd0, b_taken};
 
   always_ff @(posedge clk) begin
@@ -327,7 +356,7 @@ module taa_top_result (
       queue_count  <= queue_count_next;
       queue_write  <= queue_write ^ address_move;
       queue_read   <= queue_read ^ load;
-      write_armed  <= (queue_count_next != 2'd0) && (outstanding_next != MAX_OUTSTANDING);
+      write_armed  <= load ? armed_load : armed_hold;
       written_beat <= load_beat;
     end
   end
