@@ -451,7 +451,7 @@ Level           Flops   Chains  Bits of ``test_scan_in`` and ``test_scan_out``
 ==============  ======  ======  ==============================================
 slice i         8,531   13      13i to 13i+12 (0 to 51 for the four slices)
 reprojection    15,088  23      52 to 74
-top, own logic  11,004  17      75 to 91
+top, own logic  11,337  17      75 to 91
 ==============  ======  ======  ==============================================
 
 Each partition has scan ports as wide as its chain count, and the top has 92
