@@ -64,6 +64,7 @@
       "rtl/top/taa_top_link.sv",
       "rtl/top/taa_top_reset.sv",
       "rtl/top/taa_top_result.sv",
+      "rtl/top/taa_top_slice_control.sv",
       "rtl/top/taa_top_status.sv",
       "rtl/top/taa_top.sv",
       "tb/taa_tb_apb_master.sv",

@@ -47,6 +47,7 @@
     "rtl/top/taa_top_link.sv",
     "rtl/top/taa_top_reset.sv",
     "rtl/top/taa_top_result.sv",
+    "rtl/top/taa_top_slice_control.sv",
     "rtl/top/taa_top_status.sv",
     "rtl/top/taa_top.sv"
   ],

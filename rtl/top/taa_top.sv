@@ -698,6 +698,29 @@ module taa_top #(
   logic [SLICE_CHAINS-1:0] slice_scan_out [4];
   logic [3:0]  slice_bist_done;
   logic [35:0] slice_bist_fail;
+  logic [3:0]  slice_frame_start;
+  logic [7:0]  slice_cfg_alpha  [4];
+  logic [11:0] slice_cfg_height [4];
+  logic [15:0] slice_cfg_rows   [4];
+
+  // The configuration and the frame start cross the die to the far slices,
+  // so each slice takes them from a stage of its own, one cycle later than
+  // the rest of the top. Colour data reach a slice at least two cycles after
+  // frame start, so the order at the slice is kept.
+  for (genvar s = 0; s < 4; s++) begin : g_slice_control
+    taa_top_slice_control u_control (
+      .clk               (clk),
+      .rst               (slice_rst[s]),
+      .frame_start       (frame_start),
+      .cfg_alpha         (cfg_alpha),
+      .cfg_height        (cfg_height),
+      .cfg_rows          (cfg_rows),
+      .slice_frame_start (slice_frame_start[s]),
+      .slice_cfg_alpha   (slice_cfg_alpha[s]),
+      .slice_cfg_height  (slice_cfg_height[s]),
+      .slice_cfg_rows    (slice_cfg_rows[s])
+    );
+  end
 
 
   taa_slice u_slice0 (
@@ -716,10 +739,10 @@ module taa_top #(
     .result_valid  (slice_result_valid[0]),
     .result_data   (slice_result_data[31:0]),
     .result_credit (slice_result_credit[0]),
-    .cfg_alpha     (cfg_alpha),
-    .cfg_height    (cfg_height),
-    .cfg_rows      (cfg_rows),
-    .frame_start   (frame_start),
+    .cfg_alpha     (slice_cfg_alpha[0]),
+    .cfg_height    (slice_cfg_height[0]),
+    .cfg_rows      (slice_cfg_rows[0]),
+    .frame_start   (slice_frame_start[0]),
     .stall_fill    (stall_fill[0]),
     .bist_start    (bist_start),
     .bist_done     (slice_bist_done[0]),
@@ -746,10 +769,10 @@ module taa_top #(
     .result_valid  (slice_result_valid[1]),
     .result_data   (slice_result_data[63:32]),
     .result_credit (slice_result_credit[1]),
-    .cfg_alpha     (cfg_alpha),
-    .cfg_height    (cfg_height),
-    .cfg_rows      (cfg_rows),
-    .frame_start   (frame_start),
+    .cfg_alpha     (slice_cfg_alpha[1]),
+    .cfg_height    (slice_cfg_height[1]),
+    .cfg_rows      (slice_cfg_rows[1]),
+    .frame_start   (slice_frame_start[1]),
     .stall_fill    (stall_fill[1]),
     .bist_start    (bist_start),
     .bist_done     (slice_bist_done[1]),
@@ -776,10 +799,10 @@ module taa_top #(
     .result_valid  (slice_result_valid[2]),
     .result_data   (slice_result_data[95:64]),
     .result_credit (slice_result_credit[2]),
-    .cfg_alpha     (cfg_alpha),
-    .cfg_height    (cfg_height),
-    .cfg_rows      (cfg_rows),
-    .frame_start   (frame_start),
+    .cfg_alpha     (slice_cfg_alpha[2]),
+    .cfg_height    (slice_cfg_height[2]),
+    .cfg_rows      (slice_cfg_rows[2]),
+    .frame_start   (slice_frame_start[2]),
     .stall_fill    (stall_fill[2]),
     .bist_start    (bist_start),
     .bist_done     (slice_bist_done[2]),
@@ -806,10 +829,10 @@ module taa_top #(
     .result_valid  (slice_result_valid[3]),
     .result_data   (slice_result_data[127:96]),
     .result_credit (slice_result_credit[3]),
-    .cfg_alpha     (cfg_alpha),
-    .cfg_height    (cfg_height),
-    .cfg_rows      (cfg_rows),
-    .frame_start   (frame_start),
+    .cfg_alpha     (slice_cfg_alpha[3]),
+    .cfg_height    (slice_cfg_height[3]),
+    .cfg_rows      (slice_cfg_rows[3]),
+    .frame_start   (slice_frame_start[3]),
     .stall_fill    (stall_fill[3]),
     .bist_start    (bist_start),
     .bist_done     (slice_bist_done[3]),
