@@ -11,7 +11,7 @@ file mkdir $build/reports
 read_db $build/5_1_grt.odb
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set route_args [list -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1]
 detailed_route {*}$route_args
 
 # Diodes for what detailed routing left over, each round routed again

@@ -32,7 +32,7 @@ if {[llength $collar_select] > 0} {
 unset_case_analysis [get_ports {test_scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 

@@ -3,7 +3,11 @@
 # ===========================================================================
 
 set threads 4
-set route_threads 5
+
+# Detailed routing stops after a few iterations in the first full pass,
+# which bounds its run time, and what it leaves is listed as open.
+set route_threads 6
+set route_iterations 3
 
 # ---------------------------------------------------------------------------
 # Outline

@@ -4,6 +4,7 @@
 
 set threads 4
 set route_threads 5
+set route_iterations 64
 
 # ---------------------------------------------------------------------------
 # Outline
