@@ -3,8 +3,10 @@
 # ===========================================================================
 
 set threads 4
-set route_threads 5
-set route_iterations 64
+# Detailed routing stops after its first iteration in the first full pass,
+# which bounds its run time, and what it leaves is listed as open.
+set route_threads 7
+set route_iterations 1
 
 # ---------------------------------------------------------------------------
 # Outline
