@@ -32,7 +32,11 @@ if {[llength $collar_select] > 0} {
 unset_case_analysis [get_ports {test_scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+# Repair stops at its buffer limit with an error. The stage then goes on
+# with what is left, which the figures below report.
+if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 30} message]} {
+    puts "hold repair stopped: $message"
+}
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 
