@@ -7,7 +7,7 @@ set threads 4
 # Detailed routing stops after its first iteration in the first full pass,
 # which bounds its run time, and what it leaves is listed as open.
 set route_threads 6
-set route_iterations 1
+set route_iterations 0
 
 # ---------------------------------------------------------------------------
 # Outline
