@@ -9,9 +9,13 @@ memory BIST on all 44 SRAM macros and full scan. The specification is
 
 ![Top level after placement](runs/taa_top_place.png)
 
-The design is **not signed off**. Every level is placed at full size on its
-floorplan; clock trees, routing, GDS and the sign-off run of each level have
-not been done yet.
+The design is **not signed off**. Every level has been taken through
+placement, scan stitching, clock tree and routing in a first full pass, with
+detailed routing cut short to bound its run time, so the layouts still carry
+routing violations. The sign-off command has been run on the levels listed
+below, and every miss stands in `signoff/pending`. RTL freeze is not
+declared yet, because the top's timing after its clock tree still calls for
+RTL and clock-structure changes (see `runs/runs.rst`, records 2.6 and 2.9).
 
 ## Targets and results
 
@@ -19,25 +23,30 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Resolve rate, workload | at least 80% | 90% | RTL testbench, dd03285 | closed on RTL |
-| Resolve rate, distant scene | at least 80% | 91% | RTL testbench, dd03285 | closed on RTL |
-| BIST cycles, 44 macros | under 30,000 | 5,202 | RTL testbench, dd03285 | closed on RTL |
-| Testbench runs on RTL | all pass | 11 of 11, seeds 1 to 5 | RTL testbench, dd03285 | closed on RTL |
-| Coverage, lines and branches | 90% | passes on all three levels | CI run, 186e3a5 | closed on RTL |
-| Mutants caught | 85% / 70% | passes on all three levels (reprojection 26 of 30) | CI run, 186e3a5 | closed on RTL |
-| Slice placed WNS, slow, func | at least -44 ps | +59.1 ps | slice-place-3, fcea494 | closed at placement |
-| Reprojection placed WNS | at least -44 ps | -3.1 ps | reproj-place-3, fcea494 | closed at placement |
-| Top placed WNS (own logic) | at least -44 ps | -73.1 ps (TNS -376.5 ps) | top-place-2, dd03285 | open |
-| Utilization, partitions | 52% | 45.3% slice, 47.3% reprojection | place-3 runs | open |
-| SLVT share | at most 28% | 24.0% slice, 20.4% reprojection | place-3 runs | closed at placement |
+| Resolve rate, workload | at least 80% | 88% | RTL testbench, 506d25a | closed on RTL |
+| Resolve rate, distant scene | at least 80% | 89% | RTL testbench, 506d25a | closed on RTL |
+| BIST cycles, 44 macros | under 30,000 | 5,202 | RTL testbench, 506d25a | closed on RTL |
+| Testbench runs on RTL | all pass | 12 of 12 | RTL testbench, 506d25a | closed on RTL |
+| Coverage, lines and branches | 90% | 99.5% or more on all three levels | CI run, 52428fd | closed on RTL |
+| Mutants caught | bars of the limits | slice 93%, reprojection 87%, top 97% | CI run, 52428fd | closed on RTL |
+| Slice placed WNS, slow, func | at least -44 ps | 0.0 ps (49.6% placed) | slice-place-4, 0d03073 | closed at placement |
+| Reprojection placed WNS | at least -44 ps | -1.8 ps (49.1% placed) | reproj-place-4, 0d03073 | closed at placement |
+| Top placed WNS (own logic) | at least -44 ps | -26.6 ps | top-place-4, 506d25a | closed at placement |
+| Slice after global routing | no violation | setup +20.4 ps, hold +3.7 ps, no overflow | slice-grt-2, 0d03073 | closed at global route |
+| Reprojection after global routing | no violation | setup +8.4 ps, hold +8.0 ps | reproj-grt-2, 0d03073 | closed at global route |
+| Top after its clock tree | no violation | setup -504.8 ps, hold -272.3 ps | top-cts-4, 506d25a | open |
+| Utilization, partitions | 52% finished | see sign-off figures | | open |
+| SLVT share | at most 28% | slice 24%, reprojection 20%, top 4.3% at placement | place runs | closed at placement |
 | Top channels | at most 12 um | 11.9 um | top-place-1, 2252d17 | closed |
-| Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 56,973 | signoff size | closed |
-| Cells, reprojection | 38,000 planned, bar 57,000 | 62,929 | signoff size | open |
-| Cells, top own logic | 20,000 planned, bar 30,000 | 27,750 | signoff size | closed |
-| Scan chains | at most 700 flops, within 10% | not stitched | | open |
-| Setup and hold, all modes, routed | no violation | not run | | open |
-| Static IR drop | 2.2% top, 0.8% partitions | not run | | open |
-| DRC, LVS | clean | not run | | open |
+| Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 56,987 | signoff size | closed |
+| Cells, reprojection | 38,000 planned, bar 57,000 | 62,952 | signoff size | open |
+| Cells, top own logic | 20,000 planned, bar 30,000 | 28,665 | synthesis, 506d25a | closed |
+| Scan chains | at most 700 flops, within 10% | 92 chains, 647 to 667 flops | stitch runs | closed |
+| BIST cells on macro paths | one mux in, none out | passes on both partitions | own check | closed on synthesis |
+| Latency, command to blend | at most 11 cycles | 11 by structure, 12 measured | own check | open |
+| Setup and hold, all modes, routed | no violation | see sign-off runs | | open |
+| Static IR drop | 2.2% top, 0.8% partitions | see sign-off runs | | open |
+| DRC, LVS | clean | see sign-off runs | | open |
 
 Open items are listed in `signoff/pending`.
 
@@ -45,7 +54,7 @@ Open items are listed in `signoff/pending`.
 
 The tools are the installed `signoff` command (the project's sign-off, only
 its SIGNOFF PASS counts), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys,
-OpenROAD, OpenSTA, Verilator, Icarus and Python 3.
+OpenROAD, OpenSTA, Verilator, Icarus, KLayout and Python 3.
 
 | Command | What it does |
 |---|---|
@@ -53,11 +62,22 @@ OpenROAD, OpenSTA, Verilator, Icarus and Python 3.
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make bench` | builds and runs the system testbench |
 | `make unit` | runs the unit testbenches |
-| `make place-taa_slice`, `place-taa_reproj`, `place-taa_top` | synthesis through placement of a level |
-| `make signoff` | every level from a clean checkout, then the sign-off command |
+| `make place-taa_slice`, `route-taa_slice`, `final-taa_slice` | a partition through placement, routing, or to GDS (the same for `taa_reproj`) |
+| `make final-taa_top` | the top to GDS, after both partitions |
+| `make own-checks` | the project's own checks on the finished levels |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks |
 
 `make check` runs the model's self-test, checks that the committed cases are
 current, runs `signoff run --only lock,design,bench,coverage,mutants` on all
-three levels, the slice's flow through global placement (17.5 minutes in all on
-a clean checkout) with its constraint
-and floorplan checks, and `signoff run --early` on every level.
+three levels, the slice's flow through global placement with its constraint
+and floorplan checks, and `signoff run --early` on every level. On a quiet
+machine it takes about 18 minutes.
+
+The own checks (`make own-checks`) cover what the sign-off command does not
+measure: floorplan and layer targets, scan chain length and balance, a scan
+shift simulation through every chain, a four-state reset simulation in
+Icarus, the BIST cells on every macro path, the latency from reprojection's
+command register to the blend, the covers of the review table and flat timing
+across the hierarchy with both levels' parasitics. Each was seen to fail on a
+bad input (`runs/own_checks_struct.rst`, `runs/own_checks_scan_xsim.rst`,
+`runs/runs.rst`).
