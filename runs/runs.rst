@@ -10,8 +10,9 @@ Batiste-TAA runs
 ===============
 
 Each run below decided something. Timing is at the slow corner (SS, 0.63 V,
-100 C, 5% OCV) in func mode at 888 ps, before any clock tree. Routing, DRC
-and hold have not been reached by any run, so those columns stay empty.
+100 C, 5% OCV) in func mode at 888 ps, with ideal clocks up to placement and
+propagated clocks after the tree. Hold is at the fast corner. Overflow is
+global routing's, and DRC counts are the detailed router's.
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +116,78 @@ and hold have not been reached by any run, so those columns stay empty.
      - not run
      - not run
      - 41,042 own cells, 5,659 um2
+   * - slice-place-4
+     - 0d03073
+     - placement
+     - 0.0
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 59,283 cells, 8,072 um2, 49.6%
+   * - slice-cts-2
+     - 52428fd
+     - clock tree, hold
+     - +32.4
+     - 0.0
+     - +7.2 ps, 6,666 buffers
+     - not run
+     - not run
+     - +4.9% hold buffers
+   * - slice-grt-2
+     - 52428fd
+     - global route
+     - +20.4
+     - 0.0
+     - +3.7 ps
+     - 0
+     - not run
+     - usage 24.4%
+   * - reproj-place-4
+     - 0d03073
+     - placement
+     - -1.8
+     - -4.5
+     - not run
+     - not run
+     - not run
+     - 66,415 cells, 10,437 um2, 49.1%
+   * - reproj-cts-2
+     - a7209ee
+     - clock tree, hold
+     - -40.0
+     - -994.8
+     - +5.8 ps, 14,446 buffers
+     - not run
+     - not run
+     - +4.7% hold buffers
+   * - reproj-grt-2
+     - a7209ee
+     - global route
+     - +8.4
+     - 0.0
+     - +8.0 ps
+     - 0
+     - not run
+     - \-
+   * - top-place-4
+     - 506d25a
+     - placement
+     - -26.6
+     - -289.2
+     - not run
+     - not run
+     - not run
+     - 41,114 own cells, 6,567 um2, 4.3% SLVT
+   * - top-cts-4
+     - a7209ee
+     - clock tree, hold
+     - -504.8
+     - -186,087.9
+     - -272.3 ps, 13,022 buffers, stopped at the limit
+     - not run
+     - not run
+     - \-
 
 2 Records
 =========
@@ -281,3 +354,37 @@ behind a DLLx1 lockup latch, open while the APB clock is low.
 The balance check fails on a bad input: the slice's first stitch, with 8
 chains, gave ``FAIL scan_balance: 8 chains, 8531 flops, 1066 to 1067 flops``
 and ``longest chain 1067 flops, limit 700``.
+
+2.9 First full pass
+-------------------
+
+Both partitions were placed again on the track-aligned floorplan (commit
+0d03073), given their trees, stitched by leaf, repaired for hold and routed
+globally without overflow. Ordering the chains by clock leaf cut the slice's
+hold end points from 4,700 to 2,044 and its hold buffers from 10,192 to
+6,666. Reprojection still needed 14,446, on 6,118 end points, because its
+row windows sit behind many small clock gates. Both close setup and hold at
+global route.
+
+The top was placed with the link stages and the slice control stage (commit
+506d25a) at -26.6 ps, inside the -44 ps bar. After its tree it fails badly:
+without delay-buffer padding the clock gates' subtrees arrive late, the
+partitions' clock pins at the root arrive early against their own trees, and
+hold repair stopped at its buffer limit.
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 9822 endpoints with hold violations.
+   [ERROR RSZ-0060] Max buffer count reached.
+   worst slack max -504.8
+   worst slack min -272.3
+
+The worst hold paths run from the lanes into slice 3's colour inputs. The
+top's clocking needs its own design before the next pass: a trunk that
+reaches the partitions' clock pins at the top's insertion delay less their
+own, and clock gates placed and balanced with their registers.
+
+Detailed routing takes about 40 minutes an iteration at 60,000 cells on six
+or seven threads, so this pass stopped the router after two iterations in
+the slice and one in reprojection and the top. The layouts carry the
+router's remaining violations, which the sign-off runs count.
