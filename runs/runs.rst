@@ -188,6 +188,15 @@ global routing's, and DRC counts are the detailed router's.
      - not run
      - not run
      - \-
+   * - slice-route-2
+     - 5208249
+     - GDS, sign-off run
+     - -1.9
+     - -6.0
+     - -5.9 ps (extracted)
+     - 0
+     - 1,533
+     - 53.7% finished
 
 2 Records
 =========
@@ -388,3 +397,42 @@ Detailed routing takes about 40 minutes an iteration at 60,000 cells on six
 or seven threads, so this pass stopped the router after two iterations in
 the slice and one in reprojection and the top. The layouts carry the
 router's remaining violations, which the sign-off runs count.
+
+2.10 slice-route-2: the slice to GDS and its first sign-off run
+----------------------------------------------------------------
+
+The slice was routed in two detailed-routing iterations (75 minutes on seven
+threads), which left 1,533 violations from 14,287 after the first, then
+filled, extracted and streamed. The extracted timing of the flow and the
+sign-off run agree within a few picoseconds.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1533.
+   worst slack max -1.9
+   worst slack min -5.9
+   fail setup/func/SS: -0.001948 ns, u_colour/rec_count[3]$_SDFF_PP0_/QN to u_colour/u_neighbourhood/previous[166]$_DFFE_PP_/D
+   fail hold/func/SS: -0.007538 ns, test_scan_in[7] to u_colour/set_word[1][20]$_DFFE_PP_/SI
+   fail port_buffers: 3 ports meet logic with no buffer or pad between
+   fail shorts: 50 shorts
+
+The sign-off run passed placement, size, grid, design, equivalence,
+crossings, macros, bench, parasitics, corners, power, IR drop (0.33% on VDD
+and 0.37% on VSS against 0.8%) and coverage. It failed slack by the small
+margins above, electrical on three scan ports that the stitching connects
+straight to flops after port buffering, structure on eight gather-command
+bits that the slice does not read (now listed with their reason), LVS on 50
+shorts and routing on the router's leftovers. The excerpt is in
+``runs/signoff_taa_slice.txt``.
+
+The project's own checks on the finished slice passed: utilization 53.7%
+(52 +-3), keep-outs, pin sides, macro orientation, routing layers, 13 chains
+of 656 to 657 flops, the scan shift simulation through all 13 chains (73 s),
+and the BIST cells of all 9 macros. The four-state reset simulation passed
+on the synthesized netlists, and the latency check measured 12 cycles
+against 11 on slices 0 and 3.
+
+The next pass needs a routing schedule that converges (more iterations, or
+the router's own repair of the leftovers as an ECO on this database), port
+buffers on the stitched scan ports, and a few picoseconds of hold at the
+scan chains' heads.

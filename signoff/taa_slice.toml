@@ -67,5 +67,10 @@ reason = "flops are swapped for scan flops and stitched into chains after synthe
 
 [[allow]]
 what   = "unread_input"
+names  = ["cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]", "cmd_data[46]"]
+reason = "the gather command's band column and last_row serve reprojection, and the slice counts its own columns and rows (specification, gather command)"
+
+[[allow]]
+what   = "unread_input"
 names  = ["test_mode"]
 reason = "scan inside the partition needs only test_scan_en, and test_mode stays on the port list that the top wires to every partition"

@@ -18,9 +18,15 @@ set block [ord::get_db_block]
 # Fill
 # ---------------------------------------------------------------------------
 
-# Decaps first, then plain fillers in what is left
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-                  DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decaps first, then plain fillers in what is left, in every threshold
+# flavour, since a gap takes the implant of its neighbours
+set fill_masters {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
