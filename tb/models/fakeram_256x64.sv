@@ -15,6 +15,7 @@ module fakeram_256x64 (
   logic        stuck;
   string       name;
   string       path;
+  string       raw;
 
   // ---------------------------------------------------------------------------
   // Fault injection
@@ -23,8 +24,18 @@ module fakeram_256x64 (
   // +corrupt=NAME holds read data bit 0 at 1 in every instance whose
   // hierarchical path contains NAME.
   initial begin
+    raw   = $sformatf("%m");
     stuck = 1'b0;
-    path  = $sformatf("%m");
+    path  = "";
+    // A netlist names the macro by an escaped flat name (u_history/u_bank5),
+    // so the path is matched with slashes read as dots and escapes dropped.
+    foreach (raw[i]) begin
+      if (raw[i] == "/") begin
+        path = {path, "."};
+      end else if (raw[i] != "\\" && raw[i] != " ") begin
+        path = {path, raw[i]};
+      end
+    end
     if ($value$plusargs("corrupt=%s", name) && (name.len() > 0)) begin
       for (int i = 0; i + name.len() <= path.len(); i++) begin
         if (path.substr(i, i + name.len() - 1) == name) begin
