@@ -422,8 +422,13 @@ and 0.37% on VSS against 0.8%) and coverage. It failed slack by the small
 margins above, electrical on three scan ports that the stitching connects
 straight to flops after port buffering, structure on eight gather-command
 bits that the slice does not read (now listed with their reason), LVS on 50
-shorts and routing on the router's leftovers. The excerpt is in
-``runs/signoff_taa_slice.txt``.
+shorts, routing on the router's leftovers and DRC on six markers, clock-pin
+slew on 22 pins behind the result queue's gates, gate simulation on the BIST
+fault run (the macro models did not find the corrupted instance under its
+netlist name, now mended in the models), the RTL comparison on eight bits of
+``u_resolve.history_11`` that synthesis found constant, and the record,
+since no row was recorded. Mutants passed. The verdict was SIGNOFF FAIL in
+1 hour on four cores. The excerpt is in ``runs/signoff_taa_slice.txt``.
 
 The project's own checks on the finished slice passed: utilization 53.7%
 (52 +-3), keep-outs, pin sides, macro orientation, routing layers, 13 chains
