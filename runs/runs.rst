@@ -197,6 +197,15 @@ global routing's, and DRC counts are the detailed router's.
      - 0
      - 1,533
      - 53.7% finished
+   * - reproj-route-2
+     - 5208249
+     - GDS
+     - -31.4
+     - -100.9
+     - -8.1 ps (extracted)
+     - 0
+     - 28,290
+     - 57.3% finished
 
 2 Records
 =========
@@ -441,3 +450,15 @@ The next pass needs a routing schedule that converges (more iterations, or
 the router's own repair of the leftovers as an ECO on this database), port
 buffers on the stitched scan ports, and a few picoseconds of hold at the
 scan chains' heads.
+
+2.11 reproj-route-2: reprojection to GDS
+----------------------------------------
+
+Reprojection was routed in one detailed-routing iteration (99 minutes on
+six threads), which left 28,290 violations, then filled, extracted and
+streamed. Its extracted slack is -31.4 ps for setup and -8.1 ps for hold.
+The finished utilization is 57.3% against 52 +-3, because hold repair and
+routing repair added 8 points to the placed 49.1%, more than the 5 points
+that the outline allowed for. The floorplan items, the 23 chains (656 flops
+each, shifted through in simulation in 97 s) and the BIST cells of all 8
+macros pass on the finished database and netlist.
