@@ -11,13 +11,14 @@ memory BIST on all 44 SRAM macros and full scan. The specification is
 
 The design is **not signed off**. Every level has been taken through
 placement, scan stitching, clock tree and global routing in a first full
-pass. The slice is routed to GDS and has had its first sign-off run, with
-detailed routing cut short after two iterations, so its layout still carries
-routing violations. Reprojection and the top were still being routed when
-this was written, so their sign-off runs are not recorded here. Every miss
-stands in `signoff/pending`. RTL freeze is not declared, because the top's
-timing after its clock tree still calls for RTL and clock-structure changes
-(`runs/runs.rst`, records 2.6 and 2.9).
+pass. The slice and reprojection are routed to GDS, with detailed routing
+cut short after two and one iterations, so their layouts still carry routing
+violations. The slice has had its first sign-off run. The top's global
+routing still had overflow at the end of this pass, so the top has no layout
+and no sign-off run yet, and flat timing across the hierarchy has not run.
+Every miss stands in `signoff/pending`. RTL freeze is not declared, because
+the top's timing after its clock tree still calls for RTL and
+clock-structure changes (`runs/runs.rst`, records 2.6 and 2.9).
 
 ## Targets and results
 
@@ -37,19 +38,20 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Slice after global routing | no violation | setup +20.4 ps, hold +3.7 ps, no overflow | slice-grt-2, 52428fd | closed at global route |
 | Reprojection after global routing | no violation | setup +8.4 ps, hold +8.0 ps | reproj-grt-2, a7209ee | closed at global route |
 | Top after its clock tree | no violation | setup -504.8 ps, hold -272.3 ps | top-cts-4, a7209ee | open |
-| Utilization, partitions | 52% finished | slice 53.7% finished, reprojection 49.1% placed | slice-route-2, 5208249 | closed for the slice |
+| Utilization, partitions | 52% finished | slice 53.7%, reprojection 57.3% | slice-route-2, reproj-route-2, 5208249 | open for reprojection |
 | SLVT share | at most 28% | slice 24%, reprojection 20%, top 4.3% at placement | place runs | closed at placement |
 | Top channels | at most 12 um | 11.9 um | top-place-1, 2252d17 | closed |
 | Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 56,987 | signoff size | closed |
 | Cells, reprojection | 38,000 planned, bar 57,000 | 62,952 | signoff size | open |
 | Cells, top own logic | 20,000 planned, bar 30,000 | 28,665 | synthesis, 506d25a | closed |
 | Scan chains | at most 700 flops, within 10% | 92 chains, 656 to 670 flops (2.1%) | stitch runs, 506d25a | closed |
-| Scan shift simulation | every chain shifts | slice: 13 of 13 chains | own check, 5208249 | closed for the slice |
+| Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23 | own check, 5208249 | closed for the partitions |
 | Four-state reset simulation | no control output unknown | passes (synthesized netlists) | own check, 506d25a | closed |
-| BIST cells on macro paths | one mux in, none out | passes on both partitions; the slice also on its final netlist | own check | closed |
+| BIST cells on macro paths | one mux in, none out | passes on both partitions' final netlists | own check, 5208249 | closed |
 | Latency, command to blend | at most 11 cycles | 11 by structure, 12 measured | own check | open |
 | Slice routed, sign-off timing | no violation | setup -1.9 ps, hold -7.5 ps | slice-route-2, 5208249 | open |
-| Reprojection, top routed | no violation | not finished in this pass | | open |
+| Reprojection routed, extracted | no violation | setup -31.4 ps, hold -8.1 ps, 28,290 router violations | reproj-route-2, 5208249 | open |
+| Top routed | no violation | global routing with overflow, not routed | | open |
 | Static IR drop | 2.2% top, 0.8% partitions | slice 0.37% | slice-route-2, 5208249 | closed for the slice |
 | Routing, LVS | clean | slice: 1,533 router violations, 50 shorts | slice-route-2, 5208249 | open |
 
