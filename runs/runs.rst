@@ -206,6 +206,15 @@ global routing's, and DRC counts are the detailed router's.
      - 0
      - 28,290
      - 57.3% finished
+   * - top-grt-1
+     - a7209ee
+     - global route, stopped
+     - -504.8
+     - -186,087.9
+     - -272.3 ps
+     - not converged
+     - not run
+     - \-
 
 2 Records
 =========
@@ -462,3 +471,19 @@ routing repair added 8 points to the placed 49.1%, more than the 5 points
 that the outline allowed for. The floorplan items, the 23 chains (656 flops
 each, shifted through in simulation in 97 s) and the BIST cells of all 8
 macros pass on the finished database and netlist.
+
+2.12 top-grt-1: the top's global routing does not converge
+----------------------------------------------------------
+
+The top's first global routing ran for over two hours without ending. It
+went through more than 150 extra iterations to remove overflow and dropped
+the non-default rules of 20 clock nets to relieve congestion, and it was
+stopped. The top's own logic (41,114 placed cells and 13,022 hold buffers
+from the failed hold repair) sits in the strip west and north of
+reprojection (``runs/taa_top_place.png``), with the result writer's entries
+and the lanes' buffers crowded near the west edge. The timing of that
+database is far from closing in any case (record 2.9). The next pass needs
+the top's clocking designed first, which removes most hold buffers, and
+room for the top's logic along the slice row, before the top is routed
+again. The top has no GDS and no sign-off run in this pass, and flat timing
+across the hierarchy has not run.
