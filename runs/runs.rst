@@ -487,3 +487,15 @@ the top's clocking designed first, which removes most hold buffers, and
 room for the top's logic along the slice row, before the top is routed
 again. The top has no GDS and no sign-off run in this pass, and flat timing
 across the hierarchy has not run.
+
+Its sign-off run passed lock, placement, grid, structure, design, macros,
+crossings, equivalence, the RTL comparison, power, parasitics, corners,
+bench, coverage, exceptions, constrained and sdc. It failed slack (-31.4 ps
+setup on five end points, -8.1 ps hold at macro inputs), electrical (slew
+on 21 pins, two scan ports without port buffers), static IR drop (0.85% on
+VDD and 0.92% on VSS against 0.8%, at clock buffers in the densest bands),
+clock-pin slew on 150 pins behind the row windows' gates, port-register
+skew on 4 of 562, LVS on 1,556 shorts, routing on the router's leftovers, and
+gate simulation on the BIST fault run, which the models' new reading of
+netlist names did not cure. DRC, mutants and the record had not reported
+when this pass ended. The excerpt is in ``runs/signoff_taa_reproj.txt``.

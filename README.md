@@ -13,7 +13,8 @@ The design is **not signed off**. Every level has been taken through
 placement, scan stitching, clock tree and global routing in a first full
 pass. The slice and reprojection are routed to GDS, with detailed routing
 cut short after two and one iterations, so their layouts still carry routing
-violations. The slice has had its first sign-off run. The top's global
+violations. Both partitions have had their first sign-off run (reprojection's
+DRC, mutants and record had not reported when this pass ended). The top's global
 routing still had overflow at the end of this pass, so the top has no layout
 and no sign-off run yet, and flat timing across the hierarchy has not run.
 Every miss stands in `signoff/pending`. RTL freeze is not declared, because
@@ -52,7 +53,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Slice routed, sign-off timing | no violation | setup -1.9 ps, hold -7.5 ps | slice-route-2, 5208249 | open |
 | Reprojection routed, extracted | no violation | setup -31.4 ps, hold -8.1 ps, 28,290 router violations | reproj-route-2, 5208249 | open |
 | Top routed | no violation | global routing with overflow, not routed | | open |
-| Static IR drop | 2.2% top, 0.8% partitions | slice 0.37% | slice-route-2, 5208249 | closed for the slice |
+| Static IR drop | 2.2% top, 0.8% partitions | slice 0.37%, reprojection 0.92% | slice-route-2, reproj-route-2, 5208249 | open for reprojection |
 | Routing, LVS | clean | slice: 1,533 router violations, 50 shorts | slice-route-2, 5208249 | open |
 
 Open items are listed in `signoff/pending`.
