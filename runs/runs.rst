@@ -497,5 +497,6 @@ VDD and 0.92% on VSS against 0.8%, at clock buffers in the densest bands),
 clock-pin slew on 150 pins behind the row windows' gates, port-register
 skew on 4 of 562, LVS on 1,556 shorts, routing on the router's leftovers, and
 gate simulation on the BIST fault run, which the models' new reading of
-netlist names did not cure. DRC, mutants and the record had not reported
-when this pass ended. The excerpt is in ``runs/signoff_taa_reproj.txt``.
+netlist names did not cure, DRC on 12 of 15 rule items and the record.
+Mutants passed. The verdict was SIGNOFF FAIL after 70 minutes on four
+cores. The excerpt is in ``runs/signoff_taa_reproj.txt``.

@@ -12,8 +12,8 @@ memory BIST on all 44 SRAM macros and full scan. The specification is
 The design is **not signed off**. Every level has been taken through
 placement, scan stitching and clock tree in a first full pass. The slice and
 reprojection are routed to GDS, with detailed routing cut short after two
-and one iterations, so their layouts still carry routing violations. Both partitions have had their first sign-off run (reprojection's
-DRC, mutants and record had not reported when this pass ended). The top's global
+and one iterations, so their layouts still carry routing violations. Both partitions have had their first sign-off run, each ending in
+SIGNOFF FAIL with every miss listed. The top's global
 routing did not converge in this pass, so the top has no layout
 and no sign-off run yet, and flat timing across the hierarchy has not run.
 Every miss stands in `signoff/pending`. RTL freeze is not declared, because
