@@ -32,10 +32,14 @@ if {[llength $collar_select] > 0} {
 unset_case_analysis [get_ports {test_scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
-# Repair stops at its buffer limit with an error. The stage then goes on
-# with what is left, which the figures below report.
+# Repair stops at its buffer limit with an error (RSZ-0060). The stage then
+# goes on with what is left, which the figures below report. Any other
+# error still ends the stage.
 if {[catch {repair_timing -hold -hold_margin 15 -max_buffer_percent 30} message]} {
-    puts "hold repair stopped: $message"
+    if {![string match *RSZ-0060* $message]} {
+        error $message
+    }
+    puts "hold repair stopped at its buffer limit: $message"
 }
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
