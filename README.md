@@ -39,21 +39,21 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Reprojection after global routing | no violation | setup +8.4 ps, hold +8.0 ps | reproj-grt-2, a7209ee | closed at global route |
 | Top after its clock tree | no violation | setup -504.8 ps, hold -272.3 ps | top-cts-4, a7209ee | open |
 | Utilization, partitions | 52% finished | slice 53.7%, reprojection 57.3% | slice-route-2, reproj-route-2, 5208249 | open for reprojection |
-| SLVT share | at most 28% | slice 24%, reprojection 20%, top 4.3% at placement | place runs | closed at placement |
+| SLVT share | at most 28% | slice 24.0%, reprojection 20.4%, top 4.3% at placement (not counted after the tree) | slice-place-4, reproj-place-4 (0d03073), top-place-4 (506d25a) | closed at placement |
 | Top channels | at most 12 um | 11.9 um | top-place-1, 2252d17 | closed |
-| Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 56,987 | signoff size | closed |
-| Cells, reprojection | 38,000 planned, bar 57,000 | 62,952 | signoff size | open |
+| Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 53,103 logic cells, 56,978 in all | sign-off size, slice-route-2, 5208249 | closed |
+| Cells, reprojection | 38,000 planned, bar 57,000 | 58,238 logic cells, 62,944 in all | sign-off size, reproj-route-2, 5208249 | open |
 | Cells, top own logic | 20,000 planned, bar 30,000 | 28,665 | synthesis, 506d25a | closed |
 | Scan chains | at most 700 flops, within 10% | 92 chains, 656 to 670 flops (2.1%) | stitch runs, 506d25a | closed |
 | Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23 | own check, 5208249 | closed for the partitions |
 | Four-state reset simulation | no control output unknown | passes (synthesized netlists) | own check, 506d25a | closed |
 | BIST cells on macro paths | one mux in, none out | passes on both partitions' final netlists | own check, 5208249 | closed |
-| Latency, command to blend | at most 11 cycles | 11 by structure, 12 measured | own check | open |
+| Latency, command to blend | at most 11 cycles | 11 by structure, 12 measured | own check, 5208249 | open |
 | Slice routed, sign-off timing | no violation | setup -1.9 ps, hold -7.5 ps | slice-route-2, 5208249 | open |
 | Reprojection routed, extracted | no violation | setup -31.4 ps, hold -8.1 ps, 28,290 router violations | reproj-route-2, 5208249 | open |
-| Top routed | no violation | global routing with overflow, not routed | | open |
+| Top routed | no violation | global routing did not converge and was stopped | top-grt-1, a7209ee | open |
 | Static IR drop | 2.2% top, 0.8% partitions | slice 0.37%, reprojection 0.92% | slice-route-2, reproj-route-2, 5208249 | open for reprojection |
-| Routing, LVS | clean | slice: 1,533 router violations, 50 shorts | slice-route-2, 5208249 | open |
+| Routing, DRC, LVS | clean | slice 1,533 router violations, 6 DRC markers, 50 shorts; reprojection 28,290, 12 of 15 DRC rules, 1,556 shorts | slice-route-2, reproj-route-2, 5208249 | open |
 
 Open items are listed in `signoff/pending`.
 
