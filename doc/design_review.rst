@@ -170,7 +170,8 @@ written and was fixed in the specification before the RTL was written.
 3 Changes from the layout runs
 ==============================
 
-Two changes to the plan's floorplan and clocking came from the layout runs.
+Three changes to the plan's floorplan, clocking and routing came from the layout
+runs.
 Each is listed with the case that failed, and has not yet had a reading of
 its own by engineers outside the work.
 
@@ -203,3 +204,16 @@ its own by engineers outside the work.
      - Clock gates and partition pins are tapped from the tree by arrival
        (Budgets, floorplan and clocking, section 4).
      - Tree stage figures of every level, top sign-off timing
+   * - L3
+     - The global router blocks a block's whole outline on the highest layer
+       of its range when the layer above lies outside it. With the top's
+       signals on M2 to M7, M7 was closed over every partition, so the
+       lanes' depth and motion words, the clock and repair buffers between
+       the south strip and the row channel, and reprojection's north pins
+       were routed through M3 and M5 inside the partitions, and global
+       routing ended at 25,951 overflow.
+     - serious
+     - Global routing at the top takes M8 into its range with no capacity,
+       so M7 crosses the partitions and no guide lies on M8. Detailed
+       routing keeps M2 to M7.
+     - Top global routing (overflow 1,399 with M7 open)

@@ -15,7 +15,17 @@ set route_args [list -output_drc $build/reports/5_2_route_drc.rpt -droute_end_it
 detailed_route {*}$route_args
 
 # Diodes for what detailed routing left over, each round routed again
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+# The cell libraries may have no diode (CLASS CORE ANTENNACELL), and the
+# repair then inserts nothing: the rounds run only where one exists.
+set diodes 0
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+            incr diodes
+        }
+    }
+}
+for {set round 0} {$diodes > 0 && $round < 2 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
 }

@@ -32,7 +32,17 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75
 # Global route
 # ---------------------------------------------------------------------------
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The global router blocks a partition's whole outline on the highest
+# routing layer when the layer above it lies outside the range, so a level
+# whose only crossing layer is its highest may name one more layer for
+# global routing and give it no capacity (grt_signal_layers and
+# grt_clock_layers in its settings). Detailed routing keeps the level's own
+# range.
+if {![info exists grt_signal_layers]} {
+    set grt_signal_layers $signal_layers
+    set grt_clock_layers  $clock_layers
+}
+set_routing_layers -signal $grt_signal_layers -clock $grt_clock_layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -83,7 +93,24 @@ if {![info exists grt_repair] || $grt_repair} {
 # Antennas
 # ---------------------------------------------------------------------------
 
-repair_antennas -iterations 5 -ratio_margin 20
+# The cell libraries have no antenna diode (CLASS CORE ANTENNACELL). The
+# repair then inserts nothing, and after routing with congestion left it
+# stops the stage (EST-0005), so it runs only where a diode exists. The
+# antenna check after detailed routing and the sign-off run count what is
+# left.
+set diodes 0
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+            incr diodes
+        }
+    }
+}
+if {$diodes > 0} {
+    repair_antennas -iterations 5 -ratio_margin 20
+} else {
+    puts "grt: no antenna diode in the libraries, antenna repair not run"
+}
 check_placement -verbose
 
 write_db $build/5_1_grt.odb

@@ -4,16 +4,16 @@
 
 set threads 4
 
-# Global routing does not converge at the top yet (runs 3.3 and 3.4), so
-# its rounds against overflow are bounded, and repair on the routed wires
-# is left out. Detailed routing runs two iterations. What both leave is
-# counted by the sign-off run.
+# Global routing leaves some overflow at the notch, so its rounds are
+# bounded. Repair on the routed wires is left out, since its first pass
+# had not ended after 50 minutes. Detailed routing runs six iterations at
+# most. What both leave is counted by the sign-off run.
 set grt_iterations       10
 set grt_allow_congestion 1
 set grt_repair           0
 set grt_clock_ndr        0
 set route_threads 6
-set route_iterations 1
+set route_iterations 5
 
 # ---------------------------------------------------------------------------
 # Outline
@@ -47,6 +47,13 @@ set place_routability 1
 # the power grid.
 set signal_layers  M2-M7
 set clock_layers   M4-M7
+
+# The global router blocks M7 over every partition when M7 is the highest
+# layer of its range (a net from the south edge to the row channel then
+# went round the slice). With M8 in its range at no capacity, M7 crosses
+# the partitions and M8 carries no guide.
+set grt_signal_layers M2-M8
+set grt_clock_layers  M4-M8
 
 # ---------------------------------------------------------------------------
 # Partitions
@@ -116,7 +123,7 @@ set block_levels {taa_slice taa_reproj}
 
 # M7 alone crosses the partitions, so it carries the long links and gets
 # the least adjustment.
-set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.10}
+set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.10 M8 1.00}
 
 # ---------------------------------------------------------------------------
 # Legalisation
