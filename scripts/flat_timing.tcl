@@ -27,7 +27,7 @@ foreach file {build/taa_top/final.v build/taa_slice/final.v build/taa_reproj/fin
 # Design
 # ---------------------------------------------------------------------------
 
-suppress_message STA 1212
+suppress_msg 1212
 foreach flavour {L R SL} {
     foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
                    OA_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib

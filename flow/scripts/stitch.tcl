@@ -265,7 +265,9 @@ proc lockup_latch {previous net} {
     set latch [odb::dbInst_create $::block $::lockup_master $name]
     [$latch findITerm D] connect $net
     [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-    set out [odb::dbNet_create $::block $name]
+    # The latch's output net takes a name of its own, since a netlist
+    # reader refuses a net and a cell of one name
+    set out [odb::dbNet_create $::block ${name}_q]
     [$latch findITerm Q] connect $out
     set box [$previous getBBox]
     $latch setLocation [$box xMin] [$box yMin]
