@@ -98,6 +98,17 @@ names  = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "
 reason = "fixed burst fields of the AXI ports (interface specification, top-level ports)"
 
 [[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "read addresses are 64-byte aligned and write addresses 32-byte aligned (interface specification, top-level ports)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded (interface specification, registers)"
+
+[[allow]]
 what   = "unread_input"
 names  = ["axi_rresp", "axi_rlast", "axi_bresp"]
 reason = "read and write responses are not used (interface specification, top-level ports)"
@@ -558,30 +569,6 @@ sources.VDD = [
     ["M9", 413.540, 96.000],
     ["M9", 413.540, 100.000],
     ["M9", 413.540, 104.000],
-    ["M9", 421.540, 136.000],
-    ["M9", 421.540, 140.000],
-    ["M9", 421.540, 144.000],
-    ["M9", 413.540, 136.000],
-    ["M9", 413.540, 140.000],
-    ["M9", 413.540, 144.000],
-    ["M9", 421.540, 176.000],
-    ["M9", 421.540, 180.000],
-    ["M9", 421.540, 184.000],
-    ["M9", 413.540, 176.000],
-    ["M9", 413.540, 180.000],
-    ["M9", 413.540, 184.000],
-    ["M9", 421.540, 216.000],
-    ["M9", 421.540, 220.000],
-    ["M9", 421.540, 224.000],
-    ["M9", 413.540, 216.000],
-    ["M9", 413.540, 220.000],
-    ["M9", 413.540, 224.000],
-    ["M9", 421.540, 256.000],
-    ["M9", 421.540, 260.000],
-    ["M9", 421.540, 264.000],
-    ["M9", 413.540, 256.000],
-    ["M9", 413.540, 260.000],
-    ["M9", 413.540, 264.000],
     ["M9", 461.540, 16.000],
     ["M9", 461.540, 20.000],
     ["M9", 461.540, 24.000],
@@ -743,43 +730,7 @@ sources.VDD = [
     ["M9", 781.540, 104.000],
     ["M9", 773.540, 96.000],
     ["M9", 773.540, 100.000],
-    ["M9", 773.540, 104.000],
-    ["M9", 821.540, 16.000],
-    ["M9", 821.540, 20.000],
-    ["M9", 821.540, 24.000],
-    ["M9", 813.540, 16.000],
-    ["M9", 813.540, 20.000],
-    ["M9", 813.540, 24.000],
-    ["M9", 821.540, 56.000],
-    ["M9", 821.540, 60.000],
-    ["M9", 821.540, 64.000],
-    ["M9", 813.540, 56.000],
-    ["M9", 813.540, 60.000],
-    ["M9", 813.540, 64.000],
-    ["M9", 821.540, 96.000],
-    ["M9", 821.540, 100.000],
-    ["M9", 821.540, 104.000],
-    ["M9", 813.540, 96.000],
-    ["M9", 813.540, 100.000],
-    ["M9", 813.540, 104.000],
-    ["M9", 861.540, 16.000],
-    ["M9", 861.540, 20.000],
-    ["M9", 861.540, 24.000],
-    ["M9", 853.540, 16.000],
-    ["M9", 853.540, 20.000],
-    ["M9", 853.540, 24.000],
-    ["M9", 861.540, 56.000],
-    ["M9", 861.540, 60.000],
-    ["M9", 861.540, 64.000],
-    ["M9", 853.540, 56.000],
-    ["M9", 853.540, 60.000],
-    ["M9", 853.540, 64.000],
-    ["M9", 861.540, 96.000],
-    ["M9", 861.540, 100.000],
-    ["M9", 861.540, 104.000],
-    ["M9", 853.540, 96.000],
-    ["M9", 853.540, 100.000],
-    ["M9", 853.540, 104.000]
+    ["M9", 773.540, 104.000]
 ]
 sources.VSS = [
     ["M9", 41.540, 36.000],
@@ -1178,30 +1129,6 @@ sources.VSS = [
     ["M9", 393.540, 116.000],
     ["M9", 393.540, 120.000],
     ["M9", 393.540, 124.000],
-    ["M9", 401.540, 156.000],
-    ["M9", 401.540, 160.000],
-    ["M9", 401.540, 164.000],
-    ["M9", 393.540, 156.000],
-    ["M9", 393.540, 160.000],
-    ["M9", 393.540, 164.000],
-    ["M9", 401.540, 196.000],
-    ["M9", 401.540, 200.000],
-    ["M9", 401.540, 204.000],
-    ["M9", 393.540, 196.000],
-    ["M9", 393.540, 200.000],
-    ["M9", 393.540, 204.000],
-    ["M9", 401.540, 236.000],
-    ["M9", 401.540, 240.000],
-    ["M9", 401.540, 244.000],
-    ["M9", 393.540, 236.000],
-    ["M9", 393.540, 240.000],
-    ["M9", 393.540, 244.000],
-    ["M9", 401.540, 276.000],
-    ["M9", 401.540, 280.000],
-    ["M9", 401.540, 284.000],
-    ["M9", 393.540, 276.000],
-    ["M9", 393.540, 280.000],
-    ["M9", 393.540, 284.000],
     ["M9", 441.540, 36.000],
     ["M9", 441.540, 40.000],
     ["M9", 441.540, 44.000],
@@ -1363,61 +1290,7 @@ sources.VSS = [
     ["M9", 761.540, 124.000],
     ["M9", 753.540, 116.000],
     ["M9", 753.540, 120.000],
-    ["M9", 753.540, 124.000],
-    ["M9", 801.540, 36.000],
-    ["M9", 801.540, 40.000],
-    ["M9", 801.540, 44.000],
-    ["M9", 793.540, 36.000],
-    ["M9", 793.540, 40.000],
-    ["M9", 793.540, 44.000],
-    ["M9", 801.540, 76.000],
-    ["M9", 801.540, 80.000],
-    ["M9", 801.540, 84.000],
-    ["M9", 793.540, 76.000],
-    ["M9", 793.540, 80.000],
-    ["M9", 793.540, 84.000],
-    ["M9", 801.540, 116.000],
-    ["M9", 801.540, 120.000],
-    ["M9", 801.540, 124.000],
-    ["M9", 793.540, 116.000],
-    ["M9", 793.540, 120.000],
-    ["M9", 793.540, 124.000],
-    ["M9", 841.540, 36.000],
-    ["M9", 841.540, 40.000],
-    ["M9", 841.540, 44.000],
-    ["M9", 833.540, 36.000],
-    ["M9", 833.540, 40.000],
-    ["M9", 833.540, 44.000],
-    ["M9", 841.540, 76.000],
-    ["M9", 841.540, 80.000],
-    ["M9", 841.540, 84.000],
-    ["M9", 833.540, 76.000],
-    ["M9", 833.540, 80.000],
-    ["M9", 833.540, 84.000],
-    ["M9", 841.540, 116.000],
-    ["M9", 841.540, 120.000],
-    ["M9", 841.540, 124.000],
-    ["M9", 833.540, 116.000],
-    ["M9", 833.540, 120.000],
-    ["M9", 833.540, 124.000],
-    ["M9", 881.540, 36.000],
-    ["M9", 881.540, 40.000],
-    ["M9", 881.540, 44.000],
-    ["M9", 873.540, 36.000],
-    ["M9", 873.540, 40.000],
-    ["M9", 873.540, 44.000],
-    ["M9", 881.540, 76.000],
-    ["M9", 881.540, 80.000],
-    ["M9", 881.540, 84.000],
-    ["M9", 873.540, 76.000],
-    ["M9", 873.540, 80.000],
-    ["M9", 873.540, 84.000],
-    ["M9", 881.540, 116.000],
-    ["M9", 881.540, 120.000],
-    ["M9", 881.540, 124.000],
-    ["M9", 873.540, 116.000],
-    ["M9", 873.540, 120.000],
-    ["M9", 873.540, 124.000]
+    ["M9", 753.540, 124.000]
 ]
 
 [[allow]]

@@ -6,14 +6,14 @@ set threads 4
 
 # Global routing leaves some overflow at the notch, so its rounds are
 # bounded. Repair on the routed wires is left out, since its first pass
-# had not ended after 50 minutes. Detailed routing runs six iterations at
+# had not ended after 50 minutes. Detailed routing runs three iterations at
 # most. What both leave is counted by the sign-off run.
 set grt_iterations       10
 set grt_allow_congestion 1
 set grt_repair           0
 set grt_clock_ndr        0
-set route_threads 6
-set route_iterations 5
+set route_threads 12
+set route_iterations 2
 
 # ---------------------------------------------------------------------------
 # Outline
