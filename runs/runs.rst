@@ -269,6 +269,33 @@ global routing's, and DRC counts are the detailed router's.
      - 25,951
      - not run
      - \-
+   * - top-grt-3
+     - 3baa41d
+     - global route, M7 open over the partitions
+     - -629.4
+     - -30,500.9
+     - -267.0 ps
+     - 1,399
+     - not run
+     - \-
+   * - reproj-route-4
+     - 3baa41d
+     - detailed route from reproj-route-3, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - 28,039 after iteration 0
+     - \-
+   * - top-route-1
+     - 3baa41d, 7e104be
+     - GDS, flat timing, sign-off run without DRC
+     - -605.9 (flow), -637.6 (sign-off)
+     - -26,200.9
+     - -208.4 ps (flow), -188.7 ps (sign-off)
+     - 1,399
+     - 1,516
+     - 59% finished (top core)
 
 2 Records
 =========
@@ -728,3 +755,138 @@ horizontal in the row channel west of slice 1, beneath the top's logic,
 which the placer packs into the western 230 um of its strip (picture
 ``runs/taa_top_place.png``). The next pass needs the lanes' buffers and the
 top's tree kept to the channels, and the top's logic spread along its strip.
+
+4 Records of the third pass
+===========================
+
+4.1 top-grt-3: M7 over the partitions
+-------------------------------------
+
+The overflow of top-grt-2 inside the slices and over reprojection was not
+a shortage of M7. A probe of one net from the south edge to the row channel
+over a lone slice abstract showed the global router taking it round the
+slice whenever M7 was the highest layer of its range, and straight across
+on M7 once M8 was in the range. The router closes the top layer of its
+range over a block's outline when the layer above lies outside it, so with
+M2 to M7 not one top net crossed a partition on M7 (M7 demand was 2.2% of
+its resource), and the crossings went to M3 and M5 inside the blocks.
+
+Global routing at the top now takes M8 into its range with an adjustment
+of 1.0, so that M7 crosses the partitions and no guide lies on M8; detailed
+routing keeps M2 to M7 (commit 3baa41d, review table finding L3). On the
+same placed database of top-place-6 the overflow fell from 25,951 to 1,399.
+
+.. code-block:: text
+
+   Layer    Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        939282    332275   35.38%      2 / 0 / 340
+   M4       1193730    463504   38.83%      2 / 0 / 307
+   M6        842523    160635   19.07%      3 / 0 / 659
+   M7       1968562     81161    4.12%      0 / 3 / 24
+   Total    7653442   1481899   19.36%      7 / 10 / 1399
+
+What is left is horizontal, at x 398 to 432 um, where every bus of slices 2
+and 3 enters the 11.9 um row channel at the notch (about 420 nets against
+some 500 horizontal tracks, less the link stages' own wiring); the router
+pushes part of it into slice 2's outline. Antenna repair is now run only
+where the libraries hold a diode, which ASAP7's do not; with congestion
+left it had stopped top-grt-2 (EST-0005).
+
+Repair on the routed wires was started and stopped: repair_design had not
+finished its first pass over 49,417 nets after 50 minutes. The stage ran
+again without it. Its timing, in the flow's own view with the scan enable
+free, is:
+
+.. code-block:: text
+
+   u_apb.apb_prdata[27]/SI                 -629.44  (scan path pclk to clk, 888 ps bound)
+   clone_1_u_lane3.u_entry0_gate/ENA       -228.99  (clk)
+   u_fill.order_slice[0][53]/D             -196.49  (clk)
+   u_lane3.entry1[54]/D                    -267.02  (hold, fast)
+
+The first is a scan path between the two clocks, which the flow times under
+the functional 888 ps bound; sign-off times it in shift mode only. The
+others are real. With routed wires the clock reaches lane 3's entry
+registers, at the tree's far east end, so late that their hold requirement
+is 905 ps against data at 638 ps from lane ports budgeted at the tree's mean
+arrival (fast corner). The clock gates, tapped early, lose setup on enables
+from the AXI ports and the fill engine.
+
+4.2 reproj-route-4: routing stopped again
+-----------------------------------------
+
+Detailed routing of reprojection was started again from the global route of
+reproj-route-3 beside the top's routing. Its first iteration took 95
+minutes and left 28,039 violations. With both routers at 42 GB of the
+machine's 47, it was stopped in its second iteration, and the top's routing
+was started again on twelve threads. Reprojection's layout and sign-off run
+stay those of reproj-route-2.
+
+4.3 top-route-1: the top to GDS
+-------------------------------
+
+Detailed routing of top-grt-3 ran on twelve threads in three iterations
+(88 minutes, 24 GB at its peak) and left 1,516 violations, most of them at
+the notch where the buses of slices 2 and 3 enter the row channel and in
+the west strip beside the AXI and APB pins. The antenna check found none.
+
+.. code-block:: text
+
+   iteration   0       1      2
+   violations  14,462  2,704  1,516
+
+The finish stage, the layout stream with both partitions' layouts, flat
+timing and the sign-off run followed. The sign-off run's gate-level
+simulation first failed to read the netlist, because the one lockup latch of
+the top's chains and its output net had one name; the net was renamed on the
+routed database by hand, the finish stage and the stream ran again, and
+stitching now names the net apart (commit 5a587a6). The extracted timing of
+the finish stage in the flow's view is -605.9 ps setup (a scan path between
+the two clocks) and -208.4 ps hold at lane 3's entry registers.
+
+The sign-off run passed lock, size, placement, design, grid, bench,
+coverage, equivalence, crossings, macros, gate-level simulation (24 of 24),
+power, parasitics, corners, mutants, exceptions, constrained and sdc. It
+failed slack, electrical, clocks, routing, structure and IR (the committed
+bump points were still those of the first floorplan's die; on the current
+die the drop is 2.66% on VDD and 2.76% on VSS against 2.2%). Its DRC step
+splits the merged layout into 480 windows, of which 26 had finished after 15
+minutes on 13 cores, so the run was stopped there, about 4.5 hours short of
+its end, and the checks after DRC ran on their own (record 4.4). The
+figures of each failing check are in ``signoff/pending``.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.63758 ns, test_scan_in[75] to u_apb.apb_prdata[27]/SI; 572 of 24082 endpoints miss
+   fail output_setup/func/SS: -0.02396 ns, u_fill.axi_arvalid/QN to axi_arvalid
+   fail hold/func/FF: -0.18871 ns, lane3_data[54] to u_lane3.entry1[54]/D; 1706 of 23886 endpoints miss
+   fail port_skew/func/SS/clk: 0.20822 ns (at most 0.0444); 803 of 3587 port registers over
+   fail slew/func/TT: 303.03 ps (at most 60), u_config.active_word[80]/CLK; 951 of 11381 pins over
+   fail drop/VDD: 2.6573 % (at most 2.2), 18.6 mV at u_reproj
+
+Sign-off times the scan-in pins in func mode, since their setup and hold
+checks do not depend on the scan enable, and the top's chain heads run from
+the west edge to the lanes' registers in the south strip over 400 um of
+wire buffers. The lane registers themselves sit at the far end of a tree
+whose routed insertion is about 1 ns, and the ports are budgeted at its mean
+arrival, so port skew and the lanes' hold miss together. Both call for the
+lanes' registers on a branch of their own, balanced to the mean, and for
+chain heads placed near their ports; neither was done in this pass.
+
+Flat timing (``runs/flat_timing.txt``) reads the three final netlists and
+extracted parasitics. It fails in both modes and corners. Apart from the
+top's own misses above, the paths through a partition's pins show setup
+misses of -101.5 ps from lane 3 into reprojection's depth and motion
+registers and -100.5 ps from slice 3's BIST flags to the top's status
+(slow), and hold misses from reprojection's command outputs to the link
+stages (-64.4 ps slow, -43.4 ps fast), from slice 0's result queue to its
+result link (-15.2 ps slow) and from lane 0 into slice 0's colour input
+(-49.9 ps fast). None of these is seen by either level alone.
+
+.. code-block:: text
+
+   FAIL flat_timing func slow: setup -667.3 ps, hold -182.3 ps
+   FAIL flat_timing func fast: setup -303.0 ps, hold -184.9 ps
+   FAIL flat_timing shift slow: setup -686.2 ps, hold -45.0 ps
+   FAIL flat_timing shift fast: setup -322.8 ps, hold -73.1 ps
+

@@ -7,21 +7,24 @@ and write the result over 256-bit AXI4, in ASAP7 at 888 ps (1.126 GHz), with
 memory BIST on all 44 SRAM macros and full scan. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-![Top level after placement, second floorplan](runs/taa_top_place.png)
+The design is **not signed off**. Every level now has a routed layout and
+GDS and has been through the sign-off command once. The slice is routed to
+convergence and signed off with three items open (hold -4.1 ps on 43 input
+end points, 5 M4 markers at fakeram pins, one clock pin at 66.2 ps).
+Reprojection's layout and sign-off run are those of the first pass, whose
+detailed routing stopped after one iteration. The top was routed to GDS
+(top-route-1): global routing now crosses the partitions on M7 (it had been
+closed there by the router, review table L3), and three iterations of
+detailed routing left 1,516 violations at the notch and in the west strip.
+Its sign-off run passed equivalence, gate-level simulation, bench,
+coverage, mutants, crossings, structure and the constraint checks, and
+failed slack, electrical, clocks, routing and IR; its DRC step (480
+windows, about 4.5 hours) was stopped and has not run to its end. Flat
+timing across the hierarchy has run and fails (`runs/flat_timing.txt`).
+Every miss stands in `signoff/pending` (`runs/runs.rst`, records 4.1 to
+4.4).
 
-The design is **not signed off**. In the second pass the slice was
-synthesized again, routed to convergence (5 router markers left) and
-signed off with three items open: hold -4.1 ps on 43 input end points, 5 M4
-markers at fakeram pins and one clock pin at 66.2 ps. Reprojection's
-layout and sign-off run are still those of the first pass; its second pass
-stopped in detailed routing. The top was given a new floorplan, with
-reprojection at the north edge and the top's logic between it and the slice
-row, and a clock tree whose gates and partition pins are tapped by
-arrival. Its global routing ended with 25,951 overflow and the stage then
-stopped in antenna repair, so the top has no layout and no sign-off run
-yet, and flat timing across the hierarchy has not run. Every
-miss stands in `signoff/pending`. RTL freeze is not declared, because the
-top has not been timed after routing (`runs/runs.rst`, records 3.1 to 3.8).
+![Top level, routed and filled (top-route-1)](runs/taa_top.png)
 
 ## Targets and results
 
@@ -55,8 +58,12 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
 | Slice routed, sign-off timing | no violation | setup +15.4 ps, hold -4.1 ps on 43 input end points | slice-route-3, d25a328 | open |
 | Reprojection routed, extracted | no violation | setup -31.4 ps, hold -8.1 ps, 28,290 router violations | reproj-route-2, 5208249 | open |
-| Top routed | no violation | global routing ended at 25,951 overflow (141,687 on the first floorplan), then the stage stopped in antenna repair; no detailed routing | top-grt-2, 1dbd900 | open |
-| Static IR drop | 2.2% top, 0.8% partitions | slice passes, reprojection 0.92% | slice-route-3 (d25a328), reproj-route-2 (5208249) | open for reprojection |
+| Top global routing | no overflow | 1,399 (25,951 with M7 closed over the partitions) | top-grt-3, 3baa41d | open |
+| Top routed, sign-off timing | no violation | setup -637.6 ps on scan-in paths in func, output setup -24.0 ps, hold -188.7 ps on lane inputs; 1,516 router violations | top-route-1, 7e104be | open |
+| Top clocks | port skew at most 44.4 ps, pin slew at most 60 ps | 208.2 ps on 803 of 3,587 port registers, 303.0 ps on 951 pins | top-route-1, 7e104be | open |
+| Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
+| Flat timing, both levels' parasitics | no violation | func slow setup -667.3 ps, hold -182.3 ps; func fast -303.0 and -184.9 ps | top-route-1, 7e104be | open |
+| Static IR drop | 2.2% top, 0.8% partitions | slice passes, reprojection 0.92%, top 2.66% VDD and 2.76% VSS | slice-route-3 (d25a328), reproj-route-2 (5208249), top-route-1 (7e104be) | open |
 | Routing, DRC, LVS | clean | slice: DRC and LVS pass, 5 router markers; reprojection 28,290, 12 of 15 DRC rules, 1,556 shorts | slice-route-3 (d25a328), reproj-route-2 (5208249) | open |
 
 Open items are listed in `signoff/pending`.
