@@ -48,6 +48,10 @@ Name                        Value        Meaning
 ``CMD_QUEUE``               8            slice command queue entries
 ==========================  ===========  ===================================
 
+The RTL is frozen at commit 0c7f389, the last change that the layout and
+sign-off runs of every level called for. A later change to the RTL needs a
+reason from a report, a review finding or a failing test.
+
 2 Data formats
 ==============
 

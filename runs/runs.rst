@@ -890,3 +890,23 @@ result link (-15.2 ps slow) and from lane 0 into slice 0's colour input
    FAIL flat_timing shift slow: setup -686.2 ps, hold -45.0 ps
    FAIL flat_timing shift fast: setup -322.8 ps, hold -73.1 ps
 
+4.4 The top's checks after DRC, and RTL freeze
+----------------------------------------------
+
+The checks that the stopped run had not reached were run on their own
+(``signoff run --only lvs,rtl,antenna,frozen,rebuilt,levels,goals,faults,structure``),
+with the aligned AXI address bits and the APB byte offset now listed under
+``[[allow]]``. Structure passes (7 of 7); antenna, frozen and rebuilt have
+nothing to judge. The results of LVS, the RTL comparison and the levels
+check are given in the README's table as they came.
+
+No run of this pass calls for an RTL change: the top's misses lie in its
+clock tree, its scan-chain heads and its routing, and equivalence,
+gate-level simulation, bench and mutants pass on the final netlist. The RTL
+is frozen at commit 0c7f389.
+
+The slice's ECO stage (hold on the fill inputs, one clock driver, the five
+M4 markers) was written and tried on the routed slice, but had not finished
+when this pass ended, so it is not part of the flow and the slice's figures
+stay those of slice-route-3.
+

@@ -24,6 +24,13 @@ timing across the hierarchy has run and fails (`runs/flat_timing.txt`).
 Every miss stands in `signoff/pending` (`runs/runs.rst`, records 4.1 to
 4.4).
 
+**RTL freeze** is declared at commit 0c7f389 (the slice's constant Co bit,
+the last RTL change that a report called for). The top's misses are in its
+clock tree, scan-chain heads and routing, not in the RTL: its equivalence,
+gate-level simulation, bench and mutant checks pass on the final netlist.
+After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test.
+
 ![Top level, routed and filled (top-route-1)](runs/taa_top.png)
 
 ## Targets and results
