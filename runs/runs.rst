@@ -897,8 +897,18 @@ The checks that the stopped run had not reached were run on their own
 (``signoff run --only lvs,rtl,antenna,frozen,rebuilt,levels,goals,faults,structure``),
 with the aligned AXI address bits and the APB byte offset now listed under
 ``[[allow]]``. Structure passes (7 of 7); antenna, frozen and rebuilt have
-nothing to judge. The results of LVS, the RTL comparison and the levels
-check are given in the README's table as they came.
+nothing to judge. LVS, which traces the layout's metal to the cells' pins
+since the kit has no LVS deck, took 53 minutes and found 20 shorts, one of
+them between VDD and VSS through ``apb_pwdata[3]`` in the west strip, where
+detailed routing left its shorts. The RTL comparison and the levels check
+had not finished after 55 minutes when the pass ended, and the run was
+stopped.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 83 s
+   FAIL  lvs          6 of 7 items passed, 3157 s
+         fail shorts: 20 shorts: VDD to VSS to _08264_ to apb_pwdata[3], _09011_ to net11724, ...
 
 No run of this pass calls for an RTL change: the top's misses lie in its
 clock tree, its scan-chain heads and its routing, and equivalence,

@@ -18,8 +18,9 @@ closed there by the router, review table L3), and three iterations of
 detailed routing left 1,516 violations at the notch and in the west strip.
 Its sign-off run passed equivalence, gate-level simulation, bench,
 coverage, mutants, crossings, structure and the constraint checks, and
-failed slack, electrical, clocks, routing and IR; its DRC step (480
-windows, about 4.5 hours) was stopped and has not run to its end. Flat
+failed slack, electrical, clocks, routing, IR and LVS (20 shorts); its DRC
+step (480 windows, about 4.5 hours) was stopped, and its RTL comparison had
+not finished when the pass ended. Flat
 timing across the hierarchy has run and fails (`runs/flat_timing.txt`).
 Every miss stands in `signoff/pending` (`runs/runs.rst`, records 4.1 to
 4.4).
@@ -69,6 +70,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Top routed, sign-off timing | no violation | setup -637.6 ps on scan-in paths in func, output setup -24.0 ps, hold -188.7 ps on lane inputs; 1,516 router violations | top-route-1, 7e104be | open |
 | Top clocks | port skew at most 44.4 ps, pin slew at most 60 ps | 208.2 ps on 803 of 3,587 port registers, 303.0 ps on 951 pins | top-route-1, 7e104be | open |
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
+| Top LVS | no short or open | 20 shorts, one VDD to VSS | top-route-1, 7e104be | open |
 | Flat timing, both levels' parasitics | no violation | func slow setup -667.3 ps, hold -182.3 ps; func fast -303.0 and -184.9 ps | top-route-1, 7e104be | open |
 | Static IR drop | 2.2% top, 0.8% partitions | slice passes, reprojection 0.92%, top 2.66% VDD and 2.76% VSS | slice-route-3 (d25a328), reproj-route-2 (5208249), top-route-1 (7e104be) | open |
 | Routing, DRC, LVS | clean | slice: DRC and LVS pass, 5 router markers; reprojection 28,290, 12 of 15 DRC rules, 1,556 shorts | slice-route-3 (d25a328), reproj-route-2 (5208249) | open |
