@@ -63,6 +63,11 @@ module taa_reproj #(
   output logic [SCAN_CHAINS-1:0] test_scan_out
 );
 
+  // Lanes 2 and 3 reach reprojection through a second register stage in
+  // the top, so their intakes hold sixteen transfers for the longer credit
+  // loop (Partition budgets, boundary stages).
+  localparam int DM_ENTRIES [4] = '{8, 8, 16, 16};
+
   logic [3:0]         dm_valid;
   logic [3:0][63:0]   dm_data;
   logic [3:0]         dm_sof;
@@ -174,7 +179,8 @@ module taa_reproj #(
 
   for (genvar band = 0; band < 4; band++) begin : g_band
     taa_reproj_band #(
-      .BAND (band)
+      .BAND       (band),
+      .DM_ENTRIES (DM_ENTRIES[band])
     ) u_band (
       .clk             (clk),
       .rst             (rst_q),

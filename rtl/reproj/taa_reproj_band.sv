@@ -3,7 +3,9 @@
 // ===========================================================================
 
 module taa_reproj_band #(
-  parameter int BAND = 0
+  parameter int BAND       = 0,
+  // Depth-motion transfers the intake holds
+  parameter int DM_ENTRIES = 8
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -110,7 +112,9 @@ module taa_reproj_band #(
   // Intake and sequencer
   // ---------------------------------------------------------------------------
 
-  taa_reproj_intake u_intake (
+  taa_reproj_intake #(
+    .ENTRIES (DM_ENTRIES)
+  ) u_intake (
     .clk          (clk),
     .rst          (rst),
     .test_scan_en (test_scan_en),

@@ -2,7 +2,10 @@
 // taa_reproj_intake.sv : depth-motion lane buffer and row writer
 // ===========================================================================
 
-module taa_reproj_intake (
+module taa_reproj_intake #(
+  // Transfers held: a power of two, at least 8 (four columns a word)
+  parameter int ENTRIES = 8
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_scan_en,
@@ -31,13 +34,18 @@ module taa_reproj_intake (
   output logic [127:0] store_right
 );
 
-  // Transfer c of a row goes to entry c mod 8, so each half of the buffer
-  // holds one row-store word of four columns.
-  logic [7:0][63:0] entry;
-  logic [7:0]       entry_valid;
-  logic [7:0]       valid_next;
-  logic [2:0]       input_pointer;
-  logic [2:0]       target;
+  // Transfer c of a row goes to entry c mod ENTRIES, so each group of four
+  // entries holds one row-store word of four columns, and the word count's
+  // low bits name the group that is written next.
+  localparam int POINTER = $clog2(ENTRIES);
+  localparam int GROUP   = POINTER - 2;
+
+  logic [ENTRIES-1:0][63:0] entry;
+  logic [ENTRIES-1:0]       entry_valid;
+  logic [ENTRIES-1:0]       valid_next;
+  logic [POINTER-1:0]       input_pointer;
+  logic [POINTER-1:0]       target;
+  logic [GROUP-1:0]         group;
 
   logic [2:0]       write_slot;
   logic [11:0]      row;
@@ -46,23 +54,24 @@ module taa_reproj_intake (
   logic [3:0]       half_valid;
   logic             complete;
   logic             take;
-  logic [3:0]       freed;
-  logic [3:0]       pending;
+  logic [POINTER:0]       freed;
+  logic [POINTER:0]       pending;
 
   assign restart = dm_valid && dm_sof;
-  assign target  = restart ? 3'd0 : input_pointer;
+  assign target  = restart ? '0 : input_pointer;
+  assign group   = write_word[GROUP-1:0];
 
   // ---------------------------------------------------------------------------
   // Buffer entries
   // ---------------------------------------------------------------------------
 
-  for (genvar index = 0; index < 8; index++) begin : g_entry
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic        entry_clk;
     logic [63:0] value;
 
     taa_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (dm_valid && target == 3'(index)),
+      .enable      (dm_valid && target == POINTER'(index)),
       .test_enable (test_scan_en),
       .gclk        (entry_clk)
     );
@@ -81,7 +90,7 @@ module taa_reproj_intake (
   // A complete word is written while a frame is being received and dropped
   // otherwise, so stray transfers before a sof still return their credits.
   // hold gives an urgent window read the row store for a cycle.
-  assign half_valid  = write_word[0] ? entry_valid[7:4] : entry_valid[3:0];
+  assign half_valid  = entry_valid[4*group +: 4];
   assign complete    = &half_valid;
   assign store_write = complete && active && !ring_full && !hold;
   assign take        = complete && (!active || (!ring_full && !hold));
@@ -90,22 +99,18 @@ module taa_reproj_intake (
 
   always_comb begin
     for (int column = 0; column < 4; column++) begin
-      store_left[32*column +: 32]  = entry[{write_word[0], 2'(column)}][31:0];
-      store_right[32*column +: 32] = entry[{write_word[0], 2'(column)}][63:32];
+      store_left[32*column +: 32]  = entry[{group, 2'(column)}][31:0];
+      store_right[32*column +: 32] = entry[{group, 2'(column)}][63:32];
     end
   end
 
   always_comb begin
     valid_next = entry_valid;
     if (take) begin
-      if (write_word[0]) begin
-        valid_next[7:4] = 4'd0;
-      end else begin
-        valid_next[3:0] = 4'd0;
-      end
+      valid_next[4*group +: 4] = 4'd0;
     end
     if (restart) begin
-      valid_next = 8'd0;
+      valid_next = '0;
     end
     if (dm_valid) begin
       valid_next[target] = 1'b1;
@@ -114,24 +119,24 @@ module taa_reproj_intake (
 
   // A sof drops every held transfer of the frame it interrupts.
   always_comb begin
-    freed = 4'd0;
+    freed = '0;
     if (restart) begin
-      for (int index = 0; index < 8; index++) begin
-        freed = freed + {3'd0, entry_valid[index]};
+      for (int index = 0; index < ENTRIES; index++) begin
+        freed = freed + (POINTER+1)'(entry_valid[index]);
       end
     end else if (take) begin
-      freed = 4'd4;
+      freed = (POINTER+1)'(4);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      entry_valid   <= 8'd0;
-      input_pointer <= 3'd0;
+      entry_valid   <= '0;
+      input_pointer <= '0;
     end else begin
       entry_valid <= valid_next;
       if (dm_valid) begin
-        input_pointer <= target + 3'd1;
+        input_pointer <= target + POINTER'(1);
       end
     end
   end
@@ -178,11 +183,11 @@ module taa_reproj_intake (
   // Freed entries return one credit pulse a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending   <= 4'd0;
+      pending   <= '0;
       dm_credit <= 1'b0;
     end else begin
-      pending   <= pending + freed - {3'd0, pending != 4'd0};
-      dm_credit <= pending != 4'd0;
+      pending   <= pending + freed - (POINTER+1)'(pending != '0);
+      dm_credit <= pending != '0;
     end
   end
 

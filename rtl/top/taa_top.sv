@@ -339,7 +339,25 @@ module taa_top #(
   logic [63:0]  dm_data    [4];
   logic [3:0]   dm_sof;
   logic [3:0]   dm_credit;
+  logic [3:2]   lane_dm_valid;
+  logic [63:0]  lane_dm_data   [2:3];
+  logic [3:2]   lane_dm_sof;
+  logic [3:2]   lane_dm_credit;
 
+  for (genvar lane = 2; lane < 4; lane++) begin : g_dm_link
+    taa_top_link #(
+      .WIDTH (65)
+    ) u_dm_link (
+      .clk        (clk),
+      .rst        (rst),
+      .in_valid   (lane_dm_valid[lane]),
+      .in_data    ({lane_dm_sof[lane], lane_dm_data[lane]}),
+      .in_credit  (lane_dm_credit[lane]),
+      .out_valid  (dm_valid[lane]),
+      .out_data   ({dm_sof[lane], dm_data[lane]}),
+      .out_credit (dm_credit[lane])
+    );
+  end
 
   taa_top_lane u_lane0 (
     .clk          (clk),
@@ -389,7 +407,9 @@ module taa_top #(
     .dm_credit    (dm_credit[1])
   );
 
-  taa_top_lane u_lane2 (
+  taa_top_lane #(
+    .DM_CREDITS (16)
+  ) u_lane2 (
     .clk          (clk),
     .rst          (rst),
     .test_scan_en (test_scan_en),
@@ -407,13 +427,15 @@ module taa_top #(
     .col_data     (col_data[2]),
     .col_sof      (col_sof[2]),
     .col_credit   (col_credit[2]),
-    .dm_valid     (dm_valid[2]),
-    .dm_data      (dm_data[2]),
-    .dm_sof       (dm_sof[2]),
-    .dm_credit    (dm_credit[2])
+    .dm_valid     (lane_dm_valid[2]),
+    .dm_data      (lane_dm_data[2]),
+    .dm_sof       (lane_dm_sof[2]),
+    .dm_credit    (lane_dm_credit[2])
   );
 
-  taa_top_lane u_lane3 (
+  taa_top_lane #(
+    .DM_CREDITS (16)
+  ) u_lane3 (
     .clk          (clk),
     .rst          (rst),
     .test_scan_en (test_scan_en),
@@ -431,10 +453,10 @@ module taa_top #(
     .col_data     (col_data[3]),
     .col_sof      (col_sof[3]),
     .col_credit   (col_credit[3]),
-    .dm_valid     (dm_valid[3]),
-    .dm_data      (dm_data[3]),
-    .dm_sof       (dm_sof[3]),
-    .dm_credit    (dm_credit[3])
+    .dm_valid     (lane_dm_valid[3]),
+    .dm_data      (lane_dm_data[3]),
+    .dm_sof       (lane_dm_sof[3]),
+    .dm_credit    (lane_dm_credit[3])
   );
 
   // ---------------------------------------------------------------------------
@@ -615,14 +637,20 @@ module taa_top #(
   );
 
   // Fill credits and stall flags are registered next to each slice, ahead
-  // of the fill link stage and the stall counter.
+  // of the fill link stage and the stall counter. Slices 2 and 3 lie more
+  // than one register hop from the counter, so their stall flags take a
+  // second stage on the way.
+  logic [3:2] stall_fill_far;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      fill_credit_q <= 4'd0;
-      stall_fill_q  <= 4'd0;
+      fill_credit_q  <= 4'd0;
+      stall_fill_far <= 2'd0;
+      stall_fill_q   <= 4'd0;
     end else begin
-      fill_credit_q <= slice_fill_credit;
-      stall_fill_q  <= stall_fill;
+      fill_credit_q  <= slice_fill_credit;
+      stall_fill_far <= stall_fill[3:2];
+      stall_fill_q   <= {stall_fill_far, stall_fill[1:0]};
     end
   end
 
@@ -896,16 +924,23 @@ module taa_top #(
     .test_scan_out  (reproj_scan_out)
   );
 
-  // BIST flags
+  // BIST flags, registered once by the sequencer. Slices 2 and 3 lie more
+  // than one register hop from it, so theirs take a second stage.
+  logic [3:2]  bist_done_far;
+  logic [35:18] bist_fail_far;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      bist_done_far  <= 2'd0;
+      bist_fail_far  <= 18'd0;
       partition_done <= 5'd0;
       slice_fail     <= 36'd0;
       reproj_fail    <= 8'd0;
     end else begin
-      partition_done <= {reproj_bist_done, slice_bist_done};
-      slice_fail     <= slice_bist_fail;
+      bist_done_far  <= slice_bist_done[3:2];
+      bist_fail_far  <= slice_bist_fail[35:18];
+      partition_done <= {reproj_bist_done, bist_done_far, slice_bist_done[1:0]};
+      slice_fail     <= {bist_fail_far, slice_bist_fail[17:0]};
       reproj_fail    <= reproj_bist_fail;
     end
   end

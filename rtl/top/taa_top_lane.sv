@@ -2,7 +2,10 @@
 // taa_top_lane.sv : render lane splitter and frame-start hold
 // ===========================================================================
 
-module taa_top_lane (
+module taa_top_lane #(
+  // Depth-motion transfers that reprojection's intake holds for this lane
+  parameter int DM_CREDITS = 8
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         test_scan_en,
@@ -27,7 +30,7 @@ module taa_top_lane (
 );
 
   localparam logic [3:0] COLOUR_CREDITS = 4'd8;
-  localparam logic [3:0] DM_CREDITS     = 4'd8;
+  localparam int         DM_COUNT       = $clog2(DM_CREDITS + 1);
   localparam logic [6:0] FIRST_COLOUR   = 7'd15;
   localparam logic [6:0] LAST_COLOUR    = 7'd112;
 
@@ -57,7 +60,7 @@ module taa_top_lane (
   logic         first_row;
   logic         last_row;
   logic [3:0]   colour_credits;
-  logic [3:0]   dm_credits;
+  logic [DM_COUNT-1:0] dm_credits;
   logic         colour_column;
 
   // ---------------------------------------------------------------------------
@@ -142,7 +145,7 @@ module taa_top_lane (
   // ---------------------------------------------------------------------------
 
   assign colour_column = (column >= FIRST_COLOUR) && (column <= LAST_COLOUR);
-  assign send          = (state == RUN) && next_valid && (dm_credits != 4'd0)
+  assign send          = (state == RUN) && next_valid && (dm_credits != '0)
                          && (!colour_column || (colour_credits != 4'd0));
 
   // A transfer is dropped only when none is on the links, so at most one
@@ -227,10 +230,10 @@ module taa_top_lane (
   always_ff @(posedge clk) begin
     if (rst) begin
       colour_credits <= COLOUR_CREDITS;
-      dm_credits     <= DM_CREDITS;
+      dm_credits     <= DM_COUNT'(DM_CREDITS);
     end else begin
       colour_credits <= colour_credits + {3'd0, col_credit_q} - {3'd0, send && colour_column};
-      dm_credits     <= dm_credits + {3'd0, dm_credit} - {3'd0, send};
+      dm_credits     <= dm_credits + DM_COUNT'(dm_credit) - DM_COUNT'(send);
     end
   end
 
