@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at 52% utilization of the core less macros, from the finished
+# standard-cell area at RTL freeze (11,625 um2 and 8 macros of 11,236 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 34650

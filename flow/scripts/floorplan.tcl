@@ -43,6 +43,20 @@ if {$placed != [llength $macro_slots] / 3} {
     error "$placed macros placed in $level, the floorplan has [expr {[llength $macro_slots] / 3}] slots"
 }
 
+# The keep-out is also a hard placement blockage, so that global placement,
+# which does not read rows, puts no cell there either
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    create_blockage -region [list \
+        [expr {max([ord::dbu_to_microns [$box xMin]] - $macro_halo, $die_margin)}] \
+        [expr {max([ord::dbu_to_microns [$box yMin]] - $macro_halo, $die_margin)}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] \
+        [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]]
+}
+
 # Tap cells, with rows cut back from the macros as their keep-out
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \

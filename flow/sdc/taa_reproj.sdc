@@ -70,12 +70,17 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 $outputs
 
 # Every port is registered here and at a top flop about 200 um away, which
-# takes 40% of the period each way.
+# takes 40% of the period each way. For hold, the register outside may be
+# clocked up to the port-register skew limit (44.4 ps) away from the mean:
+# a sender that early and a receiver that late are each allowed for here,
+# so that the two levels together keep the boundary's hold (Partition
+# budgets, boundary hold).
 source /opt/signoff/sdc.tcl
 set outside  [at_mean_arrival clk]
 set external [expr {0.40 * $period}]
+set skew     44.4
 
-set_input_delay  {*}$outside -max $external $inputs
-set_input_delay  {*}$outside -min 0         $inputs
-set_output_delay {*}$outside -max $external $outputs
-set_output_delay {*}$outside -min 0         $outputs
+set_input_delay  {*}$outside -max $external    $inputs
+set_input_delay  {*}$outside -min [expr {-$skew}] $inputs
+set_output_delay {*}$outside -max $external    $outputs
+set_output_delay {*}$outside -min [expr {-$skew}] $outputs

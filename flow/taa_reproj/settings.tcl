@@ -17,7 +17,7 @@ set route_iterations 9
 # above the macros that joins the channels. The outline and channels are
 # derived in the partition budgets document.
 set macro_width    16.720
-set channel_width  {63.004 63.004 63.004 63.004}
+set channel_width  {61.492 61.492 61.492 61.492}
 set core_height    88.560
 set core_width     [expr {8 * $macro_width + [tcl::mathop::+ {*}$channel_width]}]
 

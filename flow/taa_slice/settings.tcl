@@ -18,7 +18,7 @@ set route_iterations 9
 # partition budgets document.
 set macro_width    16.720
 set channel_width  {59.008 59.008}
-set core_height    126.090
+set core_height    126.360
 set core_width     [expr {4 * $macro_width + [lindex $channel_width 0] + [lindex $channel_width 1]}]
 
 set die_margin     1.08
@@ -41,17 +41,20 @@ set macro_columns  [list \
 
 # Left-eye banks and the colour macro face channel A, right-eye banks
 # channel B. Each entry is {name pattern, column, y}. Macros stand 0.024 um
-# above a multiple of 0.048 um, so that their M4 pins lie on the M4 tracks.
+# above a multiple of 0.048 um, so that their M4 pins lie on the M4 tracks,
+# and a stacked macro stands 0.048 um above the one below, so that its
+# lowest M4 pin keeps the 0.072 um M4 spacing to the lower macro's M4
+# obstruction (flush, they were 0.048 um apart and left five markers).
 set macro_slots {
-    {/u_bank0/}       0  84.024
-    {/u_bank1/}       0  42.024
+    {/u_bank0/}       0  84.120
+    {/u_bank1/}       0  42.072
     {/u_bank2/}       0   0.024
-    {/u_bank3/}       1  84.024
+    {/u_bank3/}       1  84.120
     {/u_colour_ram/}  1   0.024
-    {/u_bank4/}       2  84.024
-    {/u_bank5/}       2  42.024
-    {/u_bank6/}       3  84.024
-    {/u_bank7/}       3  42.024
+    {/u_bank4/}       2  84.120
+    {/u_bank5/}       2  42.072
+    {/u_bank6/}       3  84.120
+    {/u_bank7/}       3  42.072
 }
 
 # ---------------------------------------------------------------------------
