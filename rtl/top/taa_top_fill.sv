@@ -28,6 +28,7 @@ module taa_top_fill (
   localparam int         ORDER_DEPTH = 64;
   localparam logic [3:0] FREE_ROWS   = 4'd10;
   localparam logic [2:0] FILL_DEPTH  = 3'd4;
+  localparam int         GATE_PART   = 16;
 
   // Addresses are in units of 64 bytes, one read of two beats. Row offsets
   // stay below 2^22 (height 3840, pitch below 64 KB).
@@ -333,19 +334,31 @@ module taa_top_fill (
     assign room[s] = (occupied[s] == 2'd0) ? !(beat_counted[s] && select)
                                            : ((occupied[s] == 2'd1) && !beat_counted[s] && !select);
 
+    // The write enable comes from the read valid pin, late in the cycle,
+    // so each gate clocks one part of the beat. Its branch then stays short
+    // and the gate is tapped close to its registers' arrival.
     for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-      logic         entry_clk;
+      logic         write;
       logic [255:0] data;
 
-      taa_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (axi_rvalid && select && (write_entry == 1'(entry))),
-        .test_enable (test_scan_en),
-        .gclk        (entry_clk)
-      );
+      assign write = axi_rvalid && select && (write_entry == 1'(entry));
 
-      always_ff @(posedge entry_clk) begin
-        data <= axi_rdata;
+      for (genvar part = 0; part < 256 / GATE_PART; part++) begin : g_part
+        logic                 part_clk;
+        logic [GATE_PART-1:0] value;
+
+        taa_clock_gate u_gate (
+          .clk         (clk),
+          .enable      (write),
+          .test_enable (test_scan_en),
+          .gclk        (part_clk)
+        );
+
+        always_ff @(posedge part_clk) begin
+          value <= axi_rdata[GATE_PART*part +: GATE_PART];
+        end
+
+        assign data[GATE_PART*part +: GATE_PART] = value;
       end
     end
 

@@ -33,6 +33,8 @@ module taa_top_lane #(
   localparam int         DM_COUNT       = $clog2(DM_CREDITS + 1);
   localparam logic [6:0] FIRST_COLOUR   = 7'd15;
   localparam logic [6:0] LAST_COLOUR    = 7'd112;
+  localparam int         GATE_PART      = 16;
+  localparam int         GATE_PARTS     = (131 + GATE_PART - 1) / GATE_PART;
 
   typedef enum logic [1:0] {
     SEEK  = 2'd0,
@@ -51,8 +53,10 @@ module taa_top_lane #(
   logic         send;
   logic         next_valid;
   logic         next_sof;
-  logic         entry0_clk;
-  logic         entry1_clk;
+  logic         entry0_load;
+  logic         entry1_load;
+  logic [130:0] entry0_next;
+  logic [130:0] lane_word;
 
   logic [6:0]   column;
   logic [15:0]  row;
@@ -81,26 +85,47 @@ module taa_top_lane #(
   assign next_valid = dm_valid ? filled[1] : filled[0];
   assign next_sof   = dm_valid ? entry1[128] : entry0[128];
 
-  taa_clock_gate u_entry0_gate (
-    .clk         (clk),
-    .enable      (!remaining[0] || (pop && filled[1])),
-    .test_enable (test_scan_en),
-    .gclk        (entry0_clk)
-  );
+  assign entry0_load     = !remaining[0] || (pop && filled[1]);
+  assign entry1_load     = remaining[0] && !remaining[1];
+  assign lane_word       = {lane_frame, lane_sof, lane_data};
+  assign entry0_next     = filled[1] ? entry1 : lane_word;
 
-  taa_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      (remaining[0] && !remaining[1]),
-    .test_enable (test_scan_en),
-    .gclk        (entry1_clk)
-  );
+  // The entries span the lane from its pins to the colour and depth-motion
+  // links, so each gate clocks one field of an entry. Its branch then stays
+  // short and the gate is tapped close to its registers' arrival.
+  for (genvar part = 0; part < GATE_PARTS; part++) begin : g_entry_part
+    localparam int LOW  = GATE_PART * part;
+    localparam int HIGH = (LOW + GATE_PART > 131) ? 130 : LOW + GATE_PART - 1;
 
-  always_ff @(posedge entry0_clk) begin
-    entry0 <= filled[1] ? entry1 : {lane_frame, lane_sof, lane_data};
-  end
+    logic              entry0_clk;
+    logic              entry1_clk;
+    logic [HIGH:LOW]   entry0_value;
+    logic [HIGH:LOW]   entry1_value;
 
-  always_ff @(posedge entry1_clk) begin
-    entry1 <= {lane_frame, lane_sof, lane_data};
+    taa_clock_gate u_entry0_gate (
+      .clk         (clk),
+      .enable      (entry0_load),
+      .test_enable (test_scan_en),
+      .gclk        (entry0_clk)
+    );
+
+    taa_clock_gate u_entry1_gate (
+      .clk         (clk),
+      .enable      (entry1_load),
+      .test_enable (test_scan_en),
+      .gclk        (entry1_clk)
+    );
+
+    always_ff @(posedge entry0_clk) begin
+      entry0_value <= entry0_next[HIGH:LOW];
+    end
+
+    always_ff @(posedge entry1_clk) begin
+      entry1_value <= lane_word[HIGH:LOW];
+    end
+
+    assign entry0[HIGH:LOW] = entry0_value;
+    assign entry1[HIGH:LOW] = entry1_value;
   end
 
   // Ready assumes a transfer in every cycle it is high. A transfer sent now

@@ -30,6 +30,7 @@ module taa_top_result (
   localparam int         SLICES          = 4;
   localparam logic [3:0] GROUPS_PER_ROW  = 4'd12;
   localparam logic [7:0] MAX_OUTSTANDING = 8'd254;
+  localparam int         GATE_PART       = 16;
 
   // Results arrive L0, R0, L1, R1 and so on. Sixteen of them, a group, fill
   // one left and one right write beat. Each slice has pack registers for two
@@ -427,6 +428,9 @@ module taa_top_result (
     end
   end
 
+  // load follows the AXI ready pins, late in the cycle, so each gate
+  // clocks one part of the write registers. Its branch then stays short and
+  // the gate is tapped close to its registers' arrival.
   taa_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (load),
@@ -436,7 +440,24 @@ module taa_top_result (
 
   always_ff @(posedge write_clk) begin
     axi_awaddr <= {head_address, 5'd0};
-    axi_wdata  <= beat_out;
+  end
+
+  for (genvar part = 0; part < 256 / GATE_PART; part++) begin : g_write_part
+    logic                 part_clk;
+    logic [GATE_PART-1:0] value;
+
+    taa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_scan_en),
+      .gclk        (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      value <= beat_out[GATE_PART*part +: GATE_PART];
+    end
+
+    assign axi_wdata[GATE_PART*part +: GATE_PART] = value;
   end
 
   always_ff @(posedge clk) begin
