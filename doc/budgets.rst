@@ -89,22 +89,79 @@ area that joins channel B.
 3 Top floorplan
 ===============
 
-The die is 795.84 x 292.61 um. Its northeast quarter, from (397.92, 146.30)
-to the die corner, is the display compositor's and is blocked for placement
-and on every routing layer. The four slices stand in one row 6.14 um above
-the south edge, all in R0, with channels of 11.9 um between them and an
-11.9 um row channel above them. The lanes enter on the south edge below
-their slices, and AXI, APB, clocks, resets and test control on the west
-edge within the northwest quarter.
+The die is 813.888 x 292.992 um on the partitions' current outlines
+(slice 187.056 x 128.52 um, reprojection 381.888 x 90.72 um). Its
+northeast quarter, from (406.848, 146.496) to the die corner, is the
+display compositor's and is blocked for placement and on every routing
+layer. The four slices stand in one row 6.144 um above the south edge, all
+in R0, with channels of 11.856 um between them and an 11.832 um row channel
+above them. The lanes enter on the south edge below their slices, and AXI,
+APB, clocks, resets and test control on the west edge within the northwest
+quarter.
 
-Reprojection (387.94 x 90.72 um) fills the width of the northwest quarter,
-so it stands at the north edge, at (9.98, 195.84). The top's own logic lies
-in the 49.6 um strip between reprojection and the row channel, where the
-fill, result, command and lane buses meet, and in the 10 um strip along the
-west edge. Reprojection's command and depth-motion pins face that strip.
-With reprojection at the notch corner instead, the top's logic was left in
-a strip north of it, reachable from the slice row only over reprojection on
+Reprojection fills the width of the northwest quarter less a 25 um west
+strip, so it stands at the north edge, at (24.96, 196.224). The top's own
+logic lies in the 49.7 um strip between reprojection and the row channel,
+where the fill, result, command and lane buses meet, and in the west strip.
+Reprojection's command and depth-motion pins face the top strip. With
+reprojection at the notch corner instead, the top's logic was left in a
+strip north of it, reachable from the slice row only over reprojection on
 M7 and through the west strip, and global routing did not converge.
+
+The die's width follows from reprojection and the west strip, which is
+wider than the slice row needs, so the slice row is centred with 15 um at
+each end.
+
+3.1 Routing capacity
+--------------------
+
+Horizontal wires can run only in the strips and channels, since the
+partitions' abstracts block M2 to M6 and M7, the one layer that crosses
+them, runs north to south. The capacity of a channel is its width times the
+tracks per micron of its layers, less the global router's adjustment and
+the power straps. Horizontal, that is 25.9 tracks per um on M2 (0.60 left),
+20.8 on M4 and 15.6 on M6 (0.80 each), less the M6 straps, about 43 per um.
+Vertical, it is 27.8 on M3 (0.75), 20.8 on M5 (0.80) and 15.6 on M7 (0.90),
+less the M5 and M7 straps, about 47 per um, and over a partition 10.5 per
+um of M7 alone.
+
+The tracks and the nets that cross each boundary are listed below. Each
+count is taken at the narrowest cross-section of the boundary.
+
+=====================================  ========  =====  ======  =====  =====
+Boundary, where counted                Width um  Dir.   Tracks  Nets   Use
+=====================================  ========  =====  ======  =====  =====
+Row channel, at the compositor corner  11.832    hor.   509     458    90%
+Row channel, over slice 3              11.832    hor.   509     229    45%
+Slice 1-2 channel                      11.856    vert.  557     174    31%
+Other slice channels                   11.856    vert.  557     below  \-
+                                                               40
+South strip, under slice 2's west end  6.144     hor.   264     174    66%
+West strip, at reprojection's SW       25.0      vert.  1,175   614    52%
+corner
+North strip, above reprojection        6.048     hor.   260     109    42%
+Over a slice, M7 only                  187.056   vert.  1,964   134    7%
+=====================================  ========  =====  ======  =====  =====
+
+The row channel at the compositor corner carries every net between slices
+2 and 3 and the northwest quarter, the 229 signal pins on each slice's
+north edge. Lanes 2 and 3 therefore send their depth and motion words
+(2 x 67 nets) west along the south strip to a link stage in the channel
+between slices 1 and 2, and from there up to reprojection, instead of
+through the row channel, where they would take the corner to 116%. The
+lanes' control nets from the top strip (40 in all) can take either way.
+No cell is placed in the row channel from the compositor corner to the east
+end of slice 2's north pins, because a cell's own wiring takes M2 tracks of
+that traffic. Slice 2's link stages then stand west of the corner and
+slice 3's above slice 3. At 90% the corner has no room for a third slice's
+buses; the order of the slices' north pins, which is the partition's, puts
+the buses for the northwest quarter (command, fill, result) at its west
+end but does not shorten the corner's count.
+
+The west strip takes the 614 west pins at or above reprojection's south
+edge, one every 0.154 um, as they turn south to the top strip. At 10 um it
+held about 470 tracks (131%), and the die was widened by 30 um for a 25 um
+strip.
 
 4 Clock distribution
 ====================

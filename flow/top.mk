@@ -90,17 +90,23 @@ TOP_STAGE = TAA_LEVEL=taa_top TAA_MODE=func $(TOP_OPENROAD)
 
 cts-taa_top: place-taa_top
 	$(call top_stage,$(TOP_BUILD)/cts.stamp,$(TOP_BUILD)/place.stamp flow/scripts/cts.tcl flow/scripts/clock_taps.tcl \
-	    flow/scripts/clock_leaves.tcl \
+	    flow/scripts/clock_leaves.tcl flow/scripts/clock_trunk.tcl \
 	    flow/scripts/stitch.tcl flow/scripts/hold.tcl flow/taa_top/settings.tcl \
 	    build/taa_slice/4_2_stitch.stamp build/taa_reproj/4_2_stitch.stamp, \
 	    $(TOP_STAGE) flow/scripts/cts.tcl > $(TOP_BUILD)/4_1_cts.log 2>&1 && \
 	    $(TOP_STAGE) flow/scripts/stitch.tcl > $(TOP_BUILD)/4_2_stitch.log 2>&1 && \
 	    $(TOP_STAGE) flow/scripts/hold.tcl > $(TOP_BUILD)/4_cts.log 2>&1)
 
+# The tree is judged on the global routes, each corner in a session of its
+# own, before detailed routing
 route-taa_top: cts-taa_top
 	$(call top_stage,$(TOP_BUILD)/route.stamp,$(TOP_BUILD)/cts.stamp flow/scripts/grt.tcl \
-	    flow/scripts/grt_layers.tcl flow/scripts/drt.tcl, \
+	    flow/scripts/grt_layers.tcl flow/scripts/clock_report.tcl flow/scripts/drt.tcl, \
 	    $(TOP_STAGE) flow/scripts/grt.tcl > $(TOP_BUILD)/5_1_grt.log 2>&1 && \
+	    for corner in slow typical fast; do \
+	        TAA_STAGE=5_1_grt TAA_CORNER=$$corner $(TOP_STAGE) flow/scripts/clock_report.tcl \
+	            > $(TOP_BUILD)/5_1_clocks_$$corner.log 2>&1 || exit 1; \
+	    done && \
 	    $(TOP_STAGE) flow/scripts/drt.tcl > $(TOP_BUILD)/5_2_route.log 2>&1)
 
 final-taa_top: route-taa_top final-taa_slice final-taa_reproj

@@ -56,11 +56,39 @@ foreach inst [$block getInsts] {
     }
 }
 
+# A level that sets clock_groups splits the core clock's registers by
+# region, each region under a root of its own on a trunk from a hub
+# (clock_trunk.tcl). The builder then builds the tree of each region and of
+# each gate, and no tree spans a partition.
+set grouped [expr {[info exists clock_groups] && $clock_groups}]
+set tree_nets {}
+if {$grouped} {
+    source flow/scripts/clock_leaves.tcl
+    source flow/scripts/clock_trunk.tcl
+    set tree_nets [lmap net [build_clock_groups clk] {$net getName}]
+    foreach inst [$block getInsts] {
+        if {[is_gate $inst] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+            lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set name [get_full_name $source]
+            if {$name ne "clk"} {
+                lappend tree_nets [[[$block findBTerm $name] getNet] getName]
+            }
+        }
+    }
+}
+# The builder splits the net names at spaces and reads them as they stand,
+# escapes and all, so they go as one string rather than a Tcl list.
+set tree_args [expr {$grouped ? [list -clk_nets [join $tree_nets " "]] : {}}]
+
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
     -macro_clustering_size 4 -macro_clustering_max_diameter 60 \
-    -delay_buffer_derate $cts_delay_derate -repair_clock_nets
+    -delay_buffer_derate $cts_delay_derate -repair_clock_nets {*}$tree_args
 
 # Macros sit on the nearest leaf buffer of the register tree
 set leaves {}
@@ -112,6 +140,15 @@ if {$leaf_placement} {
     split_clock_leaves
 }
 
+# The trunk's long wires get their buffers, and the groups are padded to
+# the latest one
+if {$grouped} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    repair_clock_nets
+    balance_clock_groups
+}
+
 # ---------------------------------------------------------------------------
 # Repair with the tree
 # ---------------------------------------------------------------------------
@@ -137,8 +174,9 @@ set_propagated_clock [all_clocks]
 # speed count with the functional ones. Hold waits for the scan chains,
 # which are stitched by clock leaf in the next step.
 free_collar_select
+set wire_limit [expr {[info exists repair_wire_length] ? [list -max_wire_length $repair_wire_length] : {}}]
 estimate_parasitics -placement
-repair_design
+repair_design {*}$wire_limit
 repair_timing -setup -setup_margin 20
 detailed_placement -max_displacement $max_displacement
 

@@ -24,14 +24,17 @@ set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75
 
 # Scan enable, test mode and the collar select are freed, so that shift
 # and BIST paths are held with the functional ones. The new scan wires
-# get their electrical repair first.
+# get their electrical repair first. A level that gives a longest wire
+# (repair_wire_length) has every longer wire buffered here, so that no
+# hold buffer comes to drive one.
+set wire_limit [expr {[info exists repair_wire_length] ? [list -max_wire_length $repair_wire_length] : {}}]
 set collar_select [get_pins -quiet {u_mbist/running*/QN}]
 if {[llength $collar_select] > 0} {
     unset_case_analysis $collar_select
 }
 unset_case_analysis [get_ports {test_scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design {*}$wire_limit
 
 # The HB delay cells give about twice the delay of the smallest buffer for
 # their area (HB4xp67 37 ps, BUFx2 17 ps at the fast corner), so hold repair
@@ -56,7 +59,7 @@ detailed_placement -max_displacement $max_displacement
 # legalizes once more.
 if {[info exists hold_slew_repair] && $hold_slew_repair} {
     estimate_parasitics -placement
-    repair_design
+    repair_design {*}$wire_limit
     detailed_placement -max_displacement $max_displacement
 }
 check_placement -verbose

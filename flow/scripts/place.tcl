@@ -56,9 +56,54 @@ if {$scan_enable_untouched} {
     set scan_enable_net [get_nets [[[$port_buffer findITerm Y] getNet] getName]]
     set_dont_touch $scan_enable_net
 }
+
+# Cells that a level holds to a channel between two slices (channel_cells,
+# each a name pattern, the channel's west slice and the span of its height)
+# are laid out over its rows in name order and fixed while the rest is
+# placed around them. Legalisation then takes them as placed cells.
+set channel_held {}
+if {[info exists channel_cells]} {
+    set block [ord::get_db_block]
+    set halo  [ord::microns_to_dbu $block_halo]
+    foreach {pattern channel low high} $channel_cells {
+        set west [[$block findInst [lindex $slice_instances $channel]] getBBox]
+        set east [[$block findInst [lindex $slice_instances [expr {$channel + 1}]]] getBBox]
+        set x1 [expr {[$west xMax] + $halo}]
+        set x2 [expr {[$east xMin] - $halo}]
+        set y1 [expr {int([$west yMin] + $low * ([$west yMax] - [$west yMin]))}]
+        set y2 [expr {int([$west yMin] + $high * ([$west yMax] - [$west yMin]))}]
+        set members {}
+        foreach inst [$block getInsts] {
+            if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+                lappend members $inst
+            }
+        }
+        if {[llength $members] == 0} {
+            error "no cell matches $pattern for channel $channel"
+        }
+        set members [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $members]
+        set columns 4
+        set rows    [expr {([llength $members] + $columns - 1) / $columns}]
+        set index 0
+        foreach inst $members {
+            set x [expr {$x1 + ($index % $columns) * ($x2 - $x1) / $columns}]
+            set y [expr {$y1 + ($index / $columns) * ($y2 - $y1) / $rows}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend channel_held $inst
+            incr index
+        }
+        puts [format "channel %d: %d cells held from (%.1f %.1f) to (%.1f %.1f)" $channel \
+            [llength $members] {*}[lmap value [list $x1 $y1 $x2 $y2] {ord::dbu_to_microns $value}]]
+    }
+}
+
 global_placement -timing_driven {*}$routability -density $place_density
 if {$scan_enable_untouched} {
     unset_dont_touch $scan_enable_net
+}
+foreach inst $channel_held {
+    $inst setPlacementStatus PLACED
 }
 
 # Threshold-voltage recovery. SLVT must end at most 28% of the cells, so
@@ -91,9 +136,11 @@ foreach entry [lsort -real -decreasing -index 0 $fast] {
 }
 puts "SLVT cells returned to LVT: $swapped"
 
-# Electrical and setup repair
+# Electrical and setup repair. A level may give repair a longest wire
+# (repair_wire_length), which then ends at a buffer.
+set wire_limit [expr {[info exists repair_wire_length] ? [list -max_wire_length $repair_wire_length] : {}}]
 estimate_parasitics -placement
-repair_design
+repair_design {*}$wire_limit
 read_sdc flow/sdc/$level.sdc
 repair_timing -setup
 

@@ -39,12 +39,12 @@ set reproj_width  [ord::dbu_to_microns [$reproj_master getWidth]]
 set reproj_height [ord::dbu_to_microns [$reproj_master getHeight]]
 
 # Steps are rounded down, so no channel grows past its width. The die is as
-# wide as the slice row or as twice reprojection, whichever is wider, and
-# the slice row is centred in it.
+# wide as the slice row or as twice reprojection and its west strip,
+# whichever is wider, and the slice row is centred in it.
 set slice_step  [snap_down [expr {$slice_width + $slice_channel}] $block_grid]
 set row_width   [expr {3 * $slice_step + $slice_width}]
 set die_width   [snap_up [expr {max($row_width + 2 * $edge_margin,
-                                    2 * ($reproj_width + $edge_margin))}] $block_grid]
+                                    2 * ($reproj_width + $west_strip))}] $block_grid]
 set slice_x     [snap_down [expr {($die_width - $row_width) / 2}] $block_grid]
 set slice_y     [snap_up $south_strip $block_grid]
 set quarter_y   [expr {$slice_y + [snap_down [expr {$slice_height + $row_channel}] $block_grid]}]
@@ -101,22 +101,34 @@ foreach {name x y} $placements {
 
 lassign [lmap value $notch {ord::microns_to_dbu $value}] notch_x1 notch_y1 notch_x2 notch_y2
 
-# Rows that reach into the notch end at its west edge.
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $notch_y1 || [$box xMax] <= $notch_x1} {
-        continue
-    }
-    set site    [$row getSite]
-    set sites   [expr {($notch_x1 - [$box xMin]) / [$site getWidth]}]
-    set name    [$row getName]
-    set origin  [$row getOrigin]
-    set orient  [$row getOrient]
-    odb::dbRow_destroy $row
-    if {$sites > 0} {
-        odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+# Rows lose the part of them that lies inside a box (in database units)
+proc cut_rows {block x1 y1 x2 y2} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+            continue
+        }
+        set site   [$row getSite]
+        set width  [$site getWidth]
+        set name   [$row getName]
+        lassign [$row getOrigin] origin_x origin_y
+        set orient [$row getOrient]
+        set west   [expr {($x1 - [$box xMin]) / $width}]
+        set skip   [expr {($x2 - [$box xMin] + $width - 1) / $width}]
+        set east   [expr {([$box xMax] - [$box xMin]) / $width - $skip}]
+        odb::dbRow_destroy $row
+        if {$west > 0} {
+            odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $west $width
+        }
+        if {$east > 0} {
+            odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $skip * $width}] $origin_y \
+                $orient HORIZONTAL $east $width
+        }
     }
 }
+
+# Rows that reach into the notch end at its west edge.
+cut_rows $block $notch_x1 $notch_y1 $notch_x2 $notch_y2
 
 create_blockage -region $notch
 
@@ -125,6 +137,33 @@ foreach layer [[$db getTech] getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {
         odb::dbObstruction_create $block $layer $notch_x1 $notch_y1 $notch_x2 $notch_y2
     }
+}
+
+# ---------------------------------------------------------------------------
+# Row channel under the compositor
+# ---------------------------------------------------------------------------
+
+# No rows from the quarter's corner to the east end of slice 2's north
+# pins, where the buses of slices 2 and 3 share the channel's tracks and a
+# cell's own wiring would take some of them
+if {[info exists row_channel_keepout] && $row_channel_keepout} {
+    set pins_east 0
+    foreach mterm [$slice_master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box yMax] == [$slice_master getHeight]} {
+                    set pins_east [expr {max($pins_east, [$box xMax])}]
+                }
+            }
+        }
+    }
+    set keepout [list [lindex $notch 0] [expr {$slice_y + $slice_height}] \
+        [expr {$slice_x + 2 * $slice_step + [ord::dbu_to_microns $pins_east]}] $quarter_y]
+    cut_rows $block {*}[lmap value $keepout {ord::microns_to_dbu $value}]
+    puts [format "row channel kept free from (%.3f %.3f) to (%.3f %.3f)" {*}$keepout]
 }
 
 # ---------------------------------------------------------------------------

@@ -20,13 +20,18 @@ set route_iterations 2
 # ---------------------------------------------------------------------------
 
 # The bounding box follows from the partitions' abstracts. It is four
-# slices and three channels wide, or twice reprojection if that is wider,
-# and twice the south strip, a slice and the channel above it tall. The
-# northeast quarter is the display compositor's.
+# slices and three channels wide, or twice reprojection and the west strip
+# if that is wider, and twice the south strip, a slice and the channel
+# above it tall. The northeast quarter is the display compositor's.
 set edge_margin    6.0
 set south_strip    6.0
 set slice_channel  12.0
 set row_channel    12.0
+
+# The 614 west pins beside reprojection turn south in the strip west of
+# it. At 10 um it held about 480 vertical tracks for them (128%), at 25 um
+# about 1,200.
+set west_strip     25.0
 
 # Rows start two rows in from the die edge, so that the edge rails and
 # their vias lie inside the die.
@@ -67,6 +72,23 @@ set slice_instances   {u_slice0 u_slice1 u_slice2 u_slice3}
 set reproj_instance   u_reproj
 set block_orientation R0
 
+# Every net between slices 2 and 3 and the northwest quarter runs west in
+# the row channel under the compositor, so no cell stands there between
+# the quarter's corner and the east end of slice 2's north pins, where the
+# cells' own wiring would take the tracks of that traffic.
+set row_channel_keepout 1
+
+# Lanes 2 and 3 send their depth and motion west along the south strip and
+# up the channel between slices 1 and 2, off the row channel. Their link
+# stages stand in that channel, between the fractions of its height given.
+# The frame gate's decision registers stand at its north end, the middle
+# of the four lanes whose offers they take in one cycle; placed freely they
+# went to the top strip, 670 um from lane 3 (-199 ps at placement).
+set channel_cells {
+    {^g_dm_link\[[23]\]\.} 1 0.15 0.85
+    {^u_frame\.(frame_go|frame_active|frame_start|discard)} 1 0.88 0.98
+}
+
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
@@ -95,12 +117,15 @@ set pin_clearance  2.0
 # ---------------------------------------------------------------------------
 
 # Straps as {width pitch offset}; each rail has one strap per pitch, the
-# ground strap half a pitch after the power strap.
+# ground strap half a pitch after the power strap. The M7 straps carry the
+# partitions' supply down to their M6 pins, one via stack at each crossing,
+# so they stand at the pitch of those pins. M8 and M9 carry no signal and
+# are drawn as densely as their spacing allows at this width.
 set strap_m5  {0.120 5.40  0.300}
 set strap_m6  {0.288 5.40  0.513}
-set strap_m7  {0.544 10.80 2.000}
-set strap_m8  {1.600 8.00  1.000}
-set strap_m9  {1.600 8.00  1.000}
+set strap_m7  {0.544 5.40  2.000}
+set strap_m8  {1.600 6.00  1.000}
+set strap_m9  {1.600 6.00  1.000}
 
 # Bumps of the SoC, each rail on its own square grid
 set bump_pitch 40.0
@@ -135,6 +160,11 @@ set layer_adjustments {M2 0.40 M3 0.25 M4 0.20 M5 0.20 M6 0.20 M7 0.10 M8 1.00}
 # Repair buffers may sit in crowded spots, so a cell may move this far (um)
 set max_displacement {200 40}
 
+# Every repair buffers wires longer than this (um). Without it, hold
+# buffers came to drive wires across the slice row (968.7 ps of slew at
+# top-route-1).
+set repair_wire_length 150
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
@@ -143,6 +173,14 @@ set max_displacement {200 40}
 # with delay buffers at the register tree's root. The gates and the
 # partitions' clock pins are then tapped by arrival (clock_taps.tcl).
 set cts_delay_derate 1.0
+
+# The core clock's registers are grouped by region (the top strip, the
+# west and north strips beside reprojection, the row channel under the
+# compositor, each slice channel and each lane's strip), and each group
+# gets a tree of its own on a trunk from a hub beside the compositor's
+# corner. A tree over the whole die had its branch points on the
+# partitions and went round them once routed (top-cts-6).
+set clock_groups 1
 
 # The tree's leaves are placed at their registers, split where spread and
 # trimmed to the free registers' median (clock_leaves.tcl)

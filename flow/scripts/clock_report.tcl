@@ -1,0 +1,135 @@
+# ===========================================================================
+# clock_report.tcl : clock arrivals at port registers and clock-pin slew
+# ===========================================================================
+
+# One corner a session (TAA_CORNER), on the database of a stage
+# (TAA_STAGE, 4_cts or 5_1_grt), with the parasitics of that stage.
+set level  $::env(TAA_LEVEL)
+set stage  $::env(TAA_STAGE)
+set corner $::env(TAA_CORNER)
+set build  build/$level
+source flow/$level/settings.tcl
+set_thread_count $threads
+
+set corners [list $corner]
+source flow/scripts/libraries.tcl
+
+read_db $build/$stage.odb
+set ::clock_tree_built 1
+read_sdc flow/sdc/$level.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+if {$stage eq "5_1_grt"} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
+
+# Registers on port paths must see the clock within 5% of the period of
+# the mean arrival at the clock's registers
+set window 44.4
+set slew_limit 60.0
+
+proc arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+# ---------------------------------------------------------------------------
+# Mean arrival and port registers
+# ---------------------------------------------------------------------------
+
+set clock_pins [get_pins -quiet [all_registers -clock clk -clock_pins]]
+set times {}
+foreach pin $clock_pins {
+    set time [arrival $pin]
+    if {[string is double -strict $time] && abs($time) < 1e6} {
+        lappend times $time
+    }
+}
+set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+
+set sources [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni [concat $sources rst_n presetn]} {
+        lappend inputs $port
+    }
+}
+
+set port_registers [dict create]
+foreach pin [get_pins -quiet [all_fanout -from $inputs -endpoints_only -flat]] {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+foreach pin [get_pins -quiet [all_fanin -to [all_outputs] -startpoints_only -flat]] {
+    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+}
+
+set outside 0
+set counted 0
+set worst 0.0
+set worst_name ""
+foreach pin $clock_pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {![dict exists $port_registers $cell]} {
+        continue
+    }
+    set time [arrival $pin]
+    if {![string is double -strict $time] || abs($time) > 1e6} {
+        continue
+    }
+    incr counted
+    set offset [expr {$time - $mean}]
+    if {abs($offset) > $window} {
+        incr outside
+    }
+    if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name $cell
+    }
+}
+puts [format "clock clk, %s, %s: %d registers, mean arrival %.1f ps" $stage $corner \
+    [llength $times] $mean]
+puts [format "port registers outside %.1f ps: %d of %d, worst %+.1f ps at %s" $window \
+    $outside $counted $worst $worst_name]
+
+# ---------------------------------------------------------------------------
+# Clock-pin slew
+# ---------------------------------------------------------------------------
+
+set over 0
+set slowest 0.0
+set slowest_pin ""
+foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        continue
+    }
+    if {$slew > $slew_limit} {
+        incr over
+    }
+    if {$slew > $slowest} {
+        set slowest $slew
+        set slowest_pin [get_full_name $pin]
+    }
+}
+puts [format "clock pins over %.0f ps: %d, worst %.1f ps at %s" $slew_limit $over $slowest $slowest_pin]
+
+# ---------------------------------------------------------------------------
+# Groups of the trunk
+# ---------------------------------------------------------------------------
+
+source flow/scripts/clock_taps.tcl
+source flow/scripts/clock_trunk.tcl
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_group_* [$inst getName]]} {
+        continue
+    }
+    set times [lsort -real [group_arrivals [[$inst findITerm Y] getNet]]]
+    if {[llength $times] == 0} {
+        continue
+    }
+    puts [format "group %-9s %5d free registers, median %+.1f ps from the mean, %+.1f to %+.1f" \
+        [string range [$inst getName] 12 end] [llength $times] [expr {[median $times] - $mean}] \
+        [expr {[lindex $times 0] - $mean}] [expr {[lindex $times end] - $mean}]]
+}

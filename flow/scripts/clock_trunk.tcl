@@ -1,0 +1,202 @@
+# ===========================================================================
+# clock_trunk.tcl : clock groups by region on a balanced trunk
+# ===========================================================================
+
+# Group roots, the hub and the delay pads of the trunk
+set group_root_master BUFx12_ASAP7_75t_L
+set group_pad_master  BUFx4_ASAP7_75t_L
+set group_pad_step    25.0
+set group_pad_rounds  8
+set group_pad_most    4
+set hub_offset        8.0
+
+# ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+
+# Boxes in um as {x1 y1 x2 y2}
+proc box_um {inst} {
+    set box [$inst getBBox]
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}
+}
+
+# The region of a point. The registers of one region are joined without a
+# partition between them, so their tree is routed as it is estimated.
+proc clock_region {x y} {
+    set slices $::trunk_slices
+    lassign [lindex $slices 0] - row_y1 - row_y2
+    lassign $::trunk_reproj reproj_x1 reproj_y1 reproj_x2 reproj_y2
+    if {$y < $row_y1} {
+        set index 0
+        foreach slice [lrange $slices 0 end-1] next [lrange $slices 1 end] {
+            if {$x < ([lindex $slice 2] + [lindex $next 0]) / 2} {
+                break
+            }
+            incr index
+        }
+        return south$index
+    }
+    if {$y < $row_y2} {
+        if {$x < [lindex $slices 0 0]} {
+            return south0
+        }
+        set index 0
+        foreach slice [lrange $slices 0 end-1] next [lrange $slices 1 end] {
+            if {$x >= [lindex $slice 2] && $x < [lindex $next 0]} {
+                return channel$index
+            }
+            incr index
+        }
+        return south3
+    }
+    if {$y < $::trunk_quarter_y && $x >= $reproj_x2} {
+        return row_east
+    }
+    if {$y >= $reproj_y2} {
+        return north
+    }
+    if {$x < $reproj_x1 && $y >= $reproj_y1} {
+        return west
+    }
+    return core
+}
+
+proc trunk_buffer {name master x y input} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    return $output
+}
+
+# ---------------------------------------------------------------------------
+# Groups and trunk
+# ---------------------------------------------------------------------------
+
+# Every load of the clock port's net goes to the root of its region's group,
+# placed at the centre of its loads. The group roots hang on a hub in the
+# row channel beside the compositor's corner, about as far from the lanes
+# at both ends of the slice row as from the west strip. Returns the group
+# nets, for the tree builder.
+proc build_clock_groups {port} {
+    set block [ord::get_db_block]
+    set ::trunk_slices [lmap name $::slice_instances {box_um [$block findInst $name]}]
+    set ::trunk_reproj [box_um [$block findInst $::reproj_instance]]
+    set die [$block getDieArea]
+    set ::trunk_quarter_y ""
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMax] == [$die yMax]} {
+            set ::trunk_quarter_y [ord::dbu_to_microns [$box yMin]]
+        }
+    }
+    if {$::trunk_quarter_y eq ""} {
+        error "no compositor blockage at the die's northeast corner"
+    }
+
+    set port_net [[$block findBTerm $port] getNet]
+    set groups [dict create]
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [tap_centre $iterm] x y
+        dict lappend groups [clock_region $x $y] $iterm
+    }
+
+    lassign [lindex $::trunk_slices 0] - - - row_y2
+    set hub_x [expr {[lindex $::trunk_reproj 2] - $::hub_offset}]
+    set hub_y [expr {($row_y2 + $::trunk_quarter_y) / 2}]
+    set hub [trunk_buffer clock_hub $::group_root_master $hub_x $hub_y $port_net]
+    set ::clock_group_roots {}
+    set nets {}
+    dict for {name iterms} $groups {
+        lassign [centre_of $iterms] x y
+        set net [trunk_buffer clock_group_$name $::group_root_master $x $y $hub]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend ::clock_group_roots [list $name [[ord::get_db_block] findInst clock_group_$name]]
+        lappend nets $net
+        puts [format "clock group %-9s %5d loads, root at (%.1f %.1f)" $name [llength $iterms] $x $y]
+    }
+    return $nets
+}
+
+# Arrivals at the registers of a group's own tree, leaving out gated ones
+proc group_arrivals {net} {
+    set times {}
+    if {$net eq "NULL"} {
+        return $times
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend times {*}[group_arrivals [[$inst findITerm Y] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![is_gate $inst]} {
+            set time [tap_arrival $iterm]
+            if {[string is double -strict $time] && abs($time) < 1e6} {
+                lappend times $time
+            }
+        }
+    }
+    return $times
+}
+
+proc group_medians {} {
+    set medians {}
+    foreach entry $::clock_group_roots {
+        lassign $entry name root
+        set times [group_arrivals [[$root findITerm Y] getNet]]
+        if {[llength $times] > 0} {
+            lappend medians [list $name $root [median $times]]
+        }
+    }
+    return $medians
+}
+
+# Each group that reaches its registers early against the latest group
+# gets delay pads between the hub's net and its root, a few a round, since
+# a pad's delay depends on the wire that it drives.
+proc balance_clock_groups {} {
+    set pads 0
+    for {set round 0} {$round < $::group_pad_rounds} {incr round} {
+        estimate_parasitics -placement
+        set medians [group_medians]
+        set latest [tcl::mathfunc::max {*}[lmap entry $medians {lindex $entry 2}]]
+        set added 0
+        foreach entry $medians {
+            lassign $entry name root arrival
+            set count [expr {min($::group_pad_most, int(($latest - $arrival) / $::group_pad_step + 0.5))}]
+            if {$count == 0} {
+                continue
+            }
+            lassign [tap_centre $root] x y
+            set input [$root findITerm A]
+            for {set index 0} {$index < $count} {incr index} {
+                set net [trunk_buffer trunk_pad_$pads $::group_pad_master $x $y [$input getNet]]
+                $input disconnect
+                $input connect $net
+                incr pads
+            }
+            incr added
+        }
+        if {$added == 0} {
+            break
+        }
+    }
+    estimate_parasitics -placement
+    foreach entry [group_medians] {
+        lassign $entry name root arrival
+        puts [format "clock group %-9s median %.1f ps" $name $arrival]
+    }
+    puts "clock group pads: $pads"
+}
