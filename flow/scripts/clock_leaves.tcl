@@ -325,6 +325,43 @@ proc tap_late_leaves {} {
 # Early leaves trimmed
 # ---------------------------------------------------------------------------
 
+# The clock gate above a leaf, through buffers, or nothing
+proc leaf_gate {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[is_gate $inst]} {
+            return $inst
+        }
+        if {![is_buffer $inst]} {
+            return ""
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# A buffer ahead of a gate's clock pin
+proc gate_pad {gate} {
+    set block [ord::get_db_block]
+    set name "clock_gate_pad_$::leaf_buffers"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::trim_master] $name]
+    set box [$gate getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    set clock_pin [$gate findITerm CLK]
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $output
+    [$buffer findITerm Y] connect $output
+    incr ::leaf_buffers
+}
+
 # Registers on port paths must see the clock within 5% of the period of
 # the mean arrival, at every corner. Each leaf whose registers arrive early
 # against the median of the free registers, the taps' target, gets a buffer
@@ -354,24 +391,49 @@ proc trim_clock_leaves {{free_only 0}} {
             } elseif {$free_only} {
                 continue
             }
-            lappend leaves [list $net $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+            lappend leaves [list $net $root [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+                [leaf_gate $net]]
         }
         if {$round == 0} {
             dict for {root times} $free {
                 dict set targets $root [median $times]
             }
         }
-        set added 0
+
+        # A gate whose leaves all arrive early is padded above its clock
+        # pin, so that its own branch stays short and its enable keeps its
+        # time. Only a gate with leaves early and on time is trimmed below.
+        set gate_late [dict create]
         foreach leaf $leaves {
-            lassign $leaf net root arrival
-            set loads [leaf_loads $net]
-            if {[llength $loads] > 0 && [dict exists $targets $root] &&
-                [dict get $targets $root] - $arrival > $::trim_tolerance} {
-                foreach part [split_parts $loads] {
-                    leaf_buffer $net $part
+            lassign $leaf net root arrival gate
+            if {$gate ne "" && [dict exists $targets $root]} {
+                set early [expr {[dict get $targets $root] - $arrival > $::trim_tolerance}]
+                if {![dict exists $gate_late $gate] || !$early} {
+                    dict set gate_late $gate [expr {!$early}]
                 }
-                incr added
             }
+        }
+        set added 0
+        set padded {}
+        foreach leaf $leaves {
+            lassign $leaf net root arrival gate
+            set loads [leaf_loads $net]
+            if {[llength $loads] == 0 || ![dict exists $targets $root] ||
+                [dict get $targets $root] - $arrival <= $::trim_tolerance} {
+                continue
+            }
+            if {$gate ne "" && ![dict get $gate_late $gate]} {
+                if {$gate ni $padded} {
+                    gate_pad $gate
+                    lappend padded $gate
+                    incr added
+                }
+                continue
+            }
+            foreach part [split_parts $loads] {
+                leaf_buffer $net $part
+            }
+            incr added
         }
         puts "clock trim round $round: $added buffers"
         if {$added == 0} {

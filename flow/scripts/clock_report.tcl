@@ -57,12 +57,25 @@ foreach port [all_inputs] {
     }
 }
 
+# The registers that the timed paths from the inputs end at and those to
+# the outputs start from
 set port_registers [dict create]
-foreach pin [get_pins -quiet [all_fanout -from $inputs -endpoints_only -flat]] {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {[get_property $pin is_port] == 0} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
 }
-foreach pin [get_pins -quiet [all_fanin -to [all_outputs] -startpoints_only -flat]] {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {[get_property $pin is_port] == 0} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+if {[dict size $port_registers] == 0} {
+    error "no register on a port path"
 }
 
 set outside 0
