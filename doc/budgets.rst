@@ -133,15 +133,15 @@ Boundary, where counted                Width um  Dir.   Tracks  Nets   Use
 =====================================  ========  =====  ======  =====  =====
 Row channel, at the compositor corner  11.832    hor.   509     458    90%
 Row channel, over slice 3              11.832    hor.   509     229    45%
-Slice 1-2 channel                      11.856    vert.  557     174    31%
-Other slice channels                   11.856    vert.  557     below  \-
-                                                               40
+Channel between slices 1 and 2         11.856    vert.  557     174    31%
 South strip, under slice 2's west end  6.144     hor.   264     174    66%
-West strip, at reprojection's SW       25.0      vert.  1,175   614    52%
-corner
+West strip, beside reprojection        25.0      vert.  1,175   614    52%
 North strip, above reprojection        6.048     hor.   260     109    42%
 Over a slice, M7 only                  187.056   vert.  1,964   134    7%
 =====================================  ========  =====  ======  =====  =====
+
+The other slice channels carry the lanes' control nets and the clock, well
+under a tenth of their tracks.
 
 The row channel at the compositor corner carries every net between slices
 2 and 3 and the northwest quarter, the 229 signal pins on each slice's
@@ -150,13 +150,10 @@ north edge. Lanes 2 and 3 therefore send their depth and motion words
 between slices 1 and 2, and from there up to reprojection, instead of
 through the row channel, where they would take the corner to 116%. The
 lanes' control nets from the top strip (40 in all) can take either way.
-No cell is placed in the row channel from the compositor corner to the east
-end of slice 2's north pins, because a cell's own wiring takes M2 tracks of
-that traffic. Slice 2's link stages then stand west of the corner and
-slice 3's above slice 3. At 90% the corner has no room for a third slice's
-buses; the order of the slices' north pins, which is the partition's, puts
-the buses for the northwest quarter (command, fill, result) at its west
-end but does not shorten the corner's count.
+The row channel has no rows from the compositor corner to the east end of
+slice 2's north pins, because a cell's own wiring takes M2 tracks of that
+traffic. At 90% the corner leaves little for the top's own nets; the order
+of the slices' north pins is the partition's and was not changed here.
 
 The west strip takes the 614 west pins at or above reprojection's south
 edge, one every 0.154 um, as they turn south to the top strip. At 10 um it
@@ -212,6 +209,23 @@ drive. Its leaves are therefore treated in four further steps
    ahead of its registers (one for each part of a spread leaf), one a
    round, in up to four rounds. The free leaves are trimmed before the taps,
    the gated ones after them and all of them again on the legal placement.
+
+At the top the tree builder does not see the whole die. The core clock's
+loads are first split by region (the top strip, the west and north strips
+beside reprojection, the row channel east of the compositor corner, each
+slice channel and each lane's strip), each region's loads are put under a
+root buffer at their centre, and the roots hang on a hub in the row
+channel beside the compositor corner (``flow/scripts/clock_trunk.tcl``).
+The builder then builds each region's tree and each gate's, so no tree
+spans a partition, and once the trunk's long wires are buffered every
+region is padded with BUFx4 buffers to the latest one. A gate whose leaves
+all arrive early after the taps is padded above its clock pin rather than
+below, so that its branch stays short.
+
+Gates whose enable follows an input pin (the fill engine's beat entries,
+the result writer's write data) and the lanes' entry gates each clock
+parts of 16 registers, so that a gate's branch stays near 100 ps and its
+tap lies close to its registers' arrival.
 
 The third and fourth steps serve the registers on port paths, which must
 lie within 44.4 ps (5% of the period) of the mean arrival, and the first

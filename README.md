@@ -22,13 +22,17 @@ has been through the sign-off command at least once.
   +14.6 ps and hold -10.3 ps at macro inputs in the flow. The ECO stage,
   which repairs those, stopped on a pin without an access point, and no
   sign-off run has read this layout yet.
-- The top was placed again on reprojection's new outline at -2.5 ps
-  (top-place-7). Chain heads beside the scan-in ports and placed clock
-  leaves took its estimated func setup after the tree from -686.5 to
-  -215.2 ps and its port registers outside the skew window from 753 to 122
-  (top-cts-7, on provisional partition views). Its routed layout and
-  sign-off run are still those of top-route-1 on the earlier outline, which
-  failed slack, electrical, clocks, routing, IR and LVS, with DRC stopped.
+- The top has a 25 um west strip (die 813.9 um wide), a row channel kept
+  free at the compositor corner, lanes 2 and 3's depth and motion through
+  the channel between slices 1 and 2, clock gates in parts of 16 registers
+  and a clock tree built by region on a trunk. On reprojection's new
+  outline it places at -45.1 ps and global routing ends at 790 overflow,
+  656 of it on two nets (top-grt-5, against 1,399 at top-grt-3). On the
+  global routes 661 of 3,581 port registers lie outside the skew window
+  (1,051 at top-grt-4) and the clock-pin slew misses on 46 pins, the worst
+  at reprojection's clock pin. Its routed layout and sign-off run are still
+  those of top-route-1 on the earlier outline, which failed slack,
+  electrical, clocks, routing, IR and LVS, with DRC stopped.
 
 Flat timing across the hierarchy fails (`runs/flat_timing.txt`). Every miss
 stands in `signoff/pending` (`runs/runs.rst`, records 4.1 to 5.9).
@@ -76,7 +80,9 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
 | Slice routed, sign-off timing | no violation | slack passes (setup +15.3 ps, hold +6.8 ps in the flow's extracted view) | slice-eco-1, 96fc2ad | closed |
 | Reprojection routed, extracted | no violation | setup +14.6 ps, hold -10.3 ps at macro inputs, no router violation (flow view, no sign-off run yet) | reproj-route-5, b560c34 | open |
-| Top global routing | no overflow | 1,399 (25,951 with M7 closed over the partitions) | top-grt-3, 3baa41d | open |
+| Top placed WNS (own logic), west strip and row channel kept free | at least -44 ps | -45.1 ps (provisional views) | top-place-10, 7664462 | open |
+| Top global routing | no overflow | 790, of which 656 on two nets taken across a slice (1,399 at top-grt-3) | top-grt-5, 7664462 | open |
+| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 661 of 3,581 port registers outside (worst +158.6 ps, slow), 46 pins over 60 ps at typical (worst 239.8 ps) | top-grt-5, 7664462 | open |
 | Top routed, sign-off timing | no violation | setup -637.6 ps on scan-in paths in func, output setup -24.0 ps, hold -188.7 ps on lane inputs; 1,516 router violations | top-route-1, 7e104be | open |
 | Top clocks | port skew at most 44.4 ps, pin slew at most 60 ps | 208.2 ps on 803 of 3,587 port registers, 303.0 ps on 951 pins | top-route-1, 7e104be | open |
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
