@@ -22,6 +22,7 @@ set repaired    $build/5_3_eco_repaired.odb
 set state       $build/reports/5_3_eco_state.tcl
 set marker_file $build/reports/5_2_route_drc.rpt
 set drc_file    $build/reports/5_3_eco_drc.rpt
+set access_file $build/reports/5_3_eco_no_access.txt
 
 # ===========================================================================
 # Steps
@@ -32,10 +33,21 @@ set drc_file    $build/reports/5_3_eco_drc.rpt
 # another 3.5 GB, which together pass the 12 GB the stage may take. Started
 # without TAA_ECO_STEP, this session runs the three in turn.
 if {![info exists ::env(TAA_ECO_STEP)]} {
-    file delete -force $repaired $state
+    file delete -force $repaired $state $access_file
     foreach step {repair route report} {
-        exec env TAA_ECO_STEP=$step openroad -threads [thread_count] -exit -no_init flow/scripts/eco.tcl \
-            >@ stdout 2>@ stderr
+        set attempts [expr {$step eq "route" ? 4 : 1}]
+        for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+            set kept [expr {[file exists $access_file] ? [file size $access_file] : 0}]
+            if {![catch {exec env TAA_ECO_STEP=$step openroad -threads [thread_count] -exit -no_init \
+                    flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
+                break
+            }
+            set grown [expr {[file exists $access_file] && [file size $access_file] > $kept}]
+            if {!$grown || $attempt == $attempts} {
+                error "eco: step $step failed: $message"
+            }
+            puts "eco: route step again with the nets of the pins in $access_file unrouted"
+        }
 
         # With nothing to repair the first step writes the stage's results
         if {![file exists $repaired]} {
@@ -271,42 +283,47 @@ proc unrouted_nets {} {
 # against this stage.
 set route_clip 28
 
-# A pin without an access point (DRT-1231) stops the router. The pin's net
-# loses its wire and the route starts again, once for each such pin.
-proc route_once {} {
-    set retried {}
-    while {[catch {tee -variable route_log [list detailed_route -single_step_dr \
-            -output_drc $::drc_file -verbose 1]} message]} {
-        set fresh {}
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-            if {$pin ni $retried} {
-                lappend fresh $pin
-            }
-        }
-        if {![string match *DRT-1231* $message] || [llength $fresh] == 0} {
+# A pin without an access point (DRT-1231) stops the router, in its set-up
+# or in any pass. It was seen on the reprojection on a scan-enable pin whose
+# cell, neighbours and net the repair had not touched: the router's pin
+# access, run again with the routed wires in place, found no access point
+# for a net it then ripped up. The pin's net loses its wire, the pin is
+# kept in a file, and the route step starts again from the repaired
+# database with every kept pin's net unrouted.
+proc pin_net {pin} {
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        set iterm [$::block findITerm [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
+proc route_command {command} {
+    if {[catch {tee -variable route_log $command} message]} {
+        set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]
+        if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
             error $message
         }
-        foreach pin $fresh {
-            lappend retried $pin
-            set iterm [$::block findITerm $pin]
-            if {$iterm eq "NULL"} {
-                set iterm [$::block findITerm [string map {[ \\[ ] \\]} $pin]]
-            }
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                puts "eco: $pin has no access point, its net is routed again"
-                destroy_wire [$iterm getNet]
-            }
-        }
+        set stream [open $::access_file a]
+        puts $stream [join $pins \n]
+        close $stream
+        error "eco: [llength $pins] pins without access point, kept in $::access_file: $pins"
     }
+}
 
-    drt::detailed_route_step_drt $::route_clip 0 3 8 0 8 0.95 3 1
+proc route_once {} {
+    route_command [list detailed_route -single_step_dr -output_drc $::drc_file -verbose 1]
+    route_command [list drt::detailed_route_step_drt $::route_clip 0 3 8 0 8 0.95 3 1]
     set counts [list [detailed_route_num_drvs]]
     set offsets {0 -7 -14 -21}
     for {set pass 0} {$pass < $::route_iterations && [lindex $counts end] > 0} {incr pass} {
         if {$pass >= 2 && [lindex $counts end] >= [lindex $counts end-2]} {
             break
         }
-        drt::detailed_route_step_drt $::route_clip [lindex $offsets [expr {$pass % 4}]] 8 8 32 16 0.95 0 0
+        route_command [list drt::detailed_route_step_drt $::route_clip [lindex $offsets [expr {$pass % 4}]] 8 8 32 16 0.95 0 0]
         lappend counts [detailed_route_num_drvs]
     }
     drt::step_end
@@ -583,6 +600,21 @@ if {$step eq "route"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     file delete -force $drc_file
 
+    # Nets of pins that had no access point in an earlier attempt
+    set unrouted_for_access {}
+    if {[file exists $access_file]} {
+        set stream [open $access_file]
+        foreach pin [lsort -unique [split [string trim [read $stream]] \n]] {
+            set net [pin_net $pin]
+            if {$net eq "NULL"} {
+                error "eco: kept pin $pin is on no net"
+            }
+            destroy_wire $net
+            lappend unrouted_for_access [$net getName]
+        }
+        close $stream
+    }
+
     # Markers left at new places get their nets routed again, in at most two
     # more rounds, and only while a round still removes some. A marker where
     # routing had already left one is not chased, since routing its nets
@@ -634,7 +666,8 @@ if {$step eq "route"} {
     set route_lines   [list \
         "Router violations after each pass, by round: [join [lmap passes $route_passes {join $passes {, }}] {; }]" \
         "Router violations left: $route_markers (markers in $drc_file)" \
-        "Non-default-rule nets taken up by the router and routed again with their rule: [llength $restored]"]
+        "Non-default-rule nets taken up by the router and routed again with their rule: [llength $restored]" \
+        "Nets unrouted for pins without access point in an earlier attempt: [llength [lsort -unique $unrouted_for_access]]"]
     foreach name $restored {
         lappend route_lines "    $name"
     }
