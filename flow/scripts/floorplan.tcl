@@ -53,8 +53,8 @@ foreach inst [$block getInsts] {
     create_blockage -region [list \
         [expr {max([ord::dbu_to_microns [$box xMin]] - $macro_halo, $die_margin)}] \
         [expr {max([ord::dbu_to_microns [$box yMin]] - $macro_halo, $die_margin)}] \
-        [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}] \
-        [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]]
+        [expr {min([ord::dbu_to_microns [$box xMax]] + $macro_halo, $core_width + $die_margin)}] \
+        [expr {min([ord::dbu_to_microns [$box yMax]] + $macro_halo, $core_height + $die_margin)}]]
 }
 
 # Tap cells, with rows cut back from the macros as their keep-out

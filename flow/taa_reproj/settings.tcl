@@ -75,6 +75,15 @@ lappend pin_groups \
         {bist_start bist_done bist_fail test_mode test_scan_en test_scan_in test_scan_out}]
 
 # ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+# The M5 straps stand closer than the slice's: at 5.4 um the static drop
+# on VDD was 0.805% against 0.8 at a clock buffer in band 1 (reproj-route-5),
+# most of it along the M1 and M2 rails between the straps.
+set m5_strap_pitch 4.32
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
