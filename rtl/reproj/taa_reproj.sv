@@ -64,9 +64,9 @@ module taa_reproj #(
 );
 
   // Lanes 2 and 3 reach reprojection through a second register stage in
-  // the top, so their intakes hold sixteen transfers for the longer credit
-  // loop (Partition budgets, boundary stages).
-  localparam int DM_ENTRIES [4] = '{8, 8, 16, 16};
+  // the top, so their intakes hold twelve transfers for the longer credit
+  // loop.
+  localparam int DM_ENTRIES [4] = '{8, 8, 12, 12};
 
   logic [3:0]         dm_valid;
   logic [3:0][63:0]   dm_data;

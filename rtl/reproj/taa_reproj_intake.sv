@@ -3,7 +3,7 @@
 // ===========================================================================
 
 module taa_reproj_intake #(
-  // Transfers held: a power of two, at least 8 (four columns a word)
+  // Transfers held, in groups of four columns a word
   parameter int ENTRIES = 8
 ) (
   input  logic         clk,
@@ -34,11 +34,12 @@ module taa_reproj_intake #(
   output logic [127:0] store_right
 );
 
-  // Transfer c of a row goes to entry c mod ENTRIES, so each group of four
-  // entries holds one row-store word of four columns, and the word count's
-  // low bits name the group that is written next.
+  // Transfer c of a frame goes to entry c mod ENTRIES, so each group of four
+  // entries holds one row-store word of four columns, and word w is written
+  // from group w mod GROUPS.
   localparam int POINTER = $clog2(ENTRIES);
-  localparam int GROUP   = POINTER - 2;
+  localparam int GROUPS  = ENTRIES / 4;
+  localparam int GROUP   = $clog2(GROUPS);
 
   logic [ENTRIES-1:0][63:0] entry;
   logic [ENTRIES-1:0]       entry_valid;
@@ -59,7 +60,20 @@ module taa_reproj_intake #(
 
   assign restart = dm_valid && dm_sof;
   assign target  = restart ? '0 : input_pointer;
-  assign group   = write_word[GROUP-1:0];
+
+  // With a power-of-two group count the word count's low bits name the
+  // group, since a row holds 32 words.
+  if (GROUPS == 2 ** GROUP) begin : g_group_bits
+    assign group = write_word[GROUP-1:0];
+  end else begin : g_group_count
+    always_ff @(posedge clk) begin
+      if (rst || restart) begin
+        group <= '0;
+      end else if (take) begin
+        group <= (group == GROUP'(GROUPS - 1)) ? '0 : group + GROUP'(1);
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Buffer entries
@@ -136,7 +150,7 @@ module taa_reproj_intake #(
     end else begin
       entry_valid <= valid_next;
       if (dm_valid) begin
-        input_pointer <= target + POINTER'(1);
+        input_pointer <= (target == POINTER'(ENTRIES - 1)) ? '0 : target + POINTER'(1);
       end
     end
   end

@@ -408,7 +408,7 @@ module taa_top #(
   );
 
   taa_top_lane #(
-    .DM_CREDITS (16)
+    .DM_CREDITS (12)
   ) u_lane2 (
     .clk          (clk),
     .rst          (rst),
@@ -434,7 +434,7 @@ module taa_top #(
   );
 
   taa_top_lane #(
-    .DM_CREDITS (16)
+    .DM_CREDITS (12)
   ) u_lane3 (
     .clk          (clk),
     .rst          (rst),
