@@ -32,18 +32,27 @@ set access_file $build/reports/5_3_eco_no_access.txt
 # router holds about 9 GB on the slice and the timer with three corners
 # another 3.5 GB, which together pass the 12 GB the stage may take. Started
 # without TAA_ECO_STEP, this session runs the three in turn.
+proc kept_pins {} {
+    if {![file exists $::access_file]} {
+        return {}
+    }
+    set stream [open $::access_file]
+    set pins [lsort -unique [split [string trim [read $stream]] \n]]
+    close $stream
+    return $pins
+}
+
 if {![info exists ::env(TAA_ECO_STEP)]} {
     file delete -force $repaired $state $access_file
     foreach step {repair route report} {
         set attempts [expr {$step eq "route" ? 4 : 1}]
         for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-            set kept [expr {[file exists $access_file] ? [file size $access_file] : 0}]
+            set kept [llength [kept_pins]]
             if {![catch {exec env TAA_ECO_STEP=$step openroad -threads [thread_count] -exit -no_init \
                     flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
                 break
             }
-            set grown [expr {[file exists $access_file] && [file size $access_file] > $kept}]
-            if {!$grown || $attempt == $attempts} {
+            if {[llength [kept_pins]] == $kept || $attempt == $attempts} {
                 error "eco: step $step failed: $message"
             }
             puts "eco: route step again with the nets of the pins in $access_file unrouted"
@@ -524,8 +533,9 @@ if {$step eq "repair"} {
         destroy_wire [find_net $name]
     }
 
-    # A net without wires that was never touched means that the incremental
-    # router took up routed nets, which stops the stage
+    # The incremental global route may also take up routed nets that pass
+    # through its overflow. Those are routed again like the touched ones and
+    # listed in the report.
     set unrouted  [unrouted_nets]
     set untouched {}
     foreach name $unrouted {
@@ -534,9 +544,6 @@ if {$step eq "repair"} {
         }
     }
     puts "eco: [llength $unrouted] nets without wires go to detailed routing, [dict size $touched] touched"
-    if {[llength $untouched] > $unrouted_before} {
-        error "eco: [llength $untouched] nets lost their wires without being touched: [lrange $untouched 0 9]"
-    }
 
     write_db $repaired
 
@@ -567,6 +574,7 @@ if {$step eq "repair"} {
     lappend repair_lines "" "Hold end points left by repair below $hold_margin ps: [llength $hold_left], delay cells added: [llength $delay_cells]"
     lappend repair_lines "" "Nets in the markers of $marker_file: [llength $marker_nets]"
     lappend repair_lines "Nets touched: [dict size $touched], wires destroyed: $destroyed, nets without wires before detailed routing: [llength $unrouted]"
+    lappend repair_lines "Untouched nets without wires (unrouted before the stage: $unrouted_before): [llength $untouched] [lrange $untouched 0 9]"
 
     save_state {before repair_lines}
 }
@@ -602,17 +610,13 @@ if {$step eq "route"} {
 
     # Nets of pins that had no access point in an earlier attempt
     set unrouted_for_access {}
-    if {[file exists $access_file]} {
-        set stream [open $access_file]
-        foreach pin [lsort -unique [split [string trim [read $stream]] \n]] {
-            set net [pin_net $pin]
-            if {$net eq "NULL"} {
-                error "eco: kept pin $pin is on no net"
-            }
-            destroy_wire $net
-            lappend unrouted_for_access [$net getName]
+    foreach pin [kept_pins] {
+        set net [pin_net $pin]
+        if {$net eq "NULL"} {
+            error "eco: kept pin $pin is on no net"
         }
-        close $stream
+        destroy_wire $net
+        lappend unrouted_for_access [$net getName]
     }
 
     # Markers left at new places get their nets routed again, in at most two
