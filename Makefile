@@ -9,7 +9,7 @@ PYTHON      ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all check cases model-test unit bench lint signoff handoff clean own-checks \
-        floorplan-checks scan-balance scan-shift four-state bist-cells latency review-tests \
+        floorplan-checks slvt-share scan-balance scan-shift four-state bist-cells latency review-tests \
         flat-timing
 
 all: check
@@ -65,7 +65,7 @@ signoff:
 # Each runs every item and fails at the end, so one miss hides no other
 own-checks:
 	status=0; \
-	for target in floorplan-checks scan-balance scan-shift four-state bist-cells latency review-tests \
+	for target in floorplan-checks slvt-share scan-balance scan-shift four-state bist-cells latency review-tests \
 	              flat-timing; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -76,6 +76,13 @@ floorplan-checks:
 	for level in $(LEVELS); do \
 	    TAA_LEVEL=$$level TAA_ODB=build/$$level/final.odb \
 	        openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+slvt-share:
+	status=0; \
+	for level in $(LEVELS); do \
+	    TAA_LEVEL=$$level openroad -no_splash -no_init -threads 1 -exit scripts/slvt_share.tcl || status=1; \
 	done; \
 	exit $$status
 
