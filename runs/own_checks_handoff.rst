@@ -56,3 +56,61 @@ with exit status 1:
    FAIL slvt_share taa_slice: 22.6% of logic cells SLVT, limit 1.0%
 
 Each run takes about 4 s.
+
+2 BIST cells on the final netlists (bist-final-1)
+=================================================
+
+``make bist-cells`` runs ``scripts/bist_cells.sh`` on ``build/LEVEL/final.v``
+of both partitions. The check took the most BIST stages on any path into a
+macro, so a pin whose functional path bypassed the collar multiplexer
+passed as long as another pin of the macro had its multiplexer. It now also
+keeps the fewest stages on a functional path, and every input pin other
+than the clock must have a functional path on which the fewest and the most
+stages are both exactly one. A pin without a functional path fails as well.
+The read data rule is unchanged: no BIST cell between a macro output and a
+functional capture flop or port.
+
+Run bist-final-1 read the final netlists of the reference databases. The
+hold buffers inside the collars count as BIST cells, so the collar cells
+number several hundred per macro, but every pin still passes exactly one
+stage. The macros of both partitions pass.
+
+==============================  =======  =======  ======  =======  ========  =====
+Level, macro                    In pins  BIST in  Stages  Single   BIST out  Depth
+==============================  =======  =======  ======  =======  ========  =====
+slice, colour macro             138      272      1       138      0         0
+slice, history banks 0 to 7     74       374-464  1       74       0         5-6
+reprojection, 8 macros          138      318-405  1       138      0         1-2
+==============================  =======  =======  ======  =======  ========  =====
+
+.. code-block:: text
+
+   u_history.u_bank5.u_macro        74      0    449      1      1     74     64      0      1      5  PASS
+   PASS 9 macros
+   u_ram_b0_r.u_macro              138      0    399      1      1    138    128      0      1      1  PASS
+   PASS 8 macros
+
+Bad inputs were copies of the slice's final netlist in the build folder,
+each changed at history bank 5. The bypass connects ``addr_in[0]`` straight
+to the functional address ahead of the collar's AO21. The second
+multiplexer puts a further AO21 on the collar select in front of
+``addr_in[0]``. The read gate puts an AND2 with the collar select between
+``rd_out[3]`` and the read select. All fail with exit status 1. The bypass
+passed the check as it stood before this change.
+
+==========================  ====================================================  ======
+Netlist                     Line of bank 5                                        Exit
+==========================  ====================================================  ======
+final                       ``74  0  449  1  1  74  64  0  1  5  PASS``           0
+bypass, earlier check       ``74  0  447  1  64  0  1  5  PASS``                  0
+bypass                      ``74  0  447  1  0  73  64  0  1  5  FAIL``           1
+second multiplexer          ``74  0  450  2  1  73  64  0  1  5  FAIL``           1
+read gate                   ``74  0  449  1  1  74  64  1  1  6  FAIL``           1
+missing file                ``ERROR cannot read build/taa_slice/missing.v``       1
+truncated netlist           ``ERROR netlist not parsed: ... syntax error``        1
+==========================  ====================================================  ======
+
+A run takes about 12 s for the slice and 13 s for reprojection. The check
+does not require the read data to reach its capture flop without logic.
+Reprojection's read data passes one or two cells (hold buffers) before the
+window entries, and the slice's passes the bank select.

@@ -194,8 +194,9 @@ proc loads_of {driver} {
 # Fan-in state of a driver pin
 # ---------------------------------------------------------------------------
 
-# {functional bist stages}: reached from a functional start, reached from a
-# BIST flop or port, and the most BIST stages on a functional path to it. A
+# {functional bist stages fewest}: reached from a functional start, reached
+# from a BIST flop or port, and the most and the fewest BIST stages on a
+# functional path to it. A
 # stage is a cell where a pure BIST input (the collar select or test data)
 # joins a functional path, which is how the collar multiplexer maps.
 array set state {}
@@ -207,18 +208,18 @@ proc source_state {driver} {
     }
     if {[$driver is_top_level_port]} {
         if {[string match bist* [get_full_name $driver]]} {
-            set state($driver) {0 1 0}
+            set state($driver) {0 1 0 0}
         } else {
-            set state($driver) {1 0 0}
+            set state($driver) {1 0 0 0}
         }
         return $state($driver)
     }
     set instance [$driver instance]
     if {[clocked $instance]} {
         if {[owned $instance]} {
-            set state($driver) {0 1 0}
+            set state($driver) {0 1 0 0}
         } else {
-            set state($driver) {1 0 0}
+            set state($driver) {1 0 0 0}
         }
         return $state($driver)
     }
@@ -227,12 +228,13 @@ proc source_state {driver} {
     set bist       0
     set pure       0
     set stages     0
+    set fewest     ""
     foreach input [pins_of $instance input] {
         set source [driver_of $input]
         if {$source eq ""} {
             continue
         }
-        lassign [source_state $source] input_functional input_bist input_stages
+        lassign [source_state $source] input_functional input_bist input_stages input_fewest
         set functional [expr {$functional || $input_functional}]
         set bist       [expr {$bist || $input_bist}]
         if {$input_bist && !$input_functional} {
@@ -241,12 +243,19 @@ proc source_state {driver} {
         if {$input_functional && $input_stages > $stages} {
             set stages $input_stages
         }
+        if {$input_functional && ($fewest eq "" || $input_fewest < $fewest)} {
+            set fewest $input_fewest
+        }
     }
     if {$functional && $pure} {
         set stage_cell($instance) 1
         incr stages
+        incr fewest
     }
-    set state($driver) [list $functional $bist $stages]
+    if {$fewest eq ""} {
+        set fewest 0
+    }
+    set state($driver) [list $functional $bist $stages $fewest]
     return $state($driver)
 }
 
@@ -412,9 +421,9 @@ proc wrapped {names} {
 puts "BIST cells on macro paths of $level ($netlist)"
 puts "BIST owners: [join $owners { }]"
 puts ""
-puts [format "%-28s %6s %6s %6s %6s %6s %6s %6s %6s" \
-    macro in_pins unfed in_bist stages out_pins out_bist capture depth]
-puts [string repeat - 92]
+puts [format "%-28s %6s %6s %6s %6s %6s %6s %6s %6s %6s %6s" \
+    macro in_pins unfed in_bist stages fewest single out_pins out_bist capture depth]
+puts [string repeat - 106]
 
 set failures 0
 set details {}
@@ -422,6 +431,8 @@ foreach macro $macros {
     set inputs  {}
     set unfed   0
     set stages  0
+    set fewest  ""
+    set single  0
     foreach pin [pins_of $macro input] {
         if {[get_property [$pin liberty_port] is_clock]} {
             continue
@@ -432,12 +443,23 @@ foreach macro $macros {
             incr unfed
             continue
         }
-        lassign [source_state $driver] functional bist pin_stages
+        lassign [source_state $driver] functional bist pin_stages pin_fewest
         if {!$functional} {
             incr unfed
-        } elseif {$pin_stages > $stages} {
+            continue
+        }
+        if {$pin_stages > $stages} {
             set stages $pin_stages
         }
+        if {$fewest eq "" || $pin_fewest < $fewest} {
+            set fewest $pin_fewest
+        }
+        if {$pin_stages == 1 && $pin_fewest == 1} {
+            incr single
+        }
+    }
+    if {$fewest eq ""} {
+        set fewest 0
     }
     set input_cells [input_cone $inputs]
 
@@ -459,24 +481,26 @@ foreach macro $macros {
     set captures [array size bist_capture]
 
     set verdict PASS
-    if {$stages > 1 || [llength $output_cells] > 0 || [llength $inputs] == 0
-        || [llength $outputs] == 0 || $unfed == [llength $inputs]} {
+    if {$single != [llength $inputs] || [llength $output_cells] > 0 || [llength $inputs] == 0
+        || [llength $outputs] == 0} {
         set verdict FAIL
         incr failures
     }
-    puts [format "%-28s %6d %6d %6d %6d %6d %6d %6d %6d  %s" [dotted $macro] \
-        [llength $inputs] $unfed [llength $input_cells] $stages [llength $outputs] \
+    puts [format "%-28s %6d %6d %6d %6d %6d %6d %6d %6d %6d %6d  %s" [dotted $macro] \
+        [llength $inputs] $unfed [llength $input_cells] $stages $fewest $single [llength $outputs] \
         [llength $output_cells] $captures $depth $verdict]
     lappend details "[dotted $macro] input paths" $input_cells
     lappend details "[dotted $macro] output paths" $output_cells
 }
 
 puts ""
-puts "in_bist: BIST cells on functional input paths; stages: most BIST stages"
-puts "on one path (limit 1); out_bist: BIST cells between read data and a"
-puts "functional capture flop (limit 0); capture: March compare flops reading"
-puts "the read data, not functional; depth: most cells before functional capture;"
-puts "unfed: input pins without a functional path."
+puts "in_bist: BIST cells on functional input paths; stages and fewest: most and"
+puts "fewest BIST stages on a functional path into a pin; single: pins whose every"
+puts "functional path passes exactly one stage (all pins must); out_bist: BIST"
+puts "cells between read data and a functional capture flop (limit 0); capture:"
+puts "March compare flops reading the read data, not functional; depth: most"
+puts "cells before functional capture; unfed: input pins without a functional"
+puts "path, which fail."
 puts ""
 foreach {title names} $details {
     puts "$title:"
