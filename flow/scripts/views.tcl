@@ -6,6 +6,9 @@ set level  $::env(TAA_LEVEL)
 set corner $::env(TAA_CORNER)
 set build  build/$level
 set views  $build/views
+if {[info exists ::env(TAA_VIEW_DIR)]} {
+    set views $::env(TAA_VIEW_DIR)
+}
 file mkdir $views
 set_thread_count 4
 
@@ -17,6 +20,9 @@ if {[info exists ::env(TAA_VIEW_STAGE)]} {
     set stage $::env(TAA_VIEW_STAGE)
 }
 set corners [list $corner]
+if {$level eq "taa_top"} {
+    set block_levels {taa_slice taa_reproj}
+}
 source flow/scripts/libraries.tcl
 
 # The placed stage has no clock tree, so its clock pin would carry the
@@ -33,9 +39,7 @@ set block [ord::get_db_block]
 # Timing view
 # ---------------------------------------------------------------------------
 
-# Only the clock, with no driving cell on the ports, which the model would
-# otherwise count into every arc.
-create_clock -name clk -period 888 [get_ports clk]
+read_sdc flow/sdc/views.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 if {$stage eq "final"} {
@@ -53,7 +57,7 @@ write_timing_model -library_name ${level}_$corner -cell_name $level $views/${lev
 
 # Every layer up to M6 is blocked over the whole outline, since the
 # partition's own routing fills them. The top crosses it on M7 only.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $level ne "taa_top"} {
     set die [$block getDieArea]
     foreach layer [[$db getTech] getLayers] {
         if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= 6} {
