@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all check cases model-test unit bench lint signoff handoff clean own-checks \
         floorplan-checks slvt-share scan-balance scan-shift four-state bist-cells latency review-tests \
-        flat-timing
+        flat-timing pin-orders
 
 all: check
 
@@ -53,6 +53,14 @@ include flow/top.mk
 # -----------------------------------------------------------------------------
 
 include flow/handoff.mk
+
+# Pin tables of the integration notes, committed under doc/pins
+pin-orders:
+	status=0; \
+	for level in $(LEVELS); do \
+	    TAA_LEVEL=$$level openroad -no_splash -no_init -threads 1 -exit scripts/pin_order.tcl || status=1; \
+	done; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -59,3 +59,30 @@ array. The engine's grid analysis models each bump as a power source on the M9
 straps under a 16 um pad, at a pitch of about 40 um for each rail. Static IR
 drop is shared between the levels as 2.2% for the top's grid and 0.8% inside
 each partition.
+
+5 Pins
+======
+
+Every signal pin of the partitions lies on M5, on the north or south edge
+of the partition. The top places the slices with their colour pins facing
+the lanes in the south and reprojection with its command and depth-motion
+pins facing the top's logic strip below it (budgets, section 3). The
+sides of the partitions are listed below.
+
+============  ======  ======  ==============================================
+Partition     South   North   South pins
+============  ======  ======  ==============================================
+taa_slice     67      229     ``col_*`` (colour interface)
+taa_reproj    468     109     ``dmN_*`` and ``cmdN_*`` (lanes and commands)
+============  ======  ======  ==============================================
+
+The pin tables ``doc/pins/taa_slice.tsv`` and ``doc/pins/taa_reproj.tsv``
+give, for every pin, its direction, side, order along the side, layer,
+centre and size in um from the die origin. Order counts from the west end
+of the north and south sides and from the south end of the west and east
+sides. Supply pins are listed in the header with their shape count. The
+tables are written by ``make pin-orders`` from each level's final
+database, and the present ones come from the earlier finished databases
+(slice-eco-1 and reproj-route-5, run pins-1). They are to be written again
+from the final databases, and the top's table with them, since no finished
+top database exists yet.
