@@ -114,3 +114,40 @@ A run takes about 12 s for the slice and 13 s for reprojection. The check
 does not require the read data to reach its capture flop without logic.
 Reprojection's read data passes one or two cells (hold buffers) before the
 window entries, and the slice's passes the bank select.
+
+3 Hand-off views (handoff-1)
+============================
+
+``make handoff`` writes each level's hand-off files from its final
+database into ``build/handoff/LEVEL``: the layout stream, the netlist, the
+extracted SPEF, the abstract (partitions), the timing views at the slow,
+typical and fast corners and the constraints of the func, bist and shift
+modes. The layout, netlist and SPEF are the files that the flow wrote with
+the final database, and the stream must be newer than the database. The
+kit's extraction rules hold one model, which serves every delay corner, so
+each level has one SPEF, and more models would stop the target. The timing
+views are written by ``flow/scripts/views.tcl``, one corner a session, with
+the clocks of ``flow/sdc/views.sdc`` and no driving cell on any port. The
+constraints of each mode are the level's SDC, read on the final database
+with its SPEF and written out with the mean-arrival reference pins that it
+chose. Each of the three steps of a level holds the hash of its inputs and
+runs again only when they change.
+
+Run handoff-1 (commit a231097, the same inputs as 065ed26) read the
+reference databases. Both partitions were written in about 8 minutes on 4
+threads, at most 1.3 GB for a session. The top stopped at once, and the
+manifest marks it as not built.
+
+.. code-block:: text
+
+   handoff: build/taa_top/final.odb is missing
+   make[1]: *** [flow/handoff.mk:70: handoff-taa_top] Error 1
+   ERROR handoff_manifest: taa_top: not built, build/taa_top/final.odb is missing
+   FAIL handoff_manifest: 20 files in build/handoff/manifest.tsv
+
+The files, their sizes and hashes are listed in ``runs/handoff_manifest.tsv``,
+written by ``make handoff-manifest`` and marked there as made from the
+earlier databases. No view was read back by another tool in this run. The
+timing views were compared only by their clock-to-output values, which
+differ between the three corners as they should (``result_valid`` of the
+slice at the smallest load: 362.5, 268.7 and 214.1 ps).
