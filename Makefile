@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all check cases model-test unit bench lint signoff handoff clean own-checks \
         floorplan-checks slvt-share scan-balance scan-shift four-state bist-cells latency review-tests \
-        flat-timing pin-orders
+        flat-timing pin-orders dft-tables
 
 all: check
 
@@ -60,6 +60,15 @@ pin-orders:
 	for level in $(LEVELS); do \
 	    TAA_LEVEL=$$level openroad -no_splash -no_init -threads 1 -exit scripts/pin_order.tcl || status=1; \
 	done; \
+	exit $$status
+
+# Chain, clock gate and BIST flag tables of the DFT notes, committed under doc/dft
+dft-tables:
+	status=0; \
+	for level in $(LEVELS); do \
+	    TAA_LEVEL=$$level openroad -no_splash -no_init -threads 1 -exit scripts/dft_tables.tcl || status=1; \
+	done; \
+	$(PYTHON) scripts/dft_doc_tables.py || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------

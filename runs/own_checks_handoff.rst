@@ -135,8 +135,9 @@ runs again only when they change.
 
 Run handoff-1 (commit a231097, the same inputs as 065ed26) read the
 reference databases. Both partitions were written in about 8 minutes on 4
-threads, at most 1.3 GB for a session. The top stopped at once, and the
-manifest marks it as not built.
+threads. The one session that was measured, the slice's slow view, took
+34 s and 1.3 GB. The top stopped at once, and the manifest marks it as not
+built.
 
 .. code-block:: text
 
@@ -151,3 +152,53 @@ earlier databases. No view was read back by another tool in this run. The
 timing views were compared only by their clock-to-output values, which
 differ between the three corners as they should (``result_valid`` of the
 slice at the smallest load: 362.5, 268.7 and 214.1 ps).
+
+4 DFT tables (dft-1) and BIST runs (bench-bist-1)
+=================================================
+
+``make dft-tables`` runs ``scripts/dft_tables.tcl`` on each level's final
+database and stitch table, and ``scripts/dft_doc_tables.py`` turns the
+results into the tables of the scan and BIST notes. The Tcl script traces
+every chain back from its scan-out port through buffers and lockup latches
+to its scan-in port and stops with ERROR where a flop takes its scan input
+from another flop than the table says. It also counts the flops outside
+the chains, the synchronizers' first stages and the clock gates whose test
+enable is not on ``test_scan_en`` (a FAIL), and traces each ``bist_fail``
+port back to one collar's sticky flag.
+
+Run dft-1 read the reference databases. Every chain matched its table.
+
+==============  ======  ======  ==========  =======  ======  =====  =====
+Level           Chains  Flops   Lengths     Scan     Clock   On     BIST
+                                            buffers  gates   SE     flags
+==============  ======  ======  ==========  =======  ======  =====  =====
+taa_slice       13      8,527   655-656     1,570    45      45     9
+taa_reproj      23      15,088  656         3,112    205     205    8
+taa_top         \-      \-      \-          \-       \-      \-     \-
+==============  ======  ======  ==========  =======  ======  =====  =====
+
+.. code-block:: text
+
+   dft_tables taa_slice: 13 chains, 8527 flops, 0 lockup latches, 0 flops outside the chains, 45 of 45 clock gates on test_scan_en, 9 BIST flags
+   dft_tables taa_reproj: 23 chains, 15088 flops, 0 lockup latches, 0 flops outside the chains, 205 of 205 clock gates on test_scan_en, 8 BIST flags
+   ERROR dft_tables: cannot read build/taa_top/final.odb
+
+The bad input was a copy of the slice's stitch table with the 11th and 12th
+flops of chain 3 swapped, which stops with exit status 1:
+
+.. code-block:: text
+
+   ERROR dft_tables: u_colour/set_word\[0\]\[174\]$_DFFE_PP_ takes its scan input from u_colour/set_word\[1\]\[174\]$_DFFE_PP_, not from u_colour/set_word\[0\]\[142\]$_DFFE_PP_
+
+Run bench-bist-1 built the system testbench on the RTL at e98de75 (the RTL
+of 9d38008) and ran ``bist``, ``bist_fault`` and ``bist_fault_reproj``. All
+three pass. The passing run takes 5,202 cycles, and both fault runs 5,225,
+with only macro 23 and only macro 37 failing.
+
+.. code-block:: text
+
+   bist        pass     0.6 s  FIGURE bist_cycles 5202
+   bist_fault  pass     0.2 s
+   bist_fault_reproj pass     0.2 s
+   failing macro 23: slice 2 bank 5
+   failing macro 37: reprojection band 0 eye 1
