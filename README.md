@@ -64,7 +64,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Top placed WNS (own logic), reprojection's new outline | at least -44 ps | -2.5 ps (reprojection's views estimated) | top-place-7, b560c34 | closed at placement |
 | Top after its clock tree and hold repair | no violation | hold -96.7 ps after 738 buffers, partition pins within -15.1 to +39.9 ps of their targets | top-place-6, 5e43ba0 | open |
 | Utilization, partitions | 52% finished | slice 54.0%, reprojection 50.7% | slice-route-3 (d25a328), reproj-route-5 (b560c34) | closed |
-| SLVT share | at most 28% | slice 24.0%, reprojection 20.4%, top 4.3% at placement (not counted after the tree) | slice-place-4, reproj-place-4 (0d03073), top-place-4 (506d25a) | closed at placement |
+| SLVT share | at most 28% of logic cells | slice 22.6%, reprojection 19.5% finished (earlier databases); top 4.3% at placement | slvt-1 on slice-eco-1 and reproj-route-5; top-place-4 (506d25a) | closed for the partitions |
 | Top channels | at most 12 um | 11.86 to 11.91 um | top-place-6, 5e43ba0 | closed |
 | Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 53,142 logic cells, 57,020 in all | sign-off size, slice-route-3, d25a328 | closed |
 | Cells, reprojection | 38,000 planned, bar 57,000 | 54,715 logic cells, 59,556 in all | sign-off size, reproj-synth-5, 43077de | closed |
@@ -72,7 +72,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Scan chains | at most 700 flops, within 10% | 92 chains, 656 to 670 flops (2.1%) | stitch runs, 506d25a | closed |
 | Scan shift simulation | every chain shifts | slice 13 of 13 (slice-route-3), reprojection 23 of 23 (reproj-route-2) | own check, d25a328 and 5208249 | closed for the partitions |
 | Four-state reset simulation | no control output unknown | passes (synthesized netlists, the slice's of slice-route-3) | own check, d25a328 | closed |
-| BIST cells on macro paths | one mux in, none out | passes on both partitions' final netlists | own check, d25a328 (slice), 5208249 (reprojection) | closed |
+| BIST cells on macro paths | one mux in, none out | passes on both partitions' final netlists, every input pin through exactly one multiplexer | bist-final-1 on slice-eco-1 and reproj-route-5 | closed for the partitions |
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
 | Slice routed, sign-off timing | no violation | slack passes (setup +15.3 ps, hold +6.8 ps in the flow's extracted view) | slice-eco-1, 96fc2ad | closed |
 | Reprojection routed, extracted | no violation | setup +14.6 ps, hold -10.3 ps at macro inputs, no router violation (flow view, no sign-off run yet) | reproj-route-5, b560c34 | open |
@@ -102,6 +102,8 @@ OpenROAD, OpenSTA, Verilator, Icarus, KLayout and Python 3.
 | `make place-taa_slice`, `route-taa_slice`, `eco-taa_slice`, `final-taa_slice` | a partition through placement, routing, the post-route ECO, or to GDS (the same for `taa_reproj`) |
 | `make final-taa_top` | the top to GDS, after both partitions |
 | `make own-checks` | the project's own checks on the finished levels |
+| `make handoff` | each level's GDS, netlist, SPEF, LEF, Liberty and SDC from its final database into `build/handoff`, listed by `make handoff-manifest` |
+| `make pin-orders`, `make dft-tables` | the pin tables of the integration notes and the chain and BIST tables of the scan and BIST notes, from the final databases |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the own checks |
 
 `make check` runs the model's self-test, checks that the committed cases are
@@ -111,10 +113,10 @@ and floorplan checks, and `signoff run --early` on every level. On a quiet
 machine it takes about 18 minutes.
 
 The own checks (`make own-checks`) cover what the sign-off command does not
-measure: floorplan and layer targets, scan chain length and balance, a scan
-shift simulation through every chain, a four-state reset simulation in
-Icarus, the BIST cells on every macro path, the latency from reprojection's
+measure: floorplan and layer targets, the SLVT share, scan chain length
+and balance, a scan shift simulation through every chain, a four-state
+reset simulation in Icarus, the BIST cells on every macro path, the latency from reprojection's
 command register to the blend, the covers of the review table and flat timing
 across the hierarchy with both levels' parasitics. Each was seen to fail on a
 bad input (`runs/own_checks_struct.rst`, `runs/own_checks_scan_xsim.rst`,
-`runs/runs.rst`).
+`runs/own_checks_handoff.rst`, `runs/runs.rst`).
