@@ -10,7 +10,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all check cases model-test unit bench lint signoff handoff clean own-checks \
         floorplan-checks slvt-share scan-balance scan-shift four-state bist-cells latency review-tests \
-        flat-timing pin-orders dft-tables
+        flat-timing pin-orders dft-tables bist-gates
 
 all: check
 
@@ -140,6 +140,11 @@ bist-cells:
 
 latency:
 	bash scripts/latency.sh
+
+# BIST fault runs of the system testbench on the final netlists (BIST_TOP=rtl
+# puts the top's RTL over the partitions' netlists)
+bist-gates:
+	bash scripts/bist_gates.sh
 
 review-tests: bench
 	bash scripts/review_tests.sh build/bench

@@ -239,7 +239,8 @@ completion of the ``CTRL`` write to ``apb_irq`` rising, against a limit of
 30,000. Of these, 5,120 are the March operations, and the rest are taken by
 the request synchronizer, the sequencer, the partitions' flag registers and
 the return of the status to the ``pclk`` domain. This figure comes from the
-RTL (bench-bist-1, section 7).
+RTL (bench-bist-1, section 7). The fault runs took the same 5,225 cycles on
+the partitions' final netlists under the top's RTL (bist-gates-1).
 
 The values that a passing run reads are listed below.
 
@@ -300,7 +301,9 @@ dft-1         partitions' final databases and stitch      chains, buffers, clock
               tables (slice-eco-1, reproj-route-5)        synchronizers, flag of each macro
 bench-bist-1  RTL, system testbench runs ``bist``,        run length, expected values,
               ``bist_fault`` and ``bist_fault_reproj``    failing macro
+bist-gates-1  partitions' final netlists under the top's  run length and failing macro on
+              RTL, both ``bist_fault`` runs               gates
 ============  ==========================================  ===================================
 
 The top's chains, its lockup latch and the numbering of the flags at the top
-are not measured, and a BIST run on gate-level netlists has not been made.
+are not measured, and no BIST run has used the top's netlist.

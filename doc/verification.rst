@@ -216,5 +216,8 @@ The gaps below are known and not yet covered by a run.
   next row waits for the same lane row.
 - The system testbench runs on each level's final netlist only in the
   sign-off command's gate-level simulation, and the scan shift simulation
-  shifts through the chains of the finished partitions. Neither runs in
-  continuous integration, because both need a routed database.
+  shifts through the chains of the finished partitions. The BIST fault runs
+  also run on the finished partitions' netlists under the top's RTL
+  (``make bist-gates``), until the top has a netlist of its own. None of
+  these runs in continuous integration, because each needs a routed
+  database.

@@ -202,3 +202,48 @@ with only macro 23 and only macro 37 failing.
    bist_fault_reproj pass     0.2 s
    failing macro 23: slice 2 bank 5
    failing macro 37: reprojection band 0 eye 1
+
+5 BIST fault runs on the final netlists (bist-gates-1)
+======================================================
+
+``scripts/bist_gates.sh`` (``make bist-gates``) builds the system testbench
+with Verilator on the final netlists, with cell models written from the
+kit's Liberty by the scan shift check's model writer, and runs
+``bist_fault`` twice: with slice 2's history bank 5 corrupted and with
+reprojection's band 0 right-eye macro corrupted. A run passes when the
+testbench passes, all 44 macros are reported through APB and the run takes
+fewer than 30,000 cycles. By default it needs the top's final netlist and
+stops with exit status 2 while there is none. With ``BIST_TOP=rtl`` the top's
+RTL stands over the partitions' netlists, and this is the only form that can
+run now.
+
+Run bist-gates-1 (``BIST_TOP=rtl``, 4 compile jobs) read the final netlists of
+the reference databases (slice-eco-1, reproj-route-5). The corrupted
+instances were found under their netlist names, and both runs pass with
+exactly the expected macro failing, in the same 5,225 cycles as the RTL fault
+runs of bench-bist-1. The build took 8.2 minutes, and conversion with four
+compile jobs reached about 7.2 GB together, so the script now compiles with
+two jobs unless ``BIST_JOBS`` says otherwise. Each run took about 11 s.
+
+.. code-block:: text
+
+   taa_top_tb.dut.u_slice2.u_history/u_bank5/u_macro: read data bit 0 stuck at 1
+   failing macro 23: slice 2 bank 5
+   PASS bist_gates slice: 5225 cycles, 44 macros reported, top from its rtl
+   taa_top_tb.dut.u_reproj.u_ram_b0_r/u_macro: read data bit 0 stuck at 1
+   failing macro 37: reprojection band 0 eye 1
+   PASS bist_gates reproj: 5225 cycles, 44 macros reported, top from its rtl
+
+Every macro line reads ``done`` and ``pass`` apart from the corrupted one.
+The same build given the wrong expected macro (``+corrupt_macro=36`` for the
+reprojection macro) fails, and without the top's netlist the default form
+stops at once:
+
+.. code-block:: text
+
+   BENCH FAIL: BIST fail flags 0x02000000000, expected macro 36 alone (test bist_fault, clk cycle 5663)
+   bist_gates: build/taa_top/final.v is missing (BIST_TOP=rtl runs the partitions' netlists under the top's RTL)
+
+The top's own BIST sequencer, flag registers and APB registers ran as RTL,
+so this run says nothing of the top's netlist. The passing run ``bist``
+(5,202 cycles) was not run on the netlists.
