@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. dft.rst : scan chains and memory BIST for the SoC test team
+.. dft.rst : scan chain and memory BIST notes
 .. ===========================================================================
 
 =============================
@@ -62,8 +62,8 @@ asynchronous in operation.
 -----------------
 
 Each slice has 13 chains with 8,527 scan flops, of 655 and 656 flops, all
-clocked by ``clk``. They hold no lockup latch and 1,570 buffers, which hold
-repair placed on the scan paths. Chain c of slice i is on top bit 13i + c.
+clocked by ``clk``. They hold no lockup latch, and 1,570 buffers (the scan
+ports' buffers and those of hold repair) lie on the scan paths. Chain c of slice i is on top bit 13i + c.
 The chains of one slice are listed below.
 
 .. include:: dft/taa_slice_chains.rst
@@ -79,8 +79,8 @@ chains are in ``doc/dft/taa_slice_chains.tsv``.
 ----------------
 
 Reprojection has 23 chains of 656 flops, 15,088 scan flops in all, clocked
-by ``clk``. They hold no lockup latch and 3,112 buffers from hold repair.
-Chain c is on top bit 52 + c. The chains are listed below.
+by ``clk``. They hold no lockup latch, and 3,112 buffers lie on the scan
+paths. Chain c is on top bit 52 + c. The chains are listed below.
 
 .. include:: dft/taa_reproj_chains.rst
 
@@ -106,11 +106,12 @@ longest chain holds 656 flops, so one load or unload takes 656 shift cycles
 (3.28 us).
 
 The reset synchronizers are not scanned, and their outputs reset the logic
-behind them. Before the first load, ``rst_n`` and ``presetn`` are asserted
-for at least two edges of each clock and then released, with at least two
-more edges of each clock, so that the three synchronizers of the top (core,
-APB, and the core reset seen from ``pclk``) hold their released state. The
-pins below are then held for the whole test.
+behind them. Before the first load, ``rst_n`` is asserted for at least 16
+``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, as in
+operation, and both are released with at least two more edges of each clock,
+so that the three synchronizers of the top (core, APB, and the core reset
+seen from ``pclk``) hold their released state. The pins below are then held
+for the whole test.
 
 ================  =========  =========  =============================================
 Pin               Shift      Capture    Note

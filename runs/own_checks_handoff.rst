@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. own_checks_handoff.rst : SLVT share and BIST cells on finished levels
+.. own_checks_handoff.rst : own checks, hand-off views and BIST runs
 .. ===========================================================================
 
-==============================================
-Own checks on the finished levels: SLVT, BIST
-==============================================
+=========================================================
+Own checks, hand-off views and BIST runs, finished levels
+=========================================================
 
 The runs below read copies of the last finished partition databases: the
 slice of slice-eco-1 (finish at 96fc2ad, 184.90 x 126.09 um core) and

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ===========================================================================
-# bist_gates.sh : BIST fault runs of the system testbench on final netlists
+# bist_gates.sh : BIST fault runs on the final netlists
 # ===========================================================================
 
 set -euo pipefail

@@ -17,6 +17,7 @@ PARTITIONS = {
                   "macros": 9, "first_macro": 0},
     "taa_reproj": {"instances": ["u_reproj"], "bits": 23, "first_bit": 52, "macros": 8, "first_macro": 36},
 }
+TOP = {"bits": 17, "first_bit": 75}
 
 
 def read_tsv(path):
@@ -43,7 +44,7 @@ def table(header, rows):
 
 def chains(level):
     rows = read_tsv(FOLDER / f"{level}_chains.tsv")
-    setting = PARTITIONS[level]
+    setting = PARTITIONS.get(level, TOP)
     if len(rows) != setting["bits"]:
         raise ValueError(f"{level}: {len(rows)} chains, {setting['bits']} scan bits at the top")
     body = []
@@ -51,10 +52,13 @@ def chains(level):
         chain = int(row["chain"])
         if level == "taa_slice":
             top = f"13i+{chain}"
+        elif level == "taa_top":
+            top = re.search(r"\[(\d+)\]", row["scan_in"]).group(1)
         else:
             top = str(setting["first_bit"] + chain)
+        clocks = ", ".join(part.split()[0] for part in row["clock_domains"].split(", "))
         body.append([chain, f"``{row['scan_in']}``", f"``{row['scan_out']}``", top, row["flops"],
-                     row["clock_domains"].split()[0], row["lockup_latches"], row["scan_out_polarity"]])
+                     clocks, row["lockup_latches"], row["scan_out_polarity"]])
     header = ["Chain", "Scan-in", "Scan-out", "Top bit", "Flops", "Clock", "Lockups", "Scan-out"]
     return table(header, body)
 
@@ -96,7 +100,9 @@ def flags():
 
 def main():
     try:
-        for level in PARTITIONS:
+        # The top's table follows once its database has been read
+        levels = list(PARTITIONS) + (["taa_top"] if (FOLDER / "taa_top_chains.tsv").exists() else [])
+        for level in levels:
             text = [NOTE, ""] + chains(level)
             (FOLDER / f"{level}_chains.rst").write_text("\n".join(text) + "\n")
         (FOLDER / "bist_flags.rst").write_text("\n".join([NOTE, ""] + flags()) + "\n")

@@ -1,5 +1,5 @@
 # ===========================================================================
-# dft_tables.tcl : scan chains, clock gates and BIST flags of a level
+# dft_tables.tcl : scan chains, clock gates and BIST flags
 # ===========================================================================
 
 proc stop {message} {
