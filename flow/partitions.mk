@@ -71,8 +71,8 @@ $(call partition_step,$(1),final,finish,5_3_eco,flow/$(1)/settings.tcl flow/sdc/
 $$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.odb flow/scripts/gds.sh
 	bash flow/scripts/gds.sh $(1) > $$($(1)_BUILD)/logs/gds.log 2>&1 || { tail -20 $$($(1)_BUILD)/logs/gds.log; exit 1; }
 
-$$($(1)_BUILD)/views/views.stamp: $$($(1)_BUILD)/final.stamp flow/scripts/views.tcl partition-force
-	$$(call partition_stamp,$$@,$$($(1)_BUILD)/final.stamp,flow/scripts/views.tcl,)
+$$($(1)_BUILD)/views/views.stamp: $$($(1)_BUILD)/final.stamp flow/scripts/views.tcl flow/sdc/views.sdc partition-force
+	$$(call partition_stamp,$$@,$$($(1)_BUILD)/final.stamp,flow/scripts/views.tcl flow/sdc/views.sdc,)
 
 $$($(1)_BUILD)/views/$(1).lef: $$($(1)_BUILD)/views/views.stamp | $$($(1)_BUILD)/final.odb
 	for corner in slow typical fast; do \

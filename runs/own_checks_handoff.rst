@@ -247,3 +247,10 @@ stops at once:
 The top's own BIST sequencer, flag registers and APB registers ran as RTL,
 so this run says nothing of the top's netlist. The passing run ``bist``
 (5,202 cycles) was not run on the netlists.
+
+The partitions' views for the top are written by the same script, which now
+takes its clocks from ``flow/sdc/views.sdc`` instead of a command of its own.
+On the reference slice database the script of 9d38008 and the present one
+write byte-identical slow-corner Liberty and LEF files. The flow's view
+stamp now holds the constraint file as well, so the views are written once
+more after this change, with the same content.
