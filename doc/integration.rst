@@ -86,3 +86,11 @@ database, and the present ones come from the earlier finished databases
 (slice-eco-1 and reproj-route-5, run pins-1). They are to be written again
 from the final databases, and the top's table with them, since no finished
 top database exists yet.
+
+6 Test
+======
+
+The SoC's test controller drives ``test_mode``, ``test_scan_en`` and the 92
+scan inputs and reads the 92 scan outputs, and it starts the memory BIST
+over APB. The chains, the pins to hold and the BIST sequence are given in
+Batiste-TAA scan and BIST, sections 3 to 6.
