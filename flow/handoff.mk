@@ -2,9 +2,10 @@
 # handoff.mk : hand-off views of every finished level
 # =============================================================================
 
-# Every view is written from the level's finished database. A stage holds
-# the hash of its inputs' content, as the top's stages do, and never names
-# the flow's own targets, so a hand-off never starts a level's flow again.
+# Every view is written from the level's finished database and read back.
+# A stage holds the hash of its inputs' content, as the top's stages do, and
+# never names the flow's own targets, so a hand-off never starts a level's
+# flow again.
 
 HANDOFF          := build/handoff
 HANDOFF_OPENROAD := openroad -no_splash -threads 4 -exit -no_init
@@ -63,6 +64,11 @@ handoff-$(1):
 	            $(HANDOFF_OPENROAD) flow/scripts/handoff_sdc.tcl > $$($(1)_HANDOFF)/logs/sdc_$$$$mode.log 2>&1 \
 	            || { tail -20 $$($(1)_HANDOFF)/logs/sdc_$$$$mode.log; exit 1; }; \
 	    done)
+
+	$$(call handoff_stage,$$($(1)_HANDOFF)/readback.stamp, \
+	    $$($(1)_HANDOFF)/layout.stamp $$($(1)_HANDOFF)/views.stamp $$($(1)_HANDOFF)/sdc.stamp \
+	    flow/scripts/handoff_readback.tcl flow/scripts/handoff_readback.sh, \
+	    bash flow/scripts/handoff_readback.sh $(1) $$($(1)_HANDOFF))
 
 endef
 

@@ -148,10 +148,27 @@ built.
 
 The files, their sizes and hashes are listed in ``runs/handoff_manifest.tsv``,
 written by ``make handoff-manifest`` and marked there as made from the
-earlier databases. No view was read back by another tool in this run. The
-timing views were compared only by their clock-to-output values, which
-differ between the three corners as they should (``result_valid`` of the
-slice at the smallest load: 362.5, 268.7 and 214.1 ps).
+earlier databases. The timing views differ between the three corners as
+they should (``result_valid`` of the slice at the smallest load: 362.5,
+268.7 and 214.1 ps).
+
+A fourth step was added after this run (handoff-2, on the files of
+handoff-1). It reads every level's hand-off netlist back in OpenSTA, links
+it, reads the constraints of each mode, and with the func constraints also
+the SPEF and the three timing views. Any warning fails it, because OpenSTA
+only warns where a constraint names an object that the netlist lacks, and
+fill, decap and tap cells, which have no timing view, are the one
+exception. Both partitions pass in about 35 s each. A copy of the slice's
+bist constraints with the collar select's pin renamed fails:
+
+.. code-block:: text
+
+   PASS handoff_readback taa_slice func: 1 clocks
+   Warning 363: taa_slice_bist.sdc line 903, pin 'u_mbist/running_QN' not found.
+   FAIL handoff_readback taa_slice bist (see build/faults/handoff/taa_slice/logs/readback_bist.log)
+
+The LEF and GDS are not read back, and the top's read-back, which links
+against the partitions' hand-off views, has not run.
 
 4 DFT tables (dft-1) and BIST runs (bench-bist-1)
 =================================================
