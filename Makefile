@@ -9,8 +9,8 @@ PYTHON      ?= python3
 export FLOW_HOME ?= /opt/orfs/flow
 
 .PHONY: all check cases model-test unit bench lint signoff handoff clean own-checks \
-        floorplan-checks scan-balance scan-shift four-state bist-cells latency review-tests \
-        flat-timing
+        floorplan-checks slvt-share scan-balance scan-shift four-state bist-cells latency review-tests \
+        flat-timing pin-orders dft-tables bist-gates
 
 all: check
 
@@ -49,6 +49,29 @@ include flow/partitions.mk
 include flow/top.mk
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+include flow/handoff.mk
+
+# Pin tables of the integration notes, committed under doc/pins
+pin-orders:
+	status=0; \
+	for level in $(LEVELS); do \
+	    TAA_LEVEL=$$level openroad -no_splash -no_init -threads 1 -exit scripts/pin_order.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Chain, clock gate and BIST flag tables of the DFT notes, committed under doc/dft
+dft-tables:
+	status=0; \
+	for level in $(LEVELS); do \
+	    TAA_LEVEL=$$level openroad -no_splash -no_init -threads 1 -exit scripts/dft_tables.tcl || status=1; \
+	done; \
+	$(PYTHON) scripts/dft_doc_tables.py || status=1; \
+	exit $$status
+
+# -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
 
@@ -65,7 +88,7 @@ signoff:
 # Each runs every item and fails at the end, so one miss hides no other
 own-checks:
 	status=0; \
-	for target in floorplan-checks scan-balance scan-shift four-state bist-cells latency review-tests \
+	for target in floorplan-checks slvt-share scan-balance scan-shift four-state bist-cells latency review-tests \
 	              flat-timing; do \
 	    $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
@@ -76,6 +99,13 @@ floorplan-checks:
 	for level in $(LEVELS); do \
 	    TAA_LEVEL=$$level TAA_ODB=build/$$level/final.odb \
 	        openroad -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
+
+slvt-share:
+	status=0; \
+	for level in $(LEVELS); do \
+	    TAA_LEVEL=$$level openroad -no_splash -no_init -threads 1 -exit scripts/slvt_share.tcl || status=1; \
 	done; \
 	exit $$status
 
@@ -110,6 +140,11 @@ bist-cells:
 
 latency:
 	bash scripts/latency.sh
+
+# BIST fault runs of the system testbench on the final netlists (BIST_TOP=rtl
+# puts the top's RTL over the partitions' netlists)
+bist-gates:
+	bash scripts/bist_gates.sh
 
 review-tests: bench
 	bash scripts/review_tests.sh build/bench
