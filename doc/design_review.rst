@@ -9,8 +9,8 @@ Plan review findings
 1 Findings
 ==========
 
-The plan was read against the requirements by engineers who had no part in
-it, each working concrete cases through it. Every finding that could be shown
+The plan was read against the requirements independently of its writing,
+working concrete cases through it. Every finding that could be shown
 with a failing case is listed below with its severity, the change that
 followed and the test or run that covers it. Test names are testbench runs
 (``+test=NAME``) unless stated.
@@ -172,8 +172,8 @@ written and was fixed in the specification before the RTL was written.
 
 Three changes to the plan's floorplan, clocking and routing came from the layout
 runs.
-Each is listed with the case that failed, and has not yet had a reading of
-its own by engineers outside the work.
+Each is listed with the case that failed, and has not yet been read
+independently of the work.
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +217,80 @@ its own by engineers outside the work.
        so M7 crosses the partitions and no guide lies on M8. Detailed
        routing keeps M2 to M7.
      - Top global routing (overflow 1,399 with M7 open)
+
+4 Closure review
+================
+
+The top as first routed was read independently against the requirements, the
+specification, the partition budgets and the run records. Each case below
+failed in those runs (top-grt-3, top-cts-7, top-route-1 and the flat timing
+on them), and is fixed at its cause with no requirement eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - C1
+     - East of slice 2's pins every net between slices 2 and 3 and the
+       northwest quarter runs west in the 11.9 um row channel, which offers
+       about 520 horizontal tracks against about 415 slice nets and 134
+       depth and motion nets of lanes 2 and 3 (106%). Link-stage cells in
+       the channel take M2 tracks as well. Global routing overflowed by
+       1,399 at x 398 to 432 um, and most of the 1,516 detailed-routing
+       violations lay there.
+     - serious
+     - Lanes 2 and 3 leave the row channel's through tracks, link stages
+       are kept off them, and the slices' north pins are ordered by
+       destination. The partition budgets count tracks against nets at
+       every boundary, with no channel over 12 um.
+     - Top global routing overflow, tracks table (Partition budgets)
+   * - C2
+     - The 922 west pins lie on y 148 to 291 um, one every 0.154 um. The
+       614 at or above reprojection's south edge escape through a 10 um
+       west strip (about 480 vertical tracks) or the 6 um north strip
+       (about 265), 128% if all go south. The west strip's routing
+       violations and a VDD to VSS short through ``apb_pwdata[3]`` came
+       from it.
+     - serious
+     - The west escape is sized from the pin count, with the escape
+       tracks counted in the partition budgets.
+     - Top global routing overflow, top LVS
+   * - C3
+     - The top's clock gates are tapped about 350 ps ahead of the register
+       mean, while their enables come from ports (AXI R at the mean plus
+       450 ps, lane 3 at the mean plus 400 ps). About 30 ps is left for the
+       enable logic: -235 ps in flat timing, -215 ps after the tree
+       (top-cts-7), -229 ps at lane 3's entry gate.
+     - serious
+     - No clock gate takes its enable from a port through logic alone, and
+       no gated branch needs more than about 100 ps below its gate.
+     - Top slack at the clock-gate enables, flat timing
+   * - C4
+     - Each level keeps its port registers within 44.4 ps of its own mean
+       clock arrival, but the partition budgets set the minimum external
+       delay to 0. A sender 44.4 ps early and a receiver 44.4 ps late need
+       about 97 ps with the hold time, and a 61 um hop gives about 50 ps
+       at the fast corner. Flat hold: -64.4 ps from reprojection to
+       ``u_link0``, -49.9 ps from lane 0 to slice 0, -15.2 ps from slice
+       0's result queue to its link.
+     - serious
+     - The partitions' minimum input and output delays are -44.4 ps, so
+       each level keeps the hold that the skew limit allows the other.
+     - Partition hold in sign-off, flat timing at the fast corner
+   * - C5
+     - Hops are longer than the 200 um that the budgets assume (about 253 um
+       fits 355 ps). Slice 3's ``bist_fail`` travels 366 um (flat -100.5
+       ps), and lane 3's depth and motion words travel 603 um through one
+       flop (flat -101.5 ps).
+     - serious
+     - Slices 2 and 3's BIST and stall flags take a second register stage,
+       lanes 2 and 3's depth and motion words and credits a link stage,
+       and reprojection's intakes for lanes 2 and 3 hold 12 transfers for
+       the longer credit loop. The command path is unchanged.
+     - ``workload`` 89%, ``distant`` 90%, ``lanes``, flat timing
+

@@ -55,8 +55,21 @@ size bar, and hold repair buffered every path from the store port's read
 register into the depth windows. The window entries now capture the
 macro's read data themselves, and the window entries and the dilation
 summary copies are held inverted in the library's inverting-output flops
-(commit 43077de). The freeze stands at that commit. A later change to the
+(commit 43077de). A second change came from flat timing on the routed top:
+the BIST and stall flags of slices 2 and 3 and the depth and motion words of
+lanes 2 and 3 crossed more than one register hop (-100.5 and -101.5 ps), so
+they take a second register stage, and reprojection's intakes for lanes 2 and
+3 hold 12 transfers for the longer credit loop (Design review, finding C5;
+commit ad7fbf4). The freeze stands at that commit. A later change to the
 RTL needs a reason from a report, a review finding or a failing test.
+
+The requirements estimated the cell counts before the RTL was written. With
+``HISTORY_BANKS`` at 8 the design measures about 57,000 synthesized cells a
+slice, 56,000 in reprojection and 29,000 in the top's own logic, about
+330,000 placed cells in all, against the estimate of about 125,000. The
+colour window and reprojection's row and depth windows hold most of the
+difference as registers. Nothing was padded or cut to meet the estimate,
+and the size bars (1.5 times each level's plan) hold at every level.
 
 2 Data formats
 ==============
@@ -317,8 +330,10 @@ a row as 32 words of four pixels (depth in bits 15:0 and motion in 31:16 of each
 
 Every macro sits behind a collar (``taa_sram_256x64``, ``taa_sram_256x128``)
 that holds the one BIST multiplexer on its inputs and compares its read data in
-BIST. No logic lies between the read data and the functional capture flop.
-The macros have no write mask.
+BIST. No BIST cell lies between the read data and the functional capture
+flop. The slice's bank select (five to six cells) and reprojection's buffers
+(one or two) do, and the BIST cell check counts only BIST cells there. The
+macros have no write mask.
 
 5 Clocks, resets and modes
 ==========================
@@ -381,6 +396,8 @@ Edge    Level    Event
 Links between partitions are credited. A sender holds a credit count that
 starts at the receiver's buffer depth after reset, sends one word for each
 credit, and gets one credit back for each one-cycle pulse of the credit signal.
+Reprojection's depth and motion intake holds 8 transfers for lanes 0 and 1 and
+12 for lanes 2 and 3, whose words and credits pass a link stage each way.
 Every partition port is registered inside the partition.
 
 6.1 Top data movement
@@ -410,13 +427,17 @@ Path                           Registers                             Cycles
 =============================  ====================================  ======
 command, to slice              link stage                            1
 command credit, to reproj      link stage                            1
+depth and motion, lanes 2-3    link stage                            1
+depth and motion credit, 2-3   link stage                            1
 fill word, to slice            link stage                            1
 fill credit, to fill engine    by the slice, link stage              2
 result, to result writer       link stage, result writer input       2
 result credit, to slice        link stage                            1
 colour credit, to lane         at the lane                           1
 fill stall flag, to counter    by the slice, at the counter          2
+fill stall flag, slices 2-3    by the slice, midway, at the counter  3
 BIST done and fail flags       by the partition                      1
+BIST flags, slices 2-3         by the partition, midway              2
 frame start and discard        at the frame gate, at each lane       2
 =============================  ====================================  ======
 
