@@ -5,6 +5,10 @@
 PARTITIONS         := taa_slice taa_reproj
 PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 PARTITION_OPENROAD := openroad -threads 4 -exit -no_init
+
+# The partitions' detailed routing needs 19 and 26 GB, which together pass
+# the machine's memory, so one waits for the other
+ROUTE_LOCK := flock $(CURDIR)/build/.route.lock
 PYTHON_EXE         ?= python3
 
 .PHONY: $(foreach level,$(PARTITIONS),synth-$(level) floorplan-$(level) place-$(level) picture-$(level) \
@@ -102,7 +106,7 @@ $$($(1)_BUILD)/$(2).stamp: $$($(1)_BUILD)/$(4).stamp partition-force
 
 $$($(1)_BUILD)/$(2).odb: $$($(1)_BUILD)/$(2).stamp | $$(if $$(filter synth,$(4)),$$($(1)_BUILD)/orfs/results/1_synth.odb,$$($(1)_BUILD)/$(4).odb)
 	@mkdir -p $$($(1)_BUILD)/logs
-	TAA_LEVEL=$(1) TAA_MODE=func $(PARTITION_OPENROAD) flow/scripts/$(3).tcl \
+	TAA_LEVEL=$(1) TAA_MODE=func $$(if $$(filter drt,$(3)),$(ROUTE_LOCK)) $(PARTITION_OPENROAD) flow/scripts/$(3).tcl \
 	    > $$($(1)_BUILD)/logs/$(2).log 2>&1 || { tail -20 $$($(1)_BUILD)/logs/$(2).log; exit 1; }
 
 endef

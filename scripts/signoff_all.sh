@@ -11,16 +11,22 @@ log=build/signoff_all
 mkdir -p "$log"
 
 # step NAME COMMAND...: runs one step, keeps its log, records a failure
+# and the wall time
 step() {
     local name=$1
     shift
+    local start=$SECONDS
     if "$@" > "$log/$name.log" 2>&1; then
-        echo "PASS  $name"
+        printf "PASS  %-22s %6d s\n" "$name" $((SECONDS - start))
     else
-        echo "FAIL  $name ($log/$name.log)"
+        printf "FAIL  %-22s %6d s  (%s)\n" "$name" $((SECONDS - start)) "$log/$name.log"
         status=1
     fi
 }
+
+# Every stage is stamped by the content of its inputs, so a run that stops
+# resumes from the last finished stage under the build folder
+echo "signoff_all: $(git rev-parse --short HEAD), started $(date -u "+%Y-%m-%d %H:%M UTC")"
 
 # -----------------------------------------------------------------------------
 # Layout of every level, partitions side by side
@@ -30,8 +36,10 @@ make --no-print-directory final-taa_slice views-taa_slice > "$log/flow_taa_slice
 slice=$!
 make --no-print-directory final-taa_reproj views-taa_reproj > "$log/flow_taa_reproj.log" 2>&1 &
 reproj=$!
+start=$SECONDS
 wait $slice || { echo "FAIL  flow_taa_slice"; status=1; }
 wait $reproj || { echo "FAIL  flow_taa_reproj"; status=1; }
+printf "DONE  %-22s %6d s\n" partitions $((SECONDS - start))
 step flow_taa_top make --no-print-directory final-taa_top
 
 # -----------------------------------------------------------------------------
@@ -48,4 +56,5 @@ done
 
 step own_checks make --no-print-directory own-checks
 
+echo "signoff_all: finished $(date -u '+%Y-%m-%d %H:%M UTC'), $((SECONDS / 60)) minutes"
 exit $status

@@ -5,6 +5,10 @@
 include = "signoff/taa_top.limits.toml"
 design  = "designs/taa_top.json"
 
+# DRC over the merged layout took about 4.5 hours on 13 cores, well past
+# the checks' own time-outs
+patience = 6
+
 [files]
 synth = "build/taa_top/orfs/results/1_2_yosys.v"
 odb   = "build/taa_top/final.odb"

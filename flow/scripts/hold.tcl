@@ -33,6 +33,54 @@ unset_case_analysis [get_ports {test_scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 
+# ---------------------------------------------------------------------------
+# Port hold chains
+# ---------------------------------------------------------------------------
+
+# The boundary budget allows the register outside a port to be clocked
+# 44.4 ps off the mean, and the port registers here lie up to 100 ps after
+# the mean at the fast corner. Repair then stacked three or four HB cells on
+# each port path, about 490 ps at the slow corner, and the port registers
+# missed setup by 71 ps (reproj-grt-7). Each input port whose paths miss
+# hold gets one chain of small buffers at the port instead, which costs
+# about twice its fast delay at the slow corner, against three times for
+# the HB cells. A level that sets port_hold_chain to 0 keeps repair alone.
+if {![info exists port_hold_chain] || $port_hold_chain} {
+    set chain_cell   BUFx2_ASAP7_75t_R
+    set chain_step   14.0
+    set chain_margin 10.0
+    set chain_most   14
+    set chained      0
+    set chain_cells  0
+    foreach port [all_inputs -no_clocks] {
+        set paths [sta::find_timing_paths -from $port -path_delay min -corner fast \
+            -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            continue
+        }
+        set slack [get_property [lindex $paths 0] slack]
+        if {$slack >= $chain_margin} {
+            continue
+        }
+        set stages [expr {min($chain_most, int(ceil(($chain_margin - $slack) / $chain_step)))}]
+        set net   [get_nets -of_objects $port]
+        set loads [get_pins -of_objects $net -filter "direction==input"]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        lassign [sta::pin_location [lindex $loads 0]] x y
+        set location [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            insert_buffer -load_pins $loads -buffer_cell $chain_cell -location $location \
+                -buffer_name port_hold -net_name port_hold
+        }
+        incr chained
+        incr chain_cells $stages
+    }
+    puts "hold: $chain_cells chain buffers on $chained input ports"
+    estimate_parasitics -placement
+}
+
 # The HB delay cells give about twice the delay of the smallest buffer for
 # their area (HB4xp67 37 ps, BUFx2 17 ps at the fast corner), so hold repair
 # takes them. Every other repair keeps them out, since they drive weakly.

@@ -46,6 +46,10 @@ set place_routability 1
 # The scan enable's 11,541 loads stay out of the placer's rebuffering
 set place_scan_enable_untouched 1
 
+# The top's input ports are timed against the SoC's budgets, so hold repair
+# alone serves them
+set port_hold_chain 0
+
 # Signals up to M7, which alone crosses the partitions. M8 and M9 carry
 # the power grid.
 set signal_layers  M2-M7
