@@ -63,8 +63,8 @@ if {![info exists port_hold_chain] || $port_hold_chain} {
             continue
         }
         set stages [expr {min($chain_most, int(ceil(($chain_margin - $slack) / $chain_step)))}]
-        set net   [get_nets -of_objects $port]
-        set loads [get_pins -of_objects $net -filter "direction==input"]
+        set net   [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+        set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
         if {[llength $loads] == 0} {
             continue
         }
