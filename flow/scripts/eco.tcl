@@ -473,6 +473,25 @@ if {$step eq "repair"} {
     }
 
     # -----------------------------------------------------------------------
+    # Slew and setup
+    # -----------------------------------------------------------------------
+
+    # Placement buffers on long wires reached 346 ps of slew against 320,
+    # and the hold buffers above took 25 ps of setup from the slice's port
+    # paths (slice-eco-2). Slew is repaired first, then setup by sizing and
+    # threshold swaps only, so that no cell is added on a routed path, and
+    # hold once more if sizing took it below the margin.
+    repair_design -slew_margin 5
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+        repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning \
+            -skip_buffer_removal -skip_pin_swap
+        if {[llength [hold_misses]] > 0} {
+            catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5}
+        }
+    }
+    read_constraints
+
+    # -----------------------------------------------------------------------
     # Legalisation
     # -----------------------------------------------------------------------
 
