@@ -481,6 +481,7 @@ if {$step eq "repair"} {
     # paths (slice-eco-2). Slew is repaired first, then setup by sizing and
     # threshold swaps only, so that no cell is added on a routed path, and
     # hold once more if sizing took it below the margin.
+    source $platform/setRC.tcl
     repair_design -slew_margin 5
     if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
         repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning \
