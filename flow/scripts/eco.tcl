@@ -22,6 +22,7 @@ set repaired    $build/5_3_eco_repaired.odb
 set state       $build/reports/5_3_eco_state.tcl
 set marker_file $build/reports/5_2_route_drc.rpt
 set drc_file    $build/reports/5_3_eco_drc.rpt
+set access_file $build/reports/5_3_eco_no_access.txt
 
 # ===========================================================================
 # Steps
@@ -31,11 +32,31 @@ set drc_file    $build/reports/5_3_eco_drc.rpt
 # router holds about 9 GB on the slice and the timer with three corners
 # another 3.5 GB, which together pass the 12 GB the stage may take. Started
 # without TAA_ECO_STEP, this session runs the three in turn.
+proc kept_pins {} {
+    if {![file exists $::access_file]} {
+        return {}
+    }
+    set stream [open $::access_file]
+    set pins [lsort -unique [split [string trim [read $stream]] \n]]
+    close $stream
+    return $pins
+}
+
 if {![info exists ::env(TAA_ECO_STEP)]} {
-    file delete -force $repaired $state
+    file delete -force $repaired $state $access_file
     foreach step {repair route report} {
-        exec env TAA_ECO_STEP=$step openroad -threads [thread_count] -exit -no_init flow/scripts/eco.tcl \
-            >@ stdout 2>@ stderr
+        set attempts [expr {$step eq "route" ? 4 : 1}]
+        for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+            set kept [llength [kept_pins]]
+            if {![catch {exec env TAA_ECO_STEP=$step openroad -threads [thread_count] -exit -no_init \
+                    flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
+                break
+            }
+            if {[llength [kept_pins]] == $kept || $attempt == $attempts} {
+                error "eco: step $step failed: $message"
+            }
+            puts "eco: route step again with the nets of the pins in $access_file unrouted"
+        }
 
         # With nothing to repair the first step writes the stage's results
         if {![file exists $repaired]} {
@@ -271,42 +292,47 @@ proc unrouted_nets {} {
 # against this stage.
 set route_clip 28
 
-# A pin without an access point (DRT-1231) stops the router. The pin's net
-# loses its wire and the route starts again, once for each such pin.
-proc route_once {} {
-    set retried {}
-    while {[catch {tee -variable route_log [list detailed_route -single_step_dr \
-            -output_drc $::drc_file -verbose 1]} message]} {
-        set fresh {}
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-            if {$pin ni $retried} {
-                lappend fresh $pin
-            }
-        }
-        if {![string match *DRT-1231* $message] || [llength $fresh] == 0} {
+# A pin without an access point (DRT-1231) stops the router, in its set-up
+# or in any pass. It was seen on the reprojection on a scan-enable pin whose
+# cell, neighbours and net the repair had not touched: the router's pin
+# access, run again with the routed wires in place, found no access point
+# for a net it then ripped up. The pin's net loses its wire, the pin is
+# kept in a file, and the route step starts again from the repaired
+# database with every kept pin's net unrouted.
+proc pin_net {pin} {
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL"} {
+        set iterm [$::block findITerm [string map {[ \\[ ] \\]} $pin]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
+proc route_command {command} {
+    if {[catch {tee -variable route_log $command} message]} {
+        set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]
+        if {![string match *DRT-1231* $message] || [llength $pins] == 0} {
             error $message
         }
-        foreach pin $fresh {
-            lappend retried $pin
-            set iterm [$::block findITerm $pin]
-            if {$iterm eq "NULL"} {
-                set iterm [$::block findITerm [string map {[ \\[ ] \\]} $pin]]
-            }
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                puts "eco: $pin has no access point, its net is routed again"
-                destroy_wire [$iterm getNet]
-            }
-        }
+        set stream [open $::access_file a]
+        puts $stream [join $pins \n]
+        close $stream
+        error "eco: [llength $pins] pins without access point, kept in $::access_file: $pins"
     }
+}
 
-    drt::detailed_route_step_drt $::route_clip 0 3 8 0 8 0.95 3 1
+proc route_once {} {
+    route_command [list detailed_route -single_step_dr -output_drc $::drc_file -verbose 1]
+    route_command [list drt::detailed_route_step_drt $::route_clip 0 3 8 0 8 0.95 3 1]
     set counts [list [detailed_route_num_drvs]]
     set offsets {0 -7 -14 -21}
     for {set pass 0} {$pass < $::route_iterations && [lindex $counts end] > 0} {incr pass} {
         if {$pass >= 2 && [lindex $counts end] >= [lindex $counts end-2]} {
             break
         }
-        drt::detailed_route_step_drt $::route_clip [lindex $offsets [expr {$pass % 4}]] 8 8 32 16 0.95 0 0
+        route_command [list drt::detailed_route_step_drt $::route_clip [lindex $offsets [expr {$pass % 4}]] 8 8 32 16 0.95 0 0]
         lappend counts [detailed_route_num_drvs]
     }
     drt::step_end
@@ -447,6 +473,26 @@ if {$step eq "repair"} {
     }
 
     # -----------------------------------------------------------------------
+    # Slew and setup
+    # -----------------------------------------------------------------------
+
+    # Placement buffers on long wires reached 346 ps of slew against 320,
+    # and the hold buffers above took 25 ps of setup from the slice's port
+    # paths (slice-eco-2). Slew is repaired first, then setup by sizing and
+    # threshold swaps only, so that no cell is added on a routed path, and
+    # hold once more if sizing took it below the margin.
+    source $platform/setRC.tcl
+    repair_design -slew_margin 5
+    if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+        repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning \
+            -skip_buffer_removal -skip_pin_swap
+        if {[llength [hold_misses]] > 0} {
+            catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5}
+        }
+    }
+    read_constraints
+
+    # -----------------------------------------------------------------------
     # Legalisation
     # -----------------------------------------------------------------------
 
@@ -507,8 +553,9 @@ if {$step eq "repair"} {
         destroy_wire [find_net $name]
     }
 
-    # A net without wires that was never touched means that the incremental
-    # router took up routed nets, which stops the stage
+    # The incremental global route may also take up routed nets that pass
+    # through its overflow. Those are routed again like the touched ones and
+    # listed in the report.
     set unrouted  [unrouted_nets]
     set untouched {}
     foreach name $unrouted {
@@ -517,9 +564,6 @@ if {$step eq "repair"} {
         }
     }
     puts "eco: [llength $unrouted] nets without wires go to detailed routing, [dict size $touched] touched"
-    if {[llength $untouched] > $unrouted_before} {
-        error "eco: [llength $untouched] nets lost their wires without being touched: [lrange $untouched 0 9]"
-    }
 
     write_db $repaired
 
@@ -550,6 +594,7 @@ if {$step eq "repair"} {
     lappend repair_lines "" "Hold end points left by repair below $hold_margin ps: [llength $hold_left], delay cells added: [llength $delay_cells]"
     lappend repair_lines "" "Nets in the markers of $marker_file: [llength $marker_nets]"
     lappend repair_lines "Nets touched: [dict size $touched], wires destroyed: $destroyed, nets without wires before detailed routing: [llength $unrouted]"
+    lappend repair_lines "Untouched nets without wires (unrouted before the stage: $unrouted_before): [llength $untouched] [lrange $untouched 0 9]"
 
     save_state {before repair_lines}
 }
@@ -582,6 +627,17 @@ if {$step eq "route"} {
     set_thread_count $route_threads
     set_routing_layers -signal $signal_layers -clock $clock_layers
     file delete -force $drc_file
+
+    # Nets of pins that had no access point in an earlier attempt
+    set unrouted_for_access {}
+    foreach pin [kept_pins] {
+        set net [pin_net $pin]
+        if {$net eq "NULL"} {
+            error "eco: kept pin $pin is on no net"
+        }
+        destroy_wire $net
+        lappend unrouted_for_access [$net getName]
+    }
 
     # Markers left at new places get their nets routed again, in at most two
     # more rounds, and only while a round still removes some. A marker where
@@ -634,7 +690,8 @@ if {$step eq "route"} {
     set route_lines   [list \
         "Router violations after each pass, by round: [join [lmap passes $route_passes {join $passes {, }}] {; }]" \
         "Router violations left: $route_markers (markers in $drc_file)" \
-        "Non-default-rule nets taken up by the router and routed again with their rule: [llength $restored]"]
+        "Non-default-rule nets taken up by the router and routed again with their rule: [llength $restored]" \
+        "Nets unrouted for pins without access point in an earlier attempt: [llength [lsort -unique $unrouted_for_access]]"]
     foreach name $restored {
         lappend route_lines "    $name"
     }
