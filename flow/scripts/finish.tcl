@@ -33,6 +33,27 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
+# ---------------------------------------------------------------------------
+# Net names
+# ---------------------------------------------------------------------------
+
+# A net named like an instance makes the netlist illegal Verilog and the
+# SPEF ambiguous (insert_buffer took one prefix for both), so such nets
+# get a suffix.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set suffix 0
+        while {[$block findNet "${name}_net$suffix"] ne "NULL"} {
+            incr suffix
+        }
+        $net rename "${name}_net$suffix"
+        incr renamed
+    }
+}
+puts "nets renamed apart from instances: $renamed"
+
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
