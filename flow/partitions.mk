@@ -98,13 +98,17 @@ picture-$(1): final-$(1)
 
 endef
 
-# $(1) level, $(2) database, $(3) script, $(4) earlier step, $(5) more inputs
+# $(1) level, $(2) database, $(3) script, $(4) earlier step, $(5) more inputs.
+# make takes every stamp before the first step runs, so a step takes its
+# stamp again as it starts: a script edited during a long build is then
+# stamped as the step read it.
 define partition_step
 
 $$($(1)_BUILD)/$(2).stamp: $$($(1)_BUILD)/$(4).stamp partition-force
 	$$(call partition_stamp,$$@,$$($(1)_BUILD)/$(4).stamp,flow/scripts/$(3).tcl $(5),)
 
 $$($(1)_BUILD)/$(2).odb: $$($(1)_BUILD)/$(2).stamp | $$(if $$(filter synth,$(4)),$$($(1)_BUILD)/orfs/results/1_synth.odb,$$($(1)_BUILD)/$(4).odb)
+	$$(call partition_stamp,$$($(1)_BUILD)/$(2).stamp,$$($(1)_BUILD)/$(4).stamp,flow/scripts/$(3).tcl $(5),)
 	@mkdir -p $$($(1)_BUILD)/logs
 	TAA_LEVEL=$(1) TAA_MODE=func $$(if $$(filter drt,$(3)),$(ROUTE_LOCK)) $(PARTITION_OPENROAD) flow/scripts/$(3).tcl \
 	    > $$($(1)_BUILD)/logs/$(2).log 2>&1 || { tail -20 $$($(1)_BUILD)/logs/$(2).log; exit 1; }

@@ -431,7 +431,7 @@ if {$step eq "repair"} {
         set x [expr {$x / [llength $split]}]
         set y [expr {$y / [llength $split]}]
         insert_buffer -load_pins $split -buffer_cell $cell -location [list $x $y] \
-            -buffer_name eco_clock -net_name eco_clock
+            -buffer_name eco_clock -net_name eco_clock_net
         lappend clock_changes [format "%-34s %-20s %d pins up to %.1f ps split off at (%.1f, %.1f) um" \
             $name $cell [llength $split] $worst $x $y]
     }
@@ -466,7 +466,7 @@ if {$step eq "repair"} {
         foreach pin $hold_left {
             if {![$pin is_top_level_port] && [get_property $pin slack_max] >= 50} {
                 lappend delay_cells [insert_buffer -load_pins $pin -buffer_cell $delay_cell \
-                    -buffer_name eco_delay -net_name eco_delay]
+                    -buffer_name eco_delay -net_name eco_delay_net]
             }
         }
         read_constraints

@@ -75,7 +75,7 @@ if {![info exists port_hold_chain] || $port_hold_chain} {
         set location [list [expr {$x * 1e6}] [expr {$y * 1e6}]]
         for {set stage 0} {$stage < $stages} {incr stage} {
             insert_buffer -load_pins $loads -buffer_cell $chain_cell -location $location \
-                -buffer_name port_hold -net_name port_hold
+                -buffer_name port_hold -net_name port_hold_net
         }
         incr chained
         incr chain_cells $stages
