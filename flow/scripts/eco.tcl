@@ -400,10 +400,13 @@ if {$step eq "repair"} {
     # -----------------------------------------------------------------------
 
     # On each net with a pin above the limit, the pins above the goal get a
-    # buffer of their own, of the driver's cell, at their centre. Upsizing
+    # driver of their own, of the driver's cell, at their centre. Upsizing
     # the driver does not hold: its net is routed again, and on the slice
     # the new route left the pin slower than before (71.0 against 66.2 ps),
-    # since the slew there is mostly the wire's. Nets are kept as objects,
+    # since the slew there is mostly the wire's. Where the driver is a
+    # buffer, the new one is its twin on the same input, so that the pins
+    # keep their depth in the tree. A buffer behind it added 25 ps and put a
+    # port register of reprojection 67 ps after the mean. Nets are kept as objects,
     # since a flat name with brackets is not found again by name.
     set clock_nets [dict create]
     foreach item $clock_pins {
@@ -412,6 +415,7 @@ if {$step eq "repair"} {
     }
 
     set clock_changes {}
+    set clock_twins   0
     dict for {name net} $clock_nets {
         set cell  [get_property [[lindex [net_pins $net output] 0] instance] ref_name]
         set split {}
@@ -430,8 +434,26 @@ if {$step eq "repair"} {
         }
         set x [expr {$x / [llength $split]}]
         set y [expr {$y / [llength $split]}]
-        insert_buffer -load_pins $split -buffer_cell $cell -location [list $x $y] \
-            -buffer_name eco_clock -net_name eco_clock
+        set driver [sta::sta_to_db_inst [[lindex [net_pins $net output] 0] instance]]
+        set driver_input [$driver findITerm A]
+        if {$driver_input ne "NULL" && [string match BUF* $cell]} {
+            set twin_name "eco_clock_twin_[incr clock_twins]"
+            set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
+            $twin setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            $twin setPlacementStatus PLACED
+            set output [odb::dbNet_create $block "${twin_name}_net"]
+            $output setSigType CLOCK
+            [$twin findITerm A] connect [$driver_input getNet]
+            [$twin findITerm Y] connect $output
+            foreach pin $split {
+                set iterm [sta::sta_to_db_pin $pin]
+                $iterm disconnect
+                $iterm connect $output
+            }
+        } else {
+            insert_buffer -load_pins $split -buffer_cell $cell -location [list $x $y] \
+                -buffer_name eco_clock -net_name eco_clock_net
+        }
         lappend clock_changes [format "%-34s %-20s %d pins up to %.1f ps split off at (%.1f, %.1f) um" \
             $name $cell [llength $split] $worst $x $y]
     }
@@ -466,7 +488,7 @@ if {$step eq "repair"} {
         foreach pin $hold_left {
             if {![$pin is_top_level_port] && [get_property $pin slack_max] >= 50} {
                 lappend delay_cells [insert_buffer -load_pins $pin -buffer_cell $delay_cell \
-                    -buffer_name eco_delay -net_name eco_delay]
+                    -buffer_name eco_delay -net_name eco_delay_net]
             }
         }
         read_constraints
@@ -480,9 +502,14 @@ if {$step eq "repair"} {
     # and the hold buffers above took 25 ps of setup from the slice's port
     # paths (slice-eco-2). Slew is repaired first, then setup by sizing and
     # threshold swaps only, so that no cell is added on a routed path, and
-    # hold once more if sizing took it below the margin.
+    # hold once more if sizing took it below the margin. The scan enable's
+    # nets are constant in the functional constraints, so the test modes are
+    # freed for the electrical repair (reprojection's ECO had left 42 scan
+    # enable pins at 346 ps).
     source $platform/setRC.tcl
+    free_test_modes
     repair_design -slew_margin 5
+    read_constraints
     if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
         repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning \
             -skip_buffer_removal -skip_pin_swap
