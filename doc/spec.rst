@@ -65,8 +65,11 @@ RTL needs a reason from a report, a review finding or a failing test.
 
 The requirements estimated the cell counts before the RTL was written. With
 ``HISTORY_BANKS`` at 8 the design measures about 57,000 synthesized cells a
-slice, 56,000 in reprojection and 29,000 in the top's own logic, about
-330,000 placed cells in all, against the estimate of about 125,000. The
+slice, 62,500 in reprojection (56,960 logic cells, buffers and ties aside)
+and 29,000 in the top's own logic. Placed, with scan, hold and repair
+buffers, that is about 340,000 cells in all (59,322 a slice at
+slice-route-5, 64,606 in reprojection at reproj-route-6, and the top's own
+logic), against the estimate of about 125,000. The
 colour window and reprojection's row and depth windows hold most of the
 difference as registers. Nothing was padded or cut to meet the estimate,
 and the size bars (1.5 times each level's plan) hold at every level.
