@@ -244,10 +244,11 @@ on them), and is fixed at its cause with no requirement eased.
        1,399 at x 398 to 432 um, and most of the 1,516 detailed-routing
        violations lay there.
      - serious
-     - Lanes 2 and 3 leave the row channel's through tracks, link stages
-       are kept off them, and the slices' north pins are ordered by
-       destination. The partition budgets count tracks against nets at
-       every boundary, with no channel over 12 um.
+     - Lanes 2 and 3's depth and motion links are held in the channel
+       between slices 1 and 2, and no rows stand in the row channel from
+       the compositor corner to the east end of slice 2's pins, so link
+       stages stay off its through tracks. The partition budgets count
+       tracks against nets at every boundary, with no channel over 12 um.
      - Top global routing overflow, tracks table (Partition budgets)
    * - C2
      - The 922 west pins lie on y 148 to 291 um, one every 0.154 um. The
@@ -257,8 +258,9 @@ on them), and is fixed at its cause with no requirement eased.
        violations and a VDD to VSS short through ``apb_pwdata[3]`` came
        from it.
      - serious
-     - The west escape is sized from the pin count, with the escape
-       tracks counted in the partition budgets.
+     - The west strip of top logic is 25 um wide, sized from the pin
+       count (die 813.9 um wide), with the escape tracks counted in the
+       partition budgets.
      - Top global routing overflow, top LVS
    * - C3
      - The top's clock gates are tapped about 350 ps ahead of the register
@@ -267,8 +269,11 @@ on them), and is fixed at its cause with no requirement eased.
        enable logic: -235 ps in flat timing, -215 ps after the tree
        (top-cts-7), -229 ps at lane 3's entry gate.
      - serious
-     - No clock gate takes its enable from a port through logic alone, and
-       no gated branch needs more than about 100 ps below its gate.
+     - Where a gate's enable follows an input pin (the fill engine's beat
+       entries, the result writer's write registers, the lanes' entries),
+       the gate is split into parts of 16 registers, so that no gated
+       branch is deep and each part is tapped near its registers'
+       arrival (commit 0b7b207).
      - Top slack at the clock-gate enables, flat timing
    * - C4
      - Each level keeps its port registers within 44.4 ps of its own mean
