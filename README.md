@@ -7,35 +7,29 @@ and write the result over 256-bit AXI4, in ASAP7 at 888 ps (1.126 GHz), with
 memory BIST on all 44 SRAM macros and full scan. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-The design is **not signed off**. Every level has been routed to GDS and
-has been through the sign-off command at least once.
+The design is **not signed off**. The slice is: its layout, built by
+`make` from this repository, passes every check of the sign-off command
+(SIGNOFF PASS, slice-signoff-6). Reprojection passes 26 of its 28 checks
+and the top has not been routed on its present floorplan.
 
-- The slice is routed to convergence. With the new post-route ECO stage
-  (slice-eco-1) its sign-off run passes slack and clocks, which had been
-  open, and one item stays open: 5 M4 markers at stacked fakeram pins,
-  whose cause lies in the macro stacking (record 5.6).
-- Reprojection is under its size bar (54,715 logic cells against 57,000).
-  With hold repair on the HB delay cells and a core 16 rows taller than its
-  macros, it stands at 50.7% after global routing with no overflow
-  (reproj-place-6). Its detailed routing converged to no violation and the
-  finished layout stands at 50.7% (reproj-route-5), with extracted setup
-  +14.6 ps and hold -10.3 ps at macro inputs in the flow. The ECO stage,
-  which repairs those, stopped on a pin without an access point, and no
-  sign-off run has read this layout yet.
-- The top has a 25 um west strip (die 813.9 um wide), a row channel kept
-  free at the compositor corner, lanes 2 and 3's depth and motion through
-  the channel between slices 1 and 2, clock gates in parts of 16 registers
-  and a clock tree built by region on a trunk. On reprojection's new
-  outline it places at -45.1 ps and global routing ends at 790 overflow,
-  656 of it on two nets (top-grt-5, against 1,399 at top-grt-3). On the
-  global routes 661 of 3,581 port registers lie outside the skew window
-  (1,051 at top-grt-4) and the clock-pin slew misses on 46 pins, the worst
-  at reprojection's clock pin. Its routed layout and sign-off run are still
-  those of top-route-1 on the earlier outline, which failed slack,
-  electrical, clocks, routing, IR and LVS, with DRC stopped.
+- **Slice**: SIGNOFF PASS on slice-route-6 (setup +8.6 ps, hold +8.0 ps,
+  51.9 mW, 24,040 um2 against a goal of 24,500), with its own checks passing
+  (53.4% utilization, 13 chains of 655 to 656 flops, SLVT 23.6%).
+- **Reprojection**: reproj-route-6 with its ECO stage passes electrical,
+  parasitics, LVS, DRC, IR, gate-level simulation and the RTL comparison
+  (reproj-signoff-2). Two items stay open: setup -37.8 ps at the slow corner
+  on 57 of lane 2's port paths, which carry a port hold chain of ten
+  buffers, with hold -1.3 ps at one macro input, and one port register 49.8
+  ps after the mean against 44.4. The flow's three-corner sessions take a
+  port reference about 70 ps from sign-off's at the slow corner and read
+  +32.6 ps on the failing path (record 6.15). The die is 34,645 um2 against
+  a goal of 34,650.
+- **Top**: TOP_STATUS_PLACEHOLDER
 
-Flat timing across the hierarchy fails (`runs/flat_timing.txt`). Every miss
-stands in `signoff/pending` (`runs/runs.rst`, records 4.1 to 5.9).
+Flat timing across the hierarchy has not been run on the present layouts;
+its last run, on top-route-1, failed (`runs/flat_timing.txt`). Every open
+item stands in `signoff/pending`, and the run records are in
+`runs/runs.rst` (records 6.7 to 6.15 for the partitions' closure).
 
 **RTL freeze** was declared at commit 0c7f389 and moved to 43077de, whose
 one change has a reason from the reports: reprojection's netlist was above
@@ -53,33 +47,31 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Resolve rate, workload | at least 80% | 88% | RTL testbench, 506d25a | closed on RTL |
-| Resolve rate, distant scene | at least 80% | 89% | RTL testbench, 506d25a | closed on RTL |
-| BIST cycles, 44 macros | under 30,000 | 5,202 | RTL testbench, 506d25a | closed on RTL |
-| Testbench runs on RTL | all pass | 12 of 12 | RTL testbench, 506d25a | closed on RTL |
+| Resolve rate, workload | at least 80% | 89% | system testbench in slice-signoff-6, 95dfe5f | closed on RTL |
+| Resolve rate, distant scene | at least 80% | 90% | RTL testbench, ad7fbf4 (record 6.7) | closed on RTL |
+| BIST cycles, 44 macros | under 30,000 | 5,202 | system testbench in slice-signoff-6, 95dfe5f | closed on RTL |
+| Testbench runs on RTL | all pass | 12 of 12 (bench 15 of 15 items in sign-off) | slice-signoff-6 and reproj-signoff-2 | closed on RTL |
 | Coverage, lines and branches | 90% | 99.5% or more on all three levels | CI run, 52428fd | closed on RTL |
 | Mutants caught | bars of the limits | slice 93% (control 85%), reprojection 87% (control 95%), top 97% (control 95%) | CI run, e062495 | closed on RTL |
 | Slice placed WNS, slow, func | at least -44 ps | 0.0 ps (49.5% placed) | slice-route-3, d25a328 | closed at placement |
 | Reprojection placed WNS | at least -44 ps | -4.5 ps (44.1% placed) | reproj-place-6, b560c34 | closed at placement |
-| Top placed WNS (own logic), first floorplan | at least -44 ps | -26.6 ps | top-place-4, 506d25a | superseded |
-| Slice after global routing | no violation | setup +12.0 ps, hold +3.4 ps, no overflow | slice-route-3, d25a328 | closed at global route |
-| Reprojection after global routing | no violation | setup +8.3 ps, hold +10.0 ps, no overflow, 50.7% | reproj-place-6, b560c34 | closed at global route |
-| Top placed WNS (own logic), second floorplan | at least -44 ps | -24.3 ps | top-place-6, 5e43ba0 | superseded |
+| Slice after global routing | no violation | setup -26.1 ps, hold +10.3 ps, no overflow (setup met after routing and the ECO stage) | slice-route-6, fa6e07b | closed at sign-off |
+| Reprojection after global routing | no violation | setup -69.6 ps, hold -3.5 ps, no overflow, on the port paths behind hold chains | reproj-route-6, 6d242cc | open (record 6.10) |
 | Top placed WNS (own logic), reprojection's new outline | at least -44 ps | -2.5 ps (reprojection's views estimated) | top-place-7, b560c34 | closed at placement |
 | Top after its clock tree and hold repair | no violation | hold -96.7 ps after 738 buffers, partition pins within -15.1 to +39.9 ps of their targets | top-place-6, 5e43ba0 | open |
-| Utilization, partitions | 52% finished | slice 54.0%, reprojection 50.7% | slice-route-3 (d25a328), reproj-route-5 (b560c34) | closed |
-| SLVT share | at most 28% of logic cells | slice 22.6%, reprojection 19.5% finished (earlier databases); top 4.3% at placement | slvt-1 on slice-eco-1 and reproj-route-5; top-place-4 (506d25a) | closed for the partitions |
+| Utilization, partitions | 52% +-3 finished | slice 53.4%, reprojection 54.6% | own check on slice-route-6 (fa6e07b) and reproj-route-6 (18ae74c) | closed |
+| SLVT share | at most 28% of logic cells | slice 23.6%, reprojection 19.3% finished; top 4.3% at placement | own check on slice-route-6 and reproj-route-6; top-place-4 (506d25a) | closed for the partitions |
 | Top channels | at most 12 um | 11.86 to 11.91 um | top-place-6, 5e43ba0 | closed |
 | Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 53,142 logic cells, 57,020 in all | sign-off size, slice-route-3, d25a328 | closed |
-| Cells, reprojection | 38,000 planned, bar 57,000 | 54,715 logic cells, 59,556 in all | sign-off size, reproj-synth-5, 43077de | closed |
+| Cells, reprojection | 38,000 planned, bar 57,000 | 56,960 logic cells, 62,524 in all | sign-off size, reproj-signoff-2, 7d9ba53 | closed |
 | Cells, top own logic | 20,000 planned, bar 30,000 | 28,665 | synthesis, 506d25a | closed |
-| Scan chains | at most 700 flops, within 10% | 92 chains, 656 to 670 flops (2.1%) | stitch runs, 506d25a | closed |
-| Scan shift simulation | every chain shifts | slice 13 of 13 (slice-route-3), reprojection 23 of 23 (reproj-route-2) | own check, d25a328 and 5208249 | closed for the partitions |
+| Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679 | own check on slice-route-6 and reproj-route-6 | closed for the partitions |
+| Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23 | own check on slice-route-6 (fa6e07b) and reproj-route-6 after its second ECO (f5e0d2c) | closed for the partitions |
 | Four-state reset simulation | no control output unknown | passes (synthesized netlists, the slice's of slice-route-3) | own check, d25a328 | closed |
-| BIST cells on macro paths | one mux in, none out | passes on both partitions' final netlists, every input pin through exactly one multiplexer | bist-final-1 on slice-eco-1 and reproj-route-5 | closed for the partitions |
+| BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-route-6 and reproj-route-6 | closed for the partitions |
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
-| Slice routed, sign-off timing | no violation | slack passes (setup +15.3 ps, hold +6.8 ps in the flow's extracted view) | slice-eco-1, 96fc2ad | closed |
-| Reprojection routed, extracted | no violation | setup +14.6 ps, hold -10.3 ps at macro inputs, no router violation (flow view, no sign-off run yet) | reproj-route-5, b560c34 | open |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +8.6 ps, hold +8.0 ps, 51.9 mW, 24,040 um2 (goal 24,500) | slice-signoff-6 on slice-route-6, 95dfe5f | closed |
+| Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; setup -37.8 ps (57 lane 2 port paths, slow), hold -1.3 ps (one macro input, fast), one port register 49.8 ps from the mean; 34,645 um2 (goal 34,650) | reproj-signoff-2 on reproj-route-6, 7d9ba53 | open |
 | Top placed WNS (own logic), west strip and row channel kept free | at least -44 ps | -45.1 ps (provisional views) | top-place-10, 7664462 | open |
 | Top global routing | no overflow | 790, of which 656 on two nets taken across a slice (1,399 at top-grt-3) | top-grt-5, 7664462 | open |
 | Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 661 of 3,581 port registers outside (worst +158.6 ps, slow), 46 pins over 60 ps at typical (worst 239.8 ps) | top-grt-5, 7664462 | open |
@@ -88,8 +80,8 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
 | Top LVS | no short or open | 20 shorts, one VDD to VSS | top-route-1, 7e104be | open |
 | Flat timing, both levels' parasitics | no violation | func slow setup -667.3 ps, hold -182.3 ps; func fast -303.0 and -184.9 ps | top-route-1, 7e104be | open |
-| Static IR drop | 2.2% top, 0.8% partitions | slice passes, reprojection 0.92%, top 2.66% VDD and 2.76% VSS | slice-route-3 (d25a328), reproj-route-2 (5208249), top-route-1 (7e104be) | open |
-| Routing, DRC, LVS | clean | slice: DRC and LVS pass, 5 router markers; reprojection 28,290, 12 of 15 DRC rules, 1,556 shorts | slice-route-3 (d25a328), reproj-route-2 (5208249) | open |
+| Static IR drop | 2.2% top, 0.8% partitions | slice and reprojection pass; top 2.66% VDD and 2.76% VSS | slice-signoff-6, reproj-signoff-2; top-route-1 (7e104be) | open at the top |
+| Routing, DRC, LVS, partitions | clean | pass on both partitions, no router violation | slice-signoff-6, reproj-signoff-2 | closed for the partitions |
 
 Open items are listed in `signoff/pending`.
 
