@@ -19,11 +19,8 @@ set clock_slew_goal  55
 set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 set repaired    $build/5_3_eco_repaired.odb
-set round       [expr {[info exists ::env(TAA_ECO_ROUND)] ? $::env(TAA_ECO_ROUND) : 1}]
-set source      [expr {$round == 1 ? "5_2_route" : "5_3_eco"}]
-set left_file   $build/reports/5_3_eco_left.txt
 set state       $build/reports/5_3_eco_state.tcl
-set marker_file [expr {$round == 1 ? "$build/reports/5_2_route_drc.rpt" : "$build/reports/5_3_eco_round1_drc.rpt"}]
+set marker_file $build/reports/5_2_route_drc.rpt
 set drc_file    $build/reports/5_3_eco_drc.rpt
 set access_file $build/reports/5_3_eco_no_access.txt
 
@@ -45,45 +42,28 @@ proc kept_pins {} {
     return $pins
 }
 
-# A second round repairs from the first round's routed and extracted
-# database what its routing moved back under the hold margin (16 end points
-# of reprojection after 1,321 nets were routed again).
 if {![info exists ::env(TAA_ECO_STEP)]} {
-    file delete -force $repaired $state $access_file $left_file
-    foreach round {1 2} {
-        foreach step {repair route report} {
-            set attempts [expr {$step eq "route" ? 4 : 1}]
-            for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-                set kept [llength [kept_pins]]
-                if {![catch {exec env TAA_ECO_STEP=$step TAA_ECO_ROUND=$round openroad \
-                        -threads [thread_count] -exit -no_init \
-                        flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
-                    break
-                }
-                if {[llength [kept_pins]] == $kept || $attempt == $attempts} {
-                    error "eco: step $step failed: $message"
-                }
-                puts "eco: route step again with the nets of the pins in $access_file unrouted"
-            }
-
-            # With nothing to repair the first step writes the stage's results
-            if {![file exists $repaired]} {
+    file delete -force $repaired $state $access_file
+    foreach step {repair route report} {
+        set attempts [expr {$step eq "route" ? 4 : 1}]
+        for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+            set kept [llength [kept_pins]]
+            if {![catch {exec env TAA_ECO_STEP=$step openroad -threads [thread_count] -exit -no_init \
+                    flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
                 break
             }
+            if {[llength [kept_pins]] == $kept || $attempt == $attempts} {
+                error "eco: step $step failed: $message"
+            }
+            puts "eco: route step again with the nets of the pins in $access_file unrouted"
         }
-        file delete -force $repaired
 
-        # The report step counts what is left under the margins
-        set stream [open $left_file]
-        set left [string trim [read $stream]]
-        close $stream
-        if {$round == 2 || $left == 0} {
+        # With nothing to repair the first step writes the stage's results
+        if {![file exists $repaired]} {
             break
         }
-        file copy -force $build/reports/5_3_eco.rpt $build/reports/5_3_eco_round1.rpt
-        file copy -force $drc_file $build/reports/5_3_eco_round1_drc.rpt
-        puts "eco: $left end points under the margins after round 1, so a second round"
     }
+    file delete -force $repaired
     exit
 }
 set step $::env(TAA_ECO_STEP)
@@ -364,10 +344,10 @@ proc route_once {} {
 # ===========================================================================
 
 if {$step eq "repair"} {
-    read_db $build/$source.odb
+    read_db $build/5_2_route.odb
     set block [ord::get_db_block]
 
-    load_parasitics $build/$source.odb $build/$source.spef
+    load_parasitics $build/5_2_route.odb $build/5_2_route.spef
     read_constraints
 
     set before [timing_figures]
@@ -386,14 +366,9 @@ if {$step eq "repair"} {
 
     # With nothing to repair the routed database passes on as it is
     if {[llength $hold_ends] + [llength $clock_pins] + [llength $marker_nets] == 0} {
-        if {$round == 1} {
-            file copy -force $build/5_2_route.odb $build/5_3_eco.odb
-        }
+        file copy -force $build/5_2_route.odb $build/5_3_eco.odb
         write_report $build/reports/5_3_eco.rpt [list {*}[comparison $before $before] "" \
             "Nothing to repair, so the routed database is written unchanged."]
-        set stream [open $left_file w]
-        puts $stream 0
-        close $stream
         exit
     }
 
@@ -769,10 +744,6 @@ if {$step eq "report"} {
 
     set after [timing_figures]
     dict set after markers $route_markers
-    set stream [open $left_file w]
-    puts $stream [llength [hold_misses]]
-    close $stream
-    read_constraints
 
     write_report $build/reports/5_3_eco.rpt \
         [list {*}[comparison $before $after] "" {*}$repair_lines "" {*}$route_lines]
