@@ -248,7 +248,7 @@ module taa_top_fill (
 
   // One entry per read in issue order, shifted towards entry 0. The order
   // state is updated a cycle after each beat from the registered beat flag,
-  // so the late rvalid only reaches that flag and the beat buffer gates.
+  // so the late rvalid only reaches that flag and the registered writes.
   logic [1:0] order_slice [ORDER_DEPTH];
   logic [6:0] order_count;
   logic [6:0] count_now;
@@ -318,8 +318,29 @@ module taa_top_fill (
   logic [SLICES-1:0] send;
   logic [SLICES-1:0] send_pop;
 
-  // A beat is written straight from the bus into its entry and counted in
-  // occupied a cycle later, when r_taken shows it.
+  // A beat is registered at the pins and written into its entry a cycle
+  // later, in the cycle in which occupied counts it from r_taken. The entry
+  // gates then take their enables from registers, since the read valid
+  // arrives too late for a gate tapped ahead of its registers (design
+  // review, C3). The pin register's gates follow the registered ready,
+  // because no beat is taken while it is low.
+  logic [255:0] beat_data;
+
+  for (genvar part = 0; part < 256 / GATE_PART; part++) begin : g_beat_part
+    logic part_clk;
+
+    taa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (axi_rready),
+      .test_enable (test_scan_en),
+      .gclk        (part_clk)
+    );
+
+    always_ff @(posedge part_clk) begin
+      beat_data[GATE_PART*part +: GATE_PART] <= axi_rdata[GATE_PART*part +: GATE_PART];
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_buffer
     logic       write_entry;
     logic       select;
@@ -334,14 +355,19 @@ module taa_top_fill (
     assign room[s] = (occupied[s] == 2'd0) ? !(beat_counted[s] && select)
                                            : ((occupied[s] == 2'd1) && !beat_counted[s] && !select);
 
-    // The write enable comes from the read valid pin, late in the cycle,
-    // so each gate clocks one part of the beat. Its branch then stays short
-    // and the gate is tapped close to its registers' arrival.
+    // Each gate clocks one part of the beat, so its branch stays short and
+    // it is tapped close to its registers' arrival.
     for (genvar entry = 0; entry < 2; entry++) begin : g_entry
       logic         write;
       logic [255:0] data;
 
-      assign write = axi_rvalid && select && (write_entry == 1'(entry));
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          write <= 1'b0;
+        end else begin
+          write <= axi_rvalid && select && (write_entry == 1'(entry));
+        end
+      end
 
       for (genvar part = 0; part < 256 / GATE_PART; part++) begin : g_part
         logic                 part_clk;
@@ -355,7 +381,7 @@ module taa_top_fill (
         );
 
         always_ff @(posedge part_clk) begin
-          value <= axi_rdata[GATE_PART*part +: GATE_PART];
+          value <= beat_data[GATE_PART*part +: GATE_PART];
         end
 
         assign data[GATE_PART*part +: GATE_PART] = value;
