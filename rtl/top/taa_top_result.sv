@@ -303,8 +303,9 @@ module taa_top_result (
     end
   end
 
-  // The AXI ready inputs arrive late, so they reach only the write clock
-  // gate, the valid flags, the queue head and the written flags. The stages
+  // The AXI ready inputs arrive late, so they reach only the write
+  // registers' load select, the valid flags, the queue head and the written
+  // flags. The stages
   // before the queue move on registered state alone: the queue takes a beat
   // whenever it holds fewer than two, and take needs a hole in the stages.
   assign load         = write_armed && (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready);
@@ -428,18 +429,23 @@ module taa_top_result (
     end
   end
 
-  // load follows the AXI ready pins, late in the cycle, so each gate
-  // clocks one part of the write registers. Its branch then stays short and
-  // the gate is tapped close to its registers' arrival.
+  // The write registers are clocked while a write is armed, and load,
+  // which follows the AXI ready pins late in the cycle, selects the new or
+  // the held value. Their gates then take their enable from a register,
+  // since a gate tapped ahead of its registers leaves the ready pins no
+  // time (design review, C3). Each gate clocks one part of the registers,
+  // so its branch stays short.
   taa_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (write_armed),
     .test_enable (test_scan_en),
     .gclk        (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    axi_awaddr <= {head_address, 5'd0};
+    if (load) begin
+      axi_awaddr <= {head_address, 5'd0};
+    end
   end
 
   for (genvar part = 0; part < 256 / GATE_PART; part++) begin : g_write_part
@@ -448,13 +454,15 @@ module taa_top_result (
 
     taa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (load),
+      .enable      (write_armed),
       .test_enable (test_scan_en),
       .gclk        (part_clk)
     );
 
     always_ff @(posedge part_clk) begin
-      value <= beat_out[GATE_PART*part +: GATE_PART];
+      if (load) begin
+        value <= beat_out[GATE_PART*part +: GATE_PART];
+      end
     end
 
     assign axi_wdata[GATE_PART*part +: GATE_PART] = value;
