@@ -15,7 +15,12 @@ module taa_top_slice_control (
   output logic [15:0] slice_cfg_rows
 );
 
+  // Each slice's copy stands beside its slice. Synthesis merges equal
+  // registers, and the one set left drove all four slices over up to 500 um
+  // (-267 ps at slice 3's cfg_alpha, top-grt-7), so the copies are kept.
+
   // Frame start pulse
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       slice_frame_start <= 1'b0;
@@ -25,6 +30,7 @@ module taa_top_slice_control (
   end
 
   // Configuration, stable between frame starts
+  (* keep *)
   always_ff @(posedge clk) begin
     slice_cfg_alpha  <= cfg_alpha;
     slice_cfg_height <= cfg_height;
