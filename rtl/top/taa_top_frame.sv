@@ -86,7 +86,9 @@ module taa_top_frame (
   // ---------------------------------------------------------------------------
 
   // drained still shows the previous frame in the cycles of frame_go and
-  // frame_start.
+  // frame_start. frame_start equals each lane's registered start, and is
+  // kept apart from them in synthesis so that it stays at the gate.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_start  <= 1'b0;

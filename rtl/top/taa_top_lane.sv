@@ -148,11 +148,16 @@ module taa_top_lane #(
 
   // The gate sits far from the outer lanes, so its decisions and the slice's
   // colour credit are registered here before any logic. Every lane takes
-  // them a cycle late, so all lanes still start together.
+  // them a cycle late, so all lanes still start together. Synthesis would
+  // merge the lanes' equal copies, and the frame gate's own frame start
+  // with them, into one register that then drove every lane and the fill
+  // engine from one place (-98 ps at top-place-12), so each lane keeps its
+  // own.
   logic start_q;
   logic discard_q;
   logic col_credit_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
       start_q      <= 1'b0;
