@@ -239,7 +239,17 @@ module taa_top_lane #(
   end
 
   // The row count and its compare trail the column by a cycle or two, long
-  // before the end of the row needs them.
+  // before the end of the row needs them. The row limit is copied beside
+  // the lane first, since the configuration registers stand up to 600 um
+  // away (-136 ps at lane 3's last_row, top-cts-11), and kept apart from
+  // the other lanes' equal copies in synthesis.
+  logic [15:0] rows_m1;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rows_m1 <= cfg_rows_m1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       row_step <= 1'b0;
@@ -254,7 +264,7 @@ module taa_top_lane #(
     end else if (row_step) begin
       row <= row + 16'd1;
     end
-    last_row <= (row == cfg_rows_m1);
+    last_row <= (row == rows_m1);
   end
 
   always_ff @(posedge clk) begin
