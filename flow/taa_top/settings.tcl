@@ -88,9 +88,16 @@ set row_channel_keepout 1
 # The frame gate's decision registers stand at its north end, the middle
 # of the four lanes whose offers they take in one cycle; placed freely they
 # went to the top strip, 670 um from lane 3 (-199 ps at placement).
+# Lane 3's registers stand at the south end of the channel between slices
+# 2 and 3, within 190 um of its pins, whose inputs leave 440 ps. Pulled by
+# its link and the frame gate, its state machine and the depth-motion half
+# of its entries went to the channel between slices 1 and 2, 400 um from
+# the pins, and repair took those nets across slice 2 (-319 ps and 1,640
+# of the 1,691 overflow at top-grt-7).
 set channel_cells {
     {^g_dm_link\[[23]\]\.} 1 0.15 0.85
     {^u_frame\.(frame_go|frame_active|frame_start|discard)} 1 0.88 0.98
+    {^u_lane3\.} 2 0.0 0.35
 }
 
 # ---------------------------------------------------------------------------
