@@ -30,20 +30,36 @@ module taa_top_frame (
   logic [3:0] discard_next;
   logic       go_next;
   logic [3:0] discard_sent;
+  logic [3:0] discard_seen;
+  logic [3:0] offer_q;
+  logic [7:0] offer_frame_q;
+
+  // The lanes' offers are registered here before any logic, as the
+  // decisions are in the lanes. Taken straight from the lanes, the gate's
+  // logic was spread between them, and a decision went from the gate to
+  // lane 3 and back in one cycle (-269 ps at top-grt-8).
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      offer_q <= 4'd0;
+    end else begin
+      offer_q <= offer;
+    end
+    offer_frame_q <= offer_frame;
+  end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    assign frame_number[lane] = offer_frame[2*lane +: 2];
+    assign frame_number[lane] = offer_frame_q[2*lane +: 2];
   end
 
   assign same_frame = (frame_number[1] == frame_number[0])
                       && (frame_number[2] == frame_number[0])
                       && (frame_number[3] == frame_number[0]);
 
-  // The lanes register the decisions again, so a discarded lane still offers
-  // for two cycles after its discard is registered here. Its offer is
-  // ignored in both, so it cannot count against the other lanes or be
-  // discarded a second time.
-  assign live = offer & ~discard & ~discard_sent;
+  // The lanes register the decisions again and their offers come back
+  // through offer_q, so a discarded lane still offers for three cycles after
+  // its discard is registered here. Its offer is ignored in all three, so it
+  // cannot count against the other lanes or be discarded a second time.
+  assign live = offer_q & ~discard & ~discard_sent & ~discard_seen;
 
   // A lane drops its sof when another held sof is one frame ahead, or two
   // ahead. Two apart is ambiguous modulo 4, so only the lane holding frame
@@ -65,8 +81,9 @@ module taa_top_frame (
   // The decisions are registered here and again in each lane, because the
   // lanes sit far from the gate. The lanes therefore start in the cycle of
   // frame_start. frame_active rises with frame_go, which keeps the lanes'
-  // offers, still high for two more cycles, from starting the frame twice.
-  assign go_next = enable && (&offer) && same_frame && !(|discard) && !(|discard_sent)
+  // offers, still high for three more cycles, from starting the frame twice.
+  assign go_next = enable && (&offer_q) && same_frame && !(|discard) && !(|discard_sent)
+                   && !(|discard_seen)
                    && !bist_hold && !frame_active;
 
   always_ff @(posedge clk) begin
@@ -74,10 +91,12 @@ module taa_top_frame (
       frame_go     <= 1'b0;
       discard      <= 4'd0;
       discard_sent <= 4'd0;
+      discard_seen <= 4'd0;
     end else begin
       frame_go     <= go_next;
       discard      <= discard_next;
       discard_sent <= discard;
+      discard_seen <= discard_sent;
     end
   end
 
