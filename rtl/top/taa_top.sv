@@ -87,6 +87,7 @@ module taa_top #(
   logic       rst;
   logic       config_rst;
   logic [3:0] slice_rst;
+  logic [3:0] lane_rst;
   logic       reproj_rst;
   logic       apb_rst;
   logic       core_rst_pclk;
@@ -99,6 +100,7 @@ module taa_top #(
     .rst           (rst),
     .config_rst    (config_rst),
     .slice_rst     (slice_rst),
+    .lane_rst      (lane_rst),
     .reproj_rst    (reproj_rst),
     .apb_rst       (apb_rst),
     .core_rst_pclk (core_rst_pclk)
@@ -349,7 +351,7 @@ module taa_top #(
       .WIDTH (65)
     ) u_dm_link (
       .clk        (clk),
-      .rst        (rst),
+      .rst        (lane_rst[lane]),
       .in_valid   (lane_dm_valid[lane]),
       .in_data    ({lane_dm_sof[lane], lane_dm_data[lane]}),
       .in_credit  (lane_dm_credit[lane]),
@@ -361,7 +363,7 @@ module taa_top #(
 
   taa_top_lane u_lane0 (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (lane_rst[0]),
     .test_scan_en (test_scan_en),
     .lane_valid   (lane0_valid),
     .lane_ready   (lane0_ready),
@@ -385,7 +387,7 @@ module taa_top #(
 
   taa_top_lane u_lane1 (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (lane_rst[1]),
     .test_scan_en (test_scan_en),
     .lane_valid   (lane1_valid),
     .lane_ready   (lane1_ready),
@@ -411,7 +413,7 @@ module taa_top #(
     .DM_CREDITS (12)
   ) u_lane2 (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (lane_rst[2]),
     .test_scan_en (test_scan_en),
     .lane_valid   (lane2_valid),
     .lane_ready   (lane2_ready),
@@ -437,7 +439,7 @@ module taa_top #(
     .DM_CREDITS (12)
   ) u_lane3 (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (lane_rst[3]),
     .test_scan_en (test_scan_en),
     .lane_valid   (lane3_valid),
     .lane_ready   (lane3_ready),

@@ -10,6 +10,7 @@ module taa_top_reset (
   output logic       rst,
   output logic       config_rst,
   output logic [3:0] slice_rst,
+  output logic [3:0] lane_rst,
   output logic       reproj_rst,
   output logic       apb_rst,
   output logic       core_rst_pclk
@@ -44,14 +45,29 @@ module taa_top_reset (
   // Synchronous resets
   // ---------------------------------------------------------------------------
 
-  // One flop for each partition, one for the configuration sets and one for
-  // the rest of the top, so that each reset net starts at its own register
-  // and can be placed next to its loads.
+  // One flop for each partition, one for each lane and its links, one for
+  // the configuration sets and one for the rest of the top, so that each
+  // reset net starts at its own register and can be placed next to its
+  // loads. Synthesis merges equal registers, which had left one flop for
+  // all of them, 600 um from lane 3 (-228 ps at top-grt-8), so they are
+  // kept apart.
+  (* keep *)
   always_ff @(posedge clk) begin
     rst        <= core_reset;
     config_rst <= core_reset;
-    slice_rst  <= {4{core_reset}};
     reproj_rst <= core_reset;
+  end
+
+  for (genvar index = 0; index < 4; index++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      slice_rst[index] <= core_reset;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      lane_rst[index] <= core_reset;
+    end
   end
 
 endmodule
