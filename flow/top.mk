@@ -90,10 +90,11 @@ TOP_STAGE = TAA_LEVEL=taa_top TAA_MODE=func $(TOP_OPENROAD)
 
 cts-taa_top: place-taa_top
 	$(call top_stage,$(TOP_BUILD)/cts.stamp,$(TOP_BUILD)/place.stamp flow/scripts/cts.tcl flow/scripts/clock_taps.tcl \
-	    flow/scripts/clock_leaves.tcl flow/scripts/clock_trunk.tcl \
+	    flow/scripts/clock_leaves.tcl flow/scripts/clock_trunk.tcl flow/scripts/top_clock_pins.tcl \
 	    flow/scripts/stitch.tcl flow/scripts/hold.tcl flow/taa_top/settings.tcl \
 	    build/taa_slice/4_2_stitch.stamp build/taa_reproj/4_2_stitch.stamp, \
 	    $(TOP_STAGE) flow/scripts/cts.tcl > $(TOP_BUILD)/4_1_cts.log 2>&1 && \
+	    $(TOP_STAGE) flow/scripts/top_clock_pins.tcl > $(TOP_BUILD)/4_1_clock_pins.log 2>&1 && \
 	    $(TOP_STAGE) flow/scripts/stitch.tcl > $(TOP_BUILD)/4_2_stitch.log 2>&1 && \
 	    $(TOP_STAGE) flow/scripts/hold.tcl > $(TOP_BUILD)/4_cts.log 2>&1)
 

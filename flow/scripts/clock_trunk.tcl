@@ -10,6 +10,10 @@ set group_pad_rounds  8
 set group_pad_most    4
 set hub_offset        8.0
 
+# Gates of at most this many registers get leaf buffers of their own
+set gate_leaf_limit   20
+set gate_leaf_master  BUFx4_ASAP7_75t_L
+
 # ---------------------------------------------------------------------------
 # Regions
 # ---------------------------------------------------------------------------
@@ -125,7 +129,64 @@ proc build_clock_groups {port} {
         lappend nets $net
         puts [format "clock group %-9s %5d loads, root at (%.1f %.1f)" $name [llength $iterms] $x $y]
     }
+    own_gate_leaves
     return $nets
+}
+
+# ---------------------------------------------------------------------------
+# Small gates
+# ---------------------------------------------------------------------------
+
+# The builder puts a root buffer and a level of clusters below every gate,
+# about 190 ps below one of 16 registers (top-cts-10), and the gate is then
+# tapped that far ahead of its registers, which its enable cannot afford.
+# A gate of at most gate_leaf_limit registers instead drives one BUFx4 at
+# the centre of each part of its registers (at most leaf_span across).
+# Those nets are marked special while the builder runs, since it builds no
+# tree on a special net, and are returned to normal before the groups are
+# balanced.
+proc own_gate_leaves {} {
+    set ::gate_leaf_nets {}
+    set gates 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_gate $inst]} {
+            continue
+        }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[$iterm getMTerm] getName] ne "CLK" || [is_gate [$iterm getInst]]} {
+                set sinks {}
+                break
+            }
+            lappend sinks $iterm
+        }
+        if {[llength $sinks] == 0 || [llength $sinks] > $::gate_leaf_limit} {
+            continue
+        }
+        $net setSigType CLOCK
+        lappend ::gate_leaf_nets $net
+        foreach part [split_parts $sinks] {
+            set name "clock_gate_leaf_[llength $::gate_leaf_nets]"
+            set leaf [trunk_buffer $name $::gate_leaf_master {*}[centre_of $part] $net]
+            foreach iterm $part {
+                $iterm disconnect
+                $iterm connect $leaf
+            }
+            lappend ::gate_leaf_nets $leaf
+        }
+        incr gates
+    }
+    foreach net $::gate_leaf_nets {
+        $net setSpecial
+    }
+    puts "clock gates with leaves of their own: $gates, [expr {[llength $::gate_leaf_nets] - $gates}] buffers"
 }
 
 # Arrivals at the registers of a group's own tree, leaving out gated ones
@@ -167,6 +228,11 @@ proc group_medians {} {
 # gets delay pads between the hub's net and its root, a few a round, since
 # a pad's delay depends on the wire that it drives.
 proc balance_clock_groups {} {
+    if {[info exists ::gate_leaf_nets]} {
+        foreach net $::gate_leaf_nets {
+            $net clearSpecial
+        }
+    }
     set pads 0
     for {set round 0} {$round < $::group_pad_rounds} {incr round} {
         estimate_parasitics -placement
@@ -199,4 +265,34 @@ proc balance_clock_groups {} {
         puts [format "clock group %-9s median %.1f ps" $name $arrival]
     }
     puts "clock group pads: $pads"
+
+    # The taps take any clock net whose arrival and distance fit, and hung
+    # on the pads a partition pin or gate delays every group below them
+    # (the channel between slices 1 and 2 at +151 ps, slow, top-grt-7). The
+    # trunk's nets are therefore marked as signal nets until the taps are
+    # done, which keeps them out of the taps' choice, and top_clock_pins.tcl
+    # marks them as clock nets again.
+    foreach net [trunk_nets] {
+        $net setSigType SIGNAL
+    }
+}
+
+# Nets from the clock port's buffers down to the group roots' inputs
+proc trunk_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_group_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $net ni $nets} {
+            lappend nets $net
+            set driver [net_driver $net]
+            if {$driver eq "" || ![is_buffer [$driver getInst]]} {
+                break
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    return $nets
 }
