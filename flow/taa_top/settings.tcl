@@ -85,9 +85,11 @@ set row_channel_keepout 1
 # Lanes 2 and 3 send their depth and motion west along the south strip and
 # up the channel between slices 1 and 2, off the row channel. Their link
 # stages stand in that channel, between the fractions of its height given.
-# The frame gate's decision registers stand at its north end, the middle
-# of the four lanes whose offers they take in one cycle; placed freely they
-# went to the top strip, 670 um from lane 3 (-199 ps at placement).
+# The frame gate's decision registers and the registers that take the
+# lanes' offers stand at its north end, the middle of the four lanes; placed
+# freely the decision registers went to the top strip, 670 um from lane 3
+# (-199 ps at placement), and the offer registers towards the lanes, which
+# spread the gate's logic (-178.8 ps at top-place-15).
 # Lane 3's registers stand at the south end of the channel between slices
 # 2 and 3, within 190 um of its pins, whose inputs leave 440 ps. Pulled by
 # its link and the frame gate, its state machine and the depth-motion half
@@ -96,7 +98,7 @@ set row_channel_keepout 1
 # of the 1,691 overflow at top-grt-7).
 set channel_cells {
     {^g_dm_link\[[23]\]\.} 1 0.15 0.85
-    {^u_frame\.(frame_go|frame_active|frame_start|discard)} 1 0.88 0.98
+    {^u_frame\.(frame_go|frame_active|frame_start|discard|offer)} 1 0.88 0.98
     {^u_lane3\.} 2 0.0 0.35
 }
 
