@@ -214,6 +214,7 @@ foreach inst [$block getInsts] {
 set late_gates 0
 set moved 0
 set tap_loads [dict create]
+set left_behind {}
 foreach inst [$block getInsts] {
     if {![is_gate $inst]} {
         continue
@@ -255,13 +256,18 @@ foreach inst [$block getInsts] {
         }
     }
     if {$best ne ""} {
-        set old [$clock_pin getNet]
+        lappend left_behind [$clock_pin getNet]
         $clock_pin disconnect
         $clock_pin connect $best
-        drop_unloaded $old
         dict incr tap_loads $best
         incr moved
     }
+}
+
+# Nets left without a load go only once every gate has moved, since a later
+# gate may take one of them
+foreach net $left_behind {
+    drop_unloaded $net
 }
 estimate_parasitics -placement
 repair_clock_nets
