@@ -172,7 +172,8 @@ to the free tree net whose arrival lies earlier than the free registers'
 median arrival by the delay below the pin. For a gate that delay is its own
 branch, measured once the tree is built. For a partition it is the mean of
 the minimum and maximum clock tree path of its slow view, 236 ps for the
-slice and 384 ps for reprojection. A gate looks for its tap within 100 um.
+slice and 400 ps for reprojection's final views. A gate looks for its tap
+within 100 um.
 A pin that still arrives early by more than 18 ps gets delay buffers
 (BUFx4), one in each of up to five rounds.
 
@@ -222,10 +223,30 @@ region is padded with BUFx4 buffers to the latest one. A gate whose leaves
 all arrive early after the taps is padded above its clock pin rather than
 below, so that its branch stays short.
 
-Gates whose enable follows an input pin (the fill engine's beat entries,
-the result writer's write data) and the lanes' entry gates each clock
-parts of 16 registers, so that a gate's branch stays near 100 ps and its
-tap lies close to its registers' arrival.
+The trunk's nets, from the clock port's buffers to the group roots, are
+marked as signal nets from the padding of the groups until the taps are done,
+so that no gate, leaf or partition pin is tapped from them. A load hung on a
+group's pads delays every register below them.
+
+The fill engine's beat entries, the result writer's write registers and the
+lanes' entries are gated in parts of 16 registers, and no gate takes its
+enable from an input pin. A read beat is registered at the pins and enters
+its entry a cycle later, and the write registers are clocked while a write
+is armed, with the ready pins selecting the new or the held value. A gate of
+at most 20 registers drives them through one BUFx4 for each part of at most
+24 um, placed at the part's centre, instead of the builder's tree, whose root
+buffer and clusters stood about 190 ps below a gate of 16 registers.
+
+After the tree, each partition's clock pin is driven by a BUFx12 beside it
+on a branch of its own from the trunk ahead of the hub, which is common to
+every group, and BUFx4 pads ahead of the driver bring the pin to its target
+(``flow/scripts/top_clock_pins.tcl``). A pin tapped from a tree net 120 to
+190 um away had up to 270 ps of slew. A gate whose registers still arrive
+more than 15 ps after the median then moves to the tree net within 300 um
+that meets it, since the gates by the west pins found no early tap within
+the taps' 100 um. Last, the driver of every register clock pin above 55 ps
+at the slow corner in the placement estimate is sized up, since leaves that
+met 60 ps there by less than a tenth missed it on the global routes.
 
 The third and fourth steps serve the registers on port paths, which must
 lie within 44.4 ps (5% of the period) of the mean arrival, and the first

@@ -24,15 +24,16 @@ has been through the sign-off command at least once.
   sign-off run has read this layout yet.
 - The top has a 25 um west strip (die 813.9 um wide), a row channel kept
   free at the compositor corner, lanes 2 and 3's depth and motion through
-  the channel between slices 1 and 2, clock gates in parts of 16 registers
-  and a clock tree built by region on a trunk. On reprojection's new
-  outline it places at -45.1 ps and global routing ends at 790 overflow,
-  656 of it on two nets (top-grt-5, against 1,399 at top-grt-3). On the
-  global routes 661 of 3,581 port registers lie outside the skew window
-  (1,051 at top-grt-4) and the clock-pin slew misses on 46 pins, the worst
-  at reprojection's clock pin. Its routed layout and sign-off run are still
-  those of top-route-1 on the earlier outline, which failed slack,
-  electrical, clocks, routing, IR and LVS, with DRC stopped.
+  the channel between slices 1 and 2, lane 3's registers held near its
+  pins, and a clock tree built by region on a trunk, with a driver beside
+  each partition's clock pin. No clock gate takes its enable from an input
+  pin. On reprojection's final views it places at -41.5 ps (top-place-13)
+  and global routing ends at 134 overflow at the compositor corner, none
+  across a slice (top-grt-8, against 1,691 at top-grt-7). Setup on the
+  global routes still misses by over 500 ps on long hops to lane 3 and
+  the frame gate (records 7.1 to 7.6). Its routed layout and sign-off run
+  are still those of top-route-1 on the earlier outline, which failed
+  slack, electrical, clocks, routing, IR and LVS, with DRC stopped.
 
 Flat timing across the hierarchy fails (`runs/flat_timing.txt`). Every miss
 stands in `signoff/pending` (`runs/runs.rst`, records 4.1 to 5.9).
@@ -80,9 +81,9 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
 | Slice routed, sign-off timing | no violation | slack passes (setup +15.3 ps, hold +6.8 ps in the flow's extracted view) | slice-eco-1, 96fc2ad | closed |
 | Reprojection routed, extracted | no violation | setup +14.6 ps, hold -10.3 ps at macro inputs, no router violation (flow view, no sign-off run yet) | reproj-route-5, b560c34 | open |
-| Top placed WNS (own logic), west strip and row channel kept free | at least -44 ps | -45.1 ps (provisional views) | top-place-10, 7664462 | open |
-| Top global routing | no overflow | 790, of which 656 on two nets taken across a slice (1,399 at top-grt-3) | top-grt-5, 7664462 | open |
-| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 661 of 3,581 port registers outside (worst +158.6 ps, slow), 46 pins over 60 ps at typical (worst 239.8 ps) | top-grt-5, 7664462 | open |
+| Top placed WNS (own logic), reprojection's final views | at least -44 ps | -41.5 ps (slice views of its earlier layout); -177.3 ps at top-place-16 on lane 3's start | top-place-13, 07a5c3c | open |
+| Top global routing | no overflow | 134, all at the compositor corner, none across a slice (1,691 at top-grt-7) | top-grt-8, 07a5c3c | open |
+| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 480 of 1,797 port registers outside (worst +124.2 ps, slow), 11 pins over 60 ps at typical (worst 171.8 ps at slice 2's pin) | top-grt-8, 07a5c3c | open |
 | Top routed, sign-off timing | no violation | setup -637.6 ps on scan-in paths in func, output setup -24.0 ps, hold -188.7 ps on lane inputs; 1,516 router violations | top-route-1, 7e104be | open |
 | Top clocks | port skew at most 44.4 ps, pin slew at most 60 ps | 208.2 ps on 803 of 3,587 port registers, 303.0 ps on 951 pins | top-route-1, 7e104be | open |
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
