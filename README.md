@@ -24,12 +24,25 @@ and the top has not been routed on its present floorplan.
   port reference about 70 ps from sign-off's at the slow corner and read
   +32.6 ps on the failing path (record 6.15). The die is 34,645 um2 against
   a goal of 34,650.
-- **Top**: TOP_STATUS_PLACEHOLDER
+- **Top**: it has a 25 um west strip (die 813.9 um wide), a row channel kept
+  free at the compositor corner, lanes 2 and 3's depth and motion through
+  the channel between slices 1 and 2, lane 3's registers held near its
+  pins, and a clock tree built by region on a trunk, with a driver beside
+  each partition's clock pin. No clock gate takes its enable from an input
+  pin. On reprojection's final views it places at -41.5 ps (top-place-13)
+  and global routing ends at 134 overflow at the compositor corner, none
+  across a slice (top-grt-8, against 1,691 at top-grt-7). Setup on the
+  global routes still misses by 303 to 635 ps on long hops to lane 3, the
+  frame gate and the fill engine's read order (records 7.1 to 7.6), so the
+  top was not routed in this pass. Its routed layout and sign-off run
+  are still those of top-route-1 on the earlier outline, which failed
+  slack, electrical, clocks, routing, IR and LVS, with DRC stopped.
 
 Flat timing across the hierarchy has not been run on the present layouts;
 its last run, on top-route-1, failed (`runs/flat_timing.txt`). Every open
 item stands in `signoff/pending`, and the run records are in
-`runs/runs.rst` (records 6.7 to 6.15 for the partitions' closure).
+`runs/runs.rst` (records 6.7 to 6.15 for the partitions' closure, 7.1
+to 7.6 for the top's).
 
 **RTL freeze** was declared at commit 0c7f389 and moved to 43077de, whose
 one change has a reason from the reports: reprojection's netlist was above
@@ -37,7 +50,10 @@ its size bar and hold repair buffered every path into its depth windows,
 so the window entries now capture the macro read data themselves and the
 windows and dilation copies are held inverted in the library's
 inverting-output flops. After the freeze an RTL change needs a reason from
-a report, a review finding or a failing test.
+a report, a review finding or a failing test. Those made since, each with its run, are the
+closure findings' boundary stages (C5, commit ad7fbf4), the top's clock
+gates and registered enables (C3), and the top's kept-apart copies of
+merged registers and frame-gate offers (records 7.2 to 7.5).
 
 ![Top level, routed and filled (top-route-1)](runs/taa_top.png)
 
@@ -72,9 +88,9 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +8.6 ps, hold +8.0 ps, 51.9 mW, 24,040 um2 (goal 24,500) | slice-signoff-6 on slice-route-6, 95dfe5f | closed |
 | Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; setup -37.8 ps (57 lane 2 port paths, slow), hold -1.3 ps (one macro input, fast), one port register 49.8 ps from the mean; 34,645 um2 (goal 34,650) | reproj-signoff-2 on reproj-route-6, 7d9ba53 | open |
-| Top placed WNS (own logic), west strip and row channel kept free | at least -44 ps | -45.1 ps (provisional views) | top-place-10, 7664462 | open |
-| Top global routing | no overflow | 790, of which 656 on two nets taken across a slice (1,399 at top-grt-3) | top-grt-5, 7664462 | open |
-| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 661 of 3,581 port registers outside (worst +158.6 ps, slow), 46 pins over 60 ps at typical (worst 239.8 ps) | top-grt-5, 7664462 | open |
+| Top placed WNS (own logic), reprojection's final views | at least -44 ps | -41.5 ps (slice views of its earlier layout); -177.3 ps at top-place-16 on lane 3's start | top-place-13, 07a5c3c | open |
+| Top global routing | no overflow | 134, all at the compositor corner, none across a slice (1,691 at top-grt-7) | top-grt-8, 07a5c3c | open |
+| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 480 of 1,797 port registers outside (worst +124.2 ps, slow), 11 pins over 60 ps at typical (worst 171.8 ps at slice 2's pin) | top-grt-8, 07a5c3c | open |
 | Top routed, sign-off timing | no violation | setup -637.6 ps on scan-in paths in func, output setup -24.0 ps, hold -188.7 ps on lane inputs; 1,516 router violations | top-route-1, 7e104be | open |
 | Top clocks | port skew at most 44.4 ps, pin slew at most 60 ps | 208.2 ps on 803 of 3,587 port registers, 303.0 ps on 951 pins | top-route-1, 7e104be | open |
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
