@@ -269,11 +269,13 @@ on them), and is fixed at its cause with no requirement eased.
        enable logic: -235 ps in flat timing, -215 ps after the tree
        (top-cts-7), -229 ps at lane 3's entry gate.
      - serious
-     - Where a gate's enable follows an input pin (the fill engine's beat
-       entries, the result writer's write registers, the lanes' entries),
-       the gate is split into parts of 16 registers, so that no gated
-       branch is deep and each part is tapped near its registers'
-       arrival (commit 0b7b207).
+     - The fill engine registers read beats at the pins and writes them
+       into their entries a cycle later, and the result writer clocks its
+       write registers while a write is armed, with the ready pins
+       selecting new or held data, so no gate takes its enable from an
+       input pin (commits db846f7, 1d7b803). Gates are split into parts of
+       16 registers, so that no gated branch is deep and each part is
+       tapped near its registers' arrival (commit 0b7b207).
      - Top slack at the clock-gate enables, flat timing
    * - C4
      - Each level keeps its port registers within 44.4 ps of its own mean
