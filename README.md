@@ -23,7 +23,9 @@ and the top has not been routed on its present floorplan.
   ps after the mean against 44.4. The flow's three-corner sessions take a
   port reference about 70 ps from sign-off's at the slow corner and read
   +32.6 ps on the failing path (record 6.15). The die is 34,645 um2 against
-  a goal of 34,650.
+  a goal of 34,650. That layout was built at commit f5e0d2c. The top's
+  flow changes merged since touch shared scripts behind top-only settings,
+  so `make` at the present commit rebuilds reprojection from placement.
 - **Top**: it has a 25 um west strip (die 813.9 um wide), a row channel kept
   free at the compositor corner, lanes 2 and 3's depth and motion through
   the channel between slices 1 and 2, lane 3's registers held near its
@@ -123,8 +125,8 @@ OpenROAD, OpenSTA, Verilator, Icarus, KLayout and Python 3.
 `make check` runs the model's self-test, checks that the committed cases are
 current, runs `signoff run --only lock,design,bench,coverage,mutants` on all
 three levels, the unit testbenches, the slice's flow through global placement with its constraint
-and floorplan checks, and `signoff run --early` on every level. On a quiet
-machine it takes about 18 minutes.
+and floorplan checks, and `signoff run --early` on every level. It took 12.7 minutes
+from a clean clone on 07230f2.
 
 The own checks (`make own-checks`) cover what the sign-off command does not
 measure: floorplan and layer targets, the SLVT share, scan chain length
