@@ -70,17 +70,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 $outputs
 
 # Every port is registered here and at a top flop about 200 um away, which
-# takes 40% of the period each way. For hold, the register outside may be
-# clocked up to the port-register skew limit (44.4 ps) away from the mean:
-# a sender that early and a receiver that late are each allowed for here,
-# so that the two levels together keep the boundary's hold (Partition
-# budgets, boundary hold).
+# takes 40% of the period each way. The minimum delays are 0: data from
+# outside changes no earlier than the mean clock arrival, and data sent out
+# may change from it. Each level holds its own port registers within the
+# skew limit of the mean (44.4 ps), and flat timing checks the two levels
+# together (Partition budgets, boundary hold).
 source /opt/signoff/sdc.tcl
-set outside  [at_mean_arrival clk]
+source [file join [file dirname [file normalize [info script]]] port_budget.tcl]
 set external [expr {0.40 * $period}]
-set skew     44.4
-
-set_input_delay  {*}$outside -max $external    $inputs
-set_input_delay  {*}$outside -min [expr {-$skew}] $inputs
-set_output_delay {*}$outside -max $external    $outputs
-set_output_delay {*}$outside -min [expr {-$skew}] $outputs
+port_budget clk $external 0.0 $inputs $outputs
