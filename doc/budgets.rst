@@ -26,7 +26,20 @@ This comes to about 305 ps, which is rounded up to 40% of the period for
 inputs and outputs alike. The partition keeps the rest for its port buffer
 and the register's setup or clock-to-output. The minimum external delay is
 0, so hold is checked with the ports switching right at the mean clock
-arrival. Drivers are BUFx4_ASAP7_75t_R and loads are 10 fF, as at the top.
+arrival. Each level holds its own port registers within 44.4 ps of its mean
+(5% of the period), so each covers its own skew once, and flat timing
+checks the two levels' port registers against each other. Drivers are
+BUFx4_ASAP7_75t_R and loads are 10 fF, as at the top.
+
+Sign-off and the views' sessions load one corner, and the delays count
+from the register nearest that corner's mean arrival. The flow's placement,
+tree, hold and routing sessions load the slow and fast corners together,
+where no one register is nearest the mean at both. Those sessions take the
+maximum delays from the slow corner's mean and the minimum delays from the
+fast corner's, each derated by 5% the way that makes the check harder, as
+a reference pin's arrival is. The one register that a two-corner session
+would otherwise pick lay about 70 ps from the slow corner's own choice on
+reprojection (record 6.15).
 
 The budget of each mode is given below. Delays count from the mean clock
 arrival at the partition's registers.
