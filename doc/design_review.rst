@@ -301,3 +301,94 @@ on them), and is fixed at its cause with no requirement eased.
        the longer credit loop. The command path is unchanged.
      - ``workload`` 89%, ``distant`` 90%, ``lanes``, flat timing
 
+
+5 Third reading
+===============
+
+The top after its sixth pass and both partitions at commit c2517c4 were
+read against the requirements, the specification, the budgets and the run
+records 6.7 to 7.6. No flow was run for the reading. Each case below failed
+in those runs, and each fix eases no requirement. D2 corrects the fix of C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - The top's crossings are pipelined for hops of about 200 um, while
+       its floorplan places configuration, frame gate, resets, fill engine
+       and result writer in the northwest strip, 400 to 650 um from lane 3
+       and slice 3. Each pass moved the worst path to the next
+       one-register crossing: the reset at -634.6 ps (top-grt-9), lane 3's
+       row-limit copy at -514.1 and -303.3 ps, slice 3's fill data at
+       -297.8 ps, the frame gate's round trip at -421.5 ps, and lane 3's
+       start, 971 ps over four segments of one broadcast net
+       (top-place-16).
+     - blocks sign-off
+     - The crossings are planned again by distance as one architecture
+       change, with a reading of its own before the RTL. A hop table gives
+       every top signal group with its placed points, distance and
+       register stages, spaced by a measured slow-corner hop. No logic
+       stands before or after a crossing wire, broadcasts take one
+       register a destination, credits cover the longer round trips, and
+       the AXI and APB pins pass through register slices. The command
+       link keeps its 11-cycle bound.
+     - Top placement and global routing with no path over one hop of the
+       table, flat timing, bench rates and latency check
+   * - D2
+     - A partition whose minimum output delay is -44.4 ps already changes
+       its data at least 44.4 ps after the mean, and a receiver whose
+       minimum input delay is -44.4 ps pads again for data that early, so
+       the boundary was padded twice. Reprojection's lane 2 ports carried
+       chains of ten buffers (0.49 ns at the slow corner) and missed setup
+       by 37.8 ps (reproj-signoff-2). The flow's three-corner sessions took
+       a port reference 70 ps from sign-off's at the slow corner (record
+       6.15). C4's flat hold misses came from top-route-1's clock, whose
+       port registers spread over 208 ps.
+     - blocks reprojection's sign-off
+     - The partitions' minimum port delays are 0, as at the top's own
+       ports, so each level covers its own skew once. The flow's
+       two-corner sessions take the maximum delays from the slow corner's
+       mean arrival and the minimum ones from the fast corner's (Budgets,
+       section 1).
+     - Reprojection's sign-off slack and clocks, flat hold at the fast
+       corner, port hold buffers of each level in the run table
+   * - D3
+     - The row channel's corner at the compositor is planned at 90% of its
+       tracks (458 nets on 509), where every net of slices 2 and 3 turns
+       west. Global routing left 134 to 923 overflow there (top-grt-8 to
+       top-grt-10).
+     - blocks routing
+     - Every boundary of the capacity table comes under about 80%, with
+       no channel over 12 um, by a taller die whose south strip carries
+       lanes 2 and 3 and part of slices 2 and 3's buses west.
+     - Top global routing with no overflow, capacity table in the budgets
+   * - D4
+     - On the global routes 417 of 1,797 port registers lie outside
+       44.4 ps of the mean and 17 clock pins exceed 60 ps at the typical
+       corner (top-grt-10). Slice 3's pin is 107 ps early with no known
+       cause, and hold buffers rose from 11 to 6,399 over four runs. The
+       trunk relies on the tree builder skipping special nets (CTS-0116).
+     - blocks sign-off
+     - The cause of slice 3's early pin is found before the next tree
+       run. The distribution is built from where the port registers and
+       partition pins stand and judged on the global routes at all three
+       corners before hold repair. The special-net reliance is replaced or
+       written into the flow as a workaround with its reason.
+     - Clock report on the global routes, sign-off clocks check at the top
+   * - D5
+     - The top's views of reprojection were written from a SPEF in which
+       port-chain names stood for both an instance and a net, and over
+       1,000 pins lost their parasitics (STA-1652). The slice's views came
+       from its earlier layout. The slice's finish report read -4.4 ps
+       where sign-off read +8.6 ps, untraced.
+     - moderate
+     - The top reads views written from the final partition layouts only,
+       one corner a session, read back with no warning. The flow-to-sign-off
+       difference is traced at each level and given in the run table.
+     - Hand-off read-back, a correlation line for each level in the runs
