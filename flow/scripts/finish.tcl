@@ -66,6 +66,11 @@ write_verilog -include_pwr_gnd $build/final_power.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 
+# The SPEF is read before the SDC, whose port budgets take the mean clock
+# arrival, and again after it for the output loads
+foreach corner $corners {
+    read_spef -corner $corner $build/final.spef
+}
 set ::clock_tree_built 1
 read_sdc flow/sdc/$level.sdc
 set_propagated_clock [all_clocks]

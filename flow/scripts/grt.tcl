@@ -59,6 +59,10 @@ global_route -congestion_iterations $grt_iterations {*}$grt_args -verbose \
 # ---------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+read_sdc flow/sdc/$level.sdc
+set_propagated_clock [all_clocks]
+free_collar_select
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

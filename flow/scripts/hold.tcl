@@ -11,10 +11,11 @@ set corners {slow fast}
 source flow/scripts/libraries.tcl
 
 read_db $build/4_2_stitch.odb
-set ::clock_tree_built 1
-read_sdc flow/sdc/$level.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc flow/sdc/$level.sdc
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}]
 
@@ -118,6 +119,7 @@ write_db $build/4_cts.odb
 # Figures
 # ---------------------------------------------------------------------------
 
+estimate_parasitics -placement
 read_sdc flow/sdc/$level.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
