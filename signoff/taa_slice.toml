@@ -56,6 +56,18 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # ---------------------------------------------------------------------------
+# Slice bench
+# ---------------------------------------------------------------------------
+
+# Rules that the system bench can't reach through reprojection and the top:
+# every leading-one position of the pack, the fill word wait bound, and a
+# row 1 command straight after the frame's first command.
+[[extra_bench]]
+top      = "taa_slice_ports_tb"
+files    = ["tests/unit/taa_slice_ports_tb.sv"]
+plusargs = ["+test=pack", "+test=fill_wait", "+test=first_row"]
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 
