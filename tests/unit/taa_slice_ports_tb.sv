@@ -375,12 +375,13 @@ module taa_slice_ports_tb;
   // Fill wait
   // ---------------------------------------------------------------------------
 
-  // Every command reads all eight banks, so a held word is written only when
-  // it has waited FILL_WAIT_MAX cycles and the command stalls. From row 7 on
-  // the words are sent one at a time, each once the last one is written, and
-  // each stall is timed from the credit of the one word held. The credit and
-  // the stall flag are both registered, so the flag follows the credit by
-  // FILL_WAIT_MAX cycles at the soonest and by FILL_WAIT_MAX + 2 at the latest.
+  // Every command reads all eight banks, so while commands issue a held word
+  // is written only when it has waited FILL_WAIT_MAX cycles and the command
+  // stalls. From row 7 on the words are sent one at a time, each once the
+  // last one is written, and each stall is timed from the credit of the one
+  // word held. The credit and the stall flag are both registered, so the flag
+  // follows the credit by FILL_WAIT_MAX cycles at the soonest and by
+  // FILL_WAIT_MAX + 2 at the latest.
   bit probing = 1'b0;
   int probe_credit = -1;
   int probe_stalls = 0;
@@ -401,7 +402,7 @@ module taa_slice_ports_tb;
         fail($sformatf("fill stall %0d cycles after the credit of the only held word (row %0d word %0d)",
                        cycle - probe_credit, probe_word / 128, probe_word % 128));
       if (cycle - probe_credit > FILL_WAIT_MAX + 2)
-        fail($sformatf("held fill word stalled a command only %0d cycles after its credit (row %0d word %0d)",
+        fail($sformatf("fill stall %0d cycles after the credit of the only held word, past its wait (row %0d word %0d)",
                        cycle - probe_credit, probe_word / 128, probe_word % 128));
       probe_stalls++;
       if (cycle - probe_credit < wait_least)
