@@ -152,7 +152,64 @@ plusargs.
        then the others.
      - S3, S5, S6, R2, specification 3.3
 
-3 Figures
+3 Slice testbench
+=================
+
+The slice testbench ``taa_slice_ports_tb`` drives one ``taa_slice`` at its
+ports and never looks inside it. It reaches rules that the system testbench
+can't steer through reprojection and the top: the pack at every
+leading-one position, the wait of one held fill word, and a command stream
+that reprojection never sends. Its senders keep to the slice's link credits
+(8 colour, 8 command and 4 fill entries), and it returns a result credit for
+every result. The slice's sign-off configuration lists it as an extra bench,
+so its runs count in the coverage and mutant checks but not at a release.
+``tests/unit/run_slice_c.sh`` builds it into ``build/unit_slice_c`` and runs
+all three runs, which simulate in well under a second together.
+
+Every run checks that each result answers an outstanding command and that a
+result of stripe row g comes only after the fill words of rows 0 to
+min(g + 6, rows - 1) have been sent (specification 4.1). Outputs are judged
+only once reset has acted, and ``+watchdog`` (default 60,000 ``clk``
+cycles) ends a run that hangs.
+
+The fill wait run times each stall from the fill credit of the one word
+that is held. The credit is returned as the word enters its bank's buffer,
+and both the credit and ``stall_fill`` are registered, so a word that waits
+exactly ``FILL_WAIT_MAX`` cycles raises the stall flag
+``FILL_WAIT_MAX`` + 1 cycles after its credit. The check accepts 8 to 10
+cycles, and every stall of slice-src-1 came after 9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 52 34
+
+   * - Run
+     - Drives and checks
+     - Covers
+   * - ``+test=pack``
+     - Two stripes of four rows, neither footprint valid, alpha 93. The
+       current colours take every exponent code in every channel. Each of
+       the 1,536 results equals the current colour unpacked and packed
+       again, and the results of R, G and B put their leading one at each of
+       the 16 bit positions.
+     - Specification 2.3, 3.2 steps 3 and 7
+   * - ``+test=fill_wait``
+     - One stripe of 12 rows. Every command has both footprints valid at odd
+       columns, so it reads all eight banks. Rows 0 to 6 are sent at full
+       rate, and from row 7 each word is sent once the last one has been
+       written. Every stall flag comes 8 to 10 cycles after the credit of the
+       one held word, never with no word held, and each bank shows at least
+       two such stalls (76 in all, 6 to 12 a bank, in slice-src-1).
+     - Specification 4.3
+   * - ``+test=first_row``
+     - One stripe of eight rows. The frame's first command is followed at
+       once by a row 1 command whose bottom taps lie in row 7, and row 7 is
+       held back for 300 cycles after the first result. Reprojection always
+       sends a full row between two rows' commands, so the system testbench
+       never reaches this order.
+     - Specification 4.1
+
+4 Figures
 =========
 
 The testbench prints the figures below as ``FIGURE name value`` lines.
@@ -171,7 +228,7 @@ Figure                 Definition
                        with only the BIST-done interrupt enabled
 =====================  ===================================================
 
-4 Running
+5 Running
 =========
 
 ``tests/run_bench.sh`` builds the testbench with Verilator into
@@ -194,7 +251,7 @@ Plusarg                Effect
                        ``+corrupt`` does not give it
 =====================  ===================================================
 
-5 Known gaps
+6 Known gaps
 ============
 
 The gaps below are known and not yet covered by a run.
@@ -202,9 +259,20 @@ The gaps below are known and not yet covered by a run.
 - No run stalls one slice's result path exactly at a frame boundary while
   the other lanes offer the next sof. The frame gate's drain rule is
   exercised only with skewed lanes and AXI ready gaps.
-- Mutant survivors remain in the colour pack, the fill writer's wait ages,
-  the issue stage's first-row check and the lane row count. The bars are
-  met, but each needs a sharper test.
+- A mutant survivor remains in the top's lane row count. The bars are met,
+  but it needs a sharper test.
+- The slice testbench catches the slice's survivors in the colour pack, the
+  fill writer's wait ages and the issue stage's first-row flag, but an extra
+  bench does not count at a release. By the system testbench alone the slice
+  still stands at 28 of 30 and 17 of 20 in control logic (slice-src-1).
+- The slice's last survivor changes nothing at the slice's ports. It is a
+  lost reset of one bank's head bit in the fill writer's buffers. Reset
+  empties both entries of the buffer, and every rule of the buffer treats
+  its two entries alike, so a head bit left at 1 only swaps the roles of
+  the two entries, whose contents and wait ages are not reset in either
+  case and are never read while the entry is empty. The only change is the
+  address and write data at that bank's macro pins in cycles that do not
+  write the bank.
 - Reprojection's remaining survivors change no result at the top's ports.
   A depth window's head pointer that wraps at 14 in place of 10 holds each
   entry number in one of two codes, and every reader wraps it again. A lost

@@ -70,7 +70,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | BIST cycles, 44 macros | under 30,000 | 5,202 | system testbench in slice-signoff-6, 95dfe5f | closed on RTL |
 | Testbench runs on RTL | all pass | 12 of 12 (bench 15 of 15 items in sign-off) | slice-signoff-6 and reproj-signoff-2 | closed on RTL |
 | Coverage, lines and branches | 90% | 99.5% or more on all three levels | CI run, 52428fd | closed on RTL |
-| Mutants caught | bars of the limits | slice 93% (control 85%), reprojection 87% (control 95%), top 97% (control 95%) | CI run, e062495 | closed on RTL |
+| Mutants caught | bars of the limits | slice 96.7% (control 100%) with the slice testbench, 93% (control 85%) by the system testbench alone; reprojection 87% (control 95%), top 97% (control 95%) | slice-src-1, 6e530bd; others CI run, e062495 | closed on RTL |
 | Slice placed WNS, slow, func | at least -44 ps | 0.0 ps (49.5% placed) | slice-route-3, d25a328 | closed at placement |
 | Reprojection placed WNS | at least -44 ps | -4.5 ps (44.1% placed) | reproj-place-6, b560c34 | closed at placement |
 | Slice after global routing | no violation | setup -26.1 ps, hold +10.3 ps, no overflow (setup met after routing and the ECO stage) | slice-route-6, fa6e07b | closed at sign-off |
