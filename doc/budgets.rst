@@ -31,15 +31,14 @@ arrival. Each level holds its own port registers within 44.4 ps of its mean
 checks the two levels' port registers against each other. Drivers are
 BUFx4_ASAP7_75t_R and loads are 10 fF, as at the top.
 
-Sign-off and the views' sessions load one corner, and the delays count
-from the register nearest that corner's mean arrival. The flow's placement,
-tree, hold and routing sessions load the slow and fast corners together,
-where no one register is nearest the mean at both. Those sessions take the
-maximum delays from the slow corner's mean and the minimum delays from the
-fast corner's, each derated by 5% the way that makes the check harder, as
-a reference pin's arrival is. The one register that a two-corner session
-would otherwise pick lay about 70 ps from the slow corner's own choice on
-reprojection (record 6.15).
+Delays count from the register nearest the mean arrival, which the SDC
+finds when it is read (at_mean_arrival), so every stage that reads it after
+the tree estimates the tree's wires first. Sign-off and the views' sessions
+load one corner and take that corner's register. The flow's sessions load
+the slow and fast corners together and take one register that is nearest
+the mean at both, which on reprojection lay about 70 ps from the slow
+corner's own choice (record 6.15). A port path's setup in the flow can then
+read up to that much better than in sign-off.
 
 The budget of each mode is given below. Delays count from the mean clock
 arrival at the partition's registers.

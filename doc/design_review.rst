@@ -352,10 +352,9 @@ in those runs, and each fix eases no requirement. D2 corrects the fix of C4.
        port registers spread over 208 ps.
      - blocks reprojection's sign-off
      - The partitions' minimum port delays are 0, as at the top's own
-       ports, so each level covers its own skew once. The flow's
-       two-corner sessions take the maximum delays from the slow corner's
-       mean arrival and the minimum ones from the fast corner's (Budgets,
-       section 1).
+       ports, so each level covers its own skew once, and the port hold
+       chains shrink with them. The flow's two-corner sessions still take
+       one compromise reference register (Budgets, section 1).
      - Reprojection's sign-off slack and clocks, flat hold at the fast
        corner, port hold buffers of each level in the run table
    * - D3

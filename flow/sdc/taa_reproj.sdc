@@ -78,23 +78,8 @@ set_load 10 $outputs
 source /opt/signoff/sdc.tcl
 set external [expr {0.40 * $period}]
 
-# With several corners loaded, as in the flow's repair sessions, no one
-# register is nearest the mean at every corner, and the compromise that
-# at_mean_arrival takes lay about 70 ps from sign-off's slow-corner choice on
-# reprojection. The delays then count from the ideal edge moved by the mean
-# arrival of the binding corner (slow for maximum, fast for minimum delays),
-# derated as a reference pin's arrival would be.
-if {[sta::multi_scene]} {
-    set slow_mean [mean_clock_arrival clk slow]
-    set fast_mean [mean_clock_arrival clk fast]
-    set_input_delay  -clock clk -max [expr {$external + 1.05 * $slow_mean}] $inputs
-    set_input_delay  -clock clk -min [expr {0.95 * $fast_mean}] $inputs
-    set_output_delay -clock clk -max [expr {$external - 0.95 * $slow_mean}] $outputs
-    set_output_delay -clock clk -min [expr {-1.05 * $fast_mean}] $outputs
-} else {
-    set outside [at_mean_arrival clk]
-    set_input_delay  {*}$outside -max $external $inputs
-    set_input_delay  {*}$outside -min 0.0 $inputs
-    set_output_delay {*}$outside -max $external $outputs
-    set_output_delay {*}$outside -min 0.0 $outputs
-}
+set outside [at_mean_arrival clk]
+set_input_delay  {*}$outside -max $external $inputs
+set_input_delay  {*}$outside -min 0.0 $inputs
+set_output_delay {*}$outside -max $external $outputs
+set_output_delay {*}$outside -min 0.0 $outputs
