@@ -391,3 +391,100 @@ in those runs, and each fix eases no requirement. D2 corrects the fix of C4.
        one corner a session, read back with no warning. The flow-to-sign-off
        difference is traced at each level and given in the run table.
      - Hand-off read-back, a correlation line for each level in the runs
+
+6 Reading of the crossing redesign
+==================================
+
+The redesign of the top's crossings and floorplan that answers D1 and D3
+(Budgets, sections 3 and 5) was read before its RTL was written, against the
+requirements, the specification, the pin tables, the technology LEF and the
+run records. The reading recomputed the track capacities, the hop
+distances, the credit loops with a cycle model of the lane and intake, and
+the top's flop count from an elaboration of its RTL. It ran no flow, bench
+or sign-off. The floorplan's arithmetic, track capacities, net counts, the
+command bound, the frame and configuration latency and the APB pipeline
+held. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - E1
+     - The specification's 11,337 top flops predate six RTL changes. An
+       elaboration of the present RTL gives 12,042 scanned flops, so the
+       17 chains already hold about 708 each, and the plan's 530 new
+       registers bring them to about 740 against 700.
+     - blocks sign-off
+     - Flops are counted from the flow's synthesis of the staged RTL and
+       the top's chains sized from that count (19 chains give about 662).
+     - Top synthesis, scan balance check
+   * - E2
+     - A lane's pin synchronizer and the core synchronizer release
+       independently, so ready can rise at edge 3 while the lane's own
+       reset lasts to edge 5, and a start-of-frame taken at edge 4 is
+       cleared. AXI ready outputs have the same fault.
+     - serious
+     - Each pin's ready and valid registers are held low by the pin
+       synchronizer and by the region's own reset register together.
+     - Bench reset runs, four-state simulation
+   * - E3
+     - Only stages were boxed, while the hop table measures end registers
+       at points inside regions 110 to 150 um wide. Placed at a region's
+       edge, slice 3's first fill hop grows from 288 to 475 um, and its
+       stage lies 204 to 214 um from the slice's pin against 200.
+     - serious
+     - Every route's end registers are named and boxed at the table's
+       points, and slice 3's fill send register and stage are held in
+       narrow boxes.
+     - Top placement, hop lengths measured from the placed database
+   * - E4
+     - The 0.89 ps/um hop rate rests on one path with an assumed intercept.
+       The top's own global routes gave about 1.8 ps/um, at which a 300 um
+       hop with a hold buffer leaves 6.6 ps instead of about half the
+       period.
+     - serious
+     - Top-to-top hops are held to about 250 um until the rate is measured
+       on several hops of a present run.
+     - Top global routing and extracted timing
+   * - E5
+     - The credit round trips are one cycle longer than stated: 11 cycles
+       for one stage and 13 for lane 3's two, which then sustains 0.92
+       transfers a cycle.
+     - moderate
+     - The credit arrival register feeds the send decision directly, the
+       table is corrected, and the rate runs are repeated on the staged
+       RTL.
+     - ``workload``, ``distant`` and ``lanes`` runs
+   * - E6
+     - Partition hops were budgeted with a 60 ps clock allowance while top
+       hops take 88.8 ps on the same windows, which fits about 221 um, or
+       about 176 um with the recorded partition pin error.
+     - moderate
+     - Partition hops take the same window and the measured pin error.
+     - Flat timing
+   * - E7
+     - ``rst_n`` must reach lane 3's new pin synchronizer about 912 um from
+       its pin within one period, a path the plan did not budget.
+     - moderate
+     - The reset route to the pin synchronizers gets a budget line and a
+       buffered route, checked at global routing.
+     - Top global routing timing
+   * - E8
+     - The hold spacing rule scaled a hop's whole delay, clock-to-output
+       included, so 120 um gives about 65 ps of wire delay instead of 97.
+     - minor
+     - The rule is derived from the wire delay alone, and short
+       cross-group hops take a hold buffer beside the receiver.
+     - Top hold at the fast corner
+   * - E9
+     - Figures in the hop table were off (slice 3's flags 645 um, not 695),
+       two stages shared one box, and the APB and test routes were left out
+       of the 300 um rule without saying so.
+     - minor
+     - Figures corrected and the pclk and shift-only exceptions stated.
+     - Budgets, section 5
