@@ -71,18 +71,25 @@ $(call partition_step,$(1),5_2_route,drt,5_1_grt,flow/$(1)/settings.tcl)
 $(call partition_step,$(1),5_3_eco,eco,5_2_route,flow/$(1)/settings.tcl flow/sdc/$(1).sdc flow/scripts/libraries.tcl flow/scripts/grt_layers.tcl)
 $(call partition_step,$(1),final,finish,5_3_eco,flow/$(1)/settings.tcl flow/sdc/$(1).sdc flow/scripts/libraries.tcl)
 
-# Layout stream and the top's views of the partition, one corner a session
+# Layout stream and the top's views of the partition, one corner a session.
+# Each view is read back alone, and a warning in either session fails the
+# step, since a parasitic dropped there (STA-1652) shortens the view's arcs.
 $$($(1)_BUILD)/final.gds: $$($(1)_BUILD)/final.odb flow/scripts/gds.sh
 	bash flow/scripts/gds.sh $(1) > $$($(1)_BUILD)/logs/gds.log 2>&1 || { tail -20 $$($(1)_BUILD)/logs/gds.log; exit 1; }
 
 $$($(1)_BUILD)/views/views.stamp: $$($(1)_BUILD)/final.stamp flow/scripts/views.tcl flow/sdc/views.sdc partition-force
 	$$(call partition_stamp,$$@,$$($(1)_BUILD)/final.stamp,flow/scripts/views.tcl flow/sdc/views.sdc,)
 
-$$($(1)_BUILD)/views/$(1).lef: $$($(1)_BUILD)/views/views.stamp | $$($(1)_BUILD)/final.odb
+$$($(1)_BUILD)/views/$(1).lef: $$($(1)_BUILD)/views/views.stamp flow/scripts/views_readback.tcl | $$($(1)_BUILD)/final.odb
 	for corner in slow typical fast; do \
 	    TAA_LEVEL=$(1) TAA_CORNER=$$$$corner $(PARTITION_OPENROAD) flow/scripts/views.tcl \
 	        > $$($(1)_BUILD)/logs/views_$$$$corner.log 2>&1 || exit 1; \
 	done
+	for corner in slow typical fast; do \
+	    TAA_LEVEL=$(1) TAA_CORNER=$$$$corner $(PARTITION_OPENROAD) flow/scripts/views_readback.tcl \
+	        > $$($(1)_BUILD)/logs/views_readback_$$$$corner.log 2>&1 || exit 1; \
+	done
+	if grep -H '^\[WARNING' $$($(1)_BUILD)/logs/views_*.log; then exit 1; fi
 
 synth-$(1):     $$($(1)_BUILD)/orfs/results/1_synth.odb
 floorplan-$(1): $$($(1)_BUILD)/2_4_scan.odb
