@@ -146,3 +146,46 @@ foreach inst [[ord::get_db_block] getInsts] {
         [string range [$inst getName] 12 end] [llength $times] [expr {[median $times] - $mean}] \
         [expr {[lindex $times 0] - $mean}] [expr {[lindex $times end] - $mean}]]
 }
+
+# ---------------------------------------------------------------------------
+# Partition clock pins
+# ---------------------------------------------------------------------------
+
+# A partition's registers meet the top's mean arrival when its pin arrives
+# early by the insertion delay of its own view at this corner. Each stage
+# from the clock port to the pin is listed with its distance from the one
+# before.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set insertion [block_insertion [[$inst getMaster] getName] $corner]
+    set arrival [tap_arrival $pin]
+    puts [format "partition %-9s clock pin at %.1f ps, view insertion %.1f ps, %+.1f ps from the mean, slew %.1f ps" \
+        [$inst getName] $arrival $insertion [expr {$arrival + $insertion - $mean}] \
+        [get_property [tap_pin $pin] slew_max]]
+    set stages [list $pin]
+    set net [$pin getNet]
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver [net_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        set input [[$driver getInst] findITerm [expr {[is_gate [$driver getInst]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} {
+            break
+        }
+        set stages [linsert $stages 0 $input]
+        set net [$input getNet]
+    }
+    set previous ""
+    foreach input $stages {
+        set stage [$input getInst]
+        lassign [tap_centre $input] x y
+        set step [expr {$previous eq "" ? 0.0 : abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+        puts [format "    %-28s %-20s (%6.1f %6.1f) %6.1f um, in %.1f ps" [$stage getName] \
+            [[$stage getMaster] getName] $x $y $step [tap_arrival $input]]
+        set previous [list $x $y]
+    }
+}
