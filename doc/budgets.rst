@@ -214,17 +214,23 @@ drive. Its leaves are therefore treated in four further steps
 At the top the tree builder does not see the whole die. The core clock's
 loads are first split by region (the top strip, the west and north strips
 beside reprojection, the row channel east of the compositor corner, each
-slice channel and each lane's strip), each region's loads are put under a
-root buffer at their centre, and the roots hang on a hub in the row
-channel beside the compositor corner (``flow/scripts/clock_trunk.tcl``).
-The builder then builds each region's tree and each gate's, so no tree
-spans a partition, and once the trunk's long wires are buffered every
-region is padded with BUFx4 buffers to the latest one. A gate whose leaves
+slice channel and each lane's strip), and each region's loads are put under a
+root buffer at their centre (``flow/scripts/clock_trunk.tcl``). The roots
+hang on a spine along the centre line of the row channel. Its root
+(BUFx16f) stands at the middle mouth of the slice channels, the middle of
+the slice row, and drives a BUFx16f node at every mouth, its own included,
+so that the two outer nodes lie at equal wire from it (198.9 um on the
+present floorplan) and every load is two stages below the spine's root.
+Each group root hangs on the node nearest it. The nodes follow the slices'
+positions, so a new outline moves them with it. The builder then builds
+each region's tree and each gate's, so no tree spans a partition, and once
+the trunk's long wires are buffered every region is padded with BUFx4
+buffers to the latest one. A gate whose leaves
 all arrive early after the taps is padded above its clock pin rather than
 below, so that its branch stays short.
 
-The trunk's nets, from the clock port's buffers to the group roots, are
-marked as signal nets from the padding of the groups until the taps are done,
+The trunk's nets, from the clock port's buffers through the spine to the
+group roots, are marked as signal nets from the padding of the groups until the taps are done,
 so that no gate, leaf or partition pin is tapped from them. A load hung on a
 group's pads delays every register below them.
 
@@ -235,13 +241,18 @@ its entry a cycle later, and the write registers are clocked while a write
 is armed, with the ready pins selecting the new or the held value. A gate of
 at most 20 registers drives them through one BUFx4 for each part of at most
 24 um, placed at the part's centre, instead of the builder's tree, whose root
-buffer and clusters stood about 190 ps below a gate of 16 registers.
+buffer and clusters stood about 190 ps below a gate of 16 registers. The
+builder is given those gates' nets and leaf nets as skip nets
+(``set_cts_config -skip_nets``), since it follows every net below a listed
+group through gates and buffers.
 
 After the tree, each partition's clock pin is driven by a BUFx12 beside it
-on a branch of its own from the trunk ahead of the hub, which is common to
-every group, and BUFx4 pads ahead of the driver bring the pin to its target
-(``flow/scripts/top_clock_pins.tcl``). A pin tapped from a tree net 120 to
-190 um away had up to 270 ps of slew. A gate whose registers still arrive
+on a branch of its own from the spine or the trunk ahead of it, and BUFx4
+pads ahead of the driver bring the pin to its target (``flow/scripts/top_clock_pins.tcl``). The driver takes
+the nearest of those nets that is not late for it with 0.6 ps for each
+micron of wire, and pads are added until the pin lies within half a pad's
+delay, as measured on the pad added last, in up to 24 rounds. A pin tapped
+from a tree net 120 to 190 um away had up to 270 ps of slew. A gate whose registers still arrive
 more than 15 ps after the median then moves to the tree net within 300 um
 that meets it, since the gates by the west pins found no early tap within
 the taps' 100 um. Last, the driver of every register clock pin above 55 ps

@@ -2,13 +2,13 @@
 # clock_trunk.tcl : clock groups by region on a balanced trunk
 # ===========================================================================
 
-# Group roots, the hub and the delay pads of the trunk
+# Spine nodes, group roots and the delay pads of the trunk
+set spine_master      BUFx16f_ASAP7_75t_L
 set group_root_master BUFx12_ASAP7_75t_L
 set group_pad_master  BUFx4_ASAP7_75t_L
 set group_pad_step    25.0
 set group_pad_rounds  8
 set group_pad_most    4
-set hub_offset        8.0
 
 # Gates of at most this many registers get leaf buffers of their own
 set gate_leaf_limit   20
@@ -78,14 +78,38 @@ proc trunk_buffer {name master x y input} {
 }
 
 # ---------------------------------------------------------------------------
-# Groups and trunk
+# Spine, groups and trunk
 # ---------------------------------------------------------------------------
 
+# The spine runs along the centre line of the row channel. Its root stands
+# at the middle mouth of the slice channels, the middle of the slice row,
+# and drives one node at every mouth, its own included, so that the nodes
+# to either side sit at equal wire from it and every load is two stages
+# below the root. Returns the node nets.
+proc build_clock_spine {port_net} {
+    lassign [lindex $::trunk_slices 0] - - - row_y2
+    set y [expr {($row_y2 + $::trunk_quarter_y) / 2}]
+    set mouths {}
+    foreach slice [lrange $::trunk_slices 0 end-1] next [lrange $::trunk_slices 1 end] {
+        lappend mouths [expr {([lindex $slice 2] + [lindex $next 0]) / 2}]
+    }
+    set root_x [lindex $mouths [expr {[llength $mouths] / 2}]]
+    set root [trunk_buffer clock_spine_root $::spine_master $root_x $y $port_net]
+    set ::clock_spine_nodes {}
+    set index 0
+    foreach x $mouths {
+        set net [trunk_buffer clock_spine_$index $::spine_master $x $y $root]
+        lappend ::clock_spine_nodes [list $x $y $net]
+        puts [format "clock spine node %d at (%.1f %.1f), %.1f um from the root" $index $x $y \
+            [expr {abs($x - $root_x)}]]
+        incr index
+    }
+    return [lmap node $::clock_spine_nodes {lindex $node 2}]
+}
+
 # Every load of the clock port's net goes to the root of its region's group,
-# placed at the centre of its loads. The group roots hang on a hub in the
-# row channel beside the compositor's corner, about as far from the lanes
-# at both ends of the slice row as from the west strip. Returns the group
-# nets, for the tree builder.
+# placed at the centre of its loads, and each group root hangs on the spine
+# node nearest it. Returns the group nets, for the tree builder.
 proc build_clock_groups {port} {
     set block [ord::get_db_block]
     set ::trunk_slices [lmap name $::slice_instances {box_um [$block findInst $name]}]
@@ -112,22 +136,30 @@ proc build_clock_groups {port} {
         dict lappend groups [clock_region $x $y] $iterm
     }
 
-    lassign [lindex $::trunk_slices 0] - - - row_y2
-    set hub_x [expr {[lindex $::trunk_reproj 2] - $::hub_offset}]
-    set hub_y [expr {($row_y2 + $::trunk_quarter_y) / 2}]
-    set hub [trunk_buffer clock_hub $::group_root_master $hub_x $hub_y $port_net]
+    build_clock_spine $port_net
     set ::clock_group_roots {}
     set nets {}
     dict for {name iterms} $groups {
         lassign [centre_of $iterms] x y
-        set net [trunk_buffer clock_group_$name $::group_root_master $x $y $hub]
+        set node ""
+        set nearest 1e18
+        foreach entry $::clock_spine_nodes {
+            lassign $entry node_x node_y net
+            set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set node $net
+            }
+        }
+        set net [trunk_buffer clock_group_$name $::group_root_master $x $y $node]
         foreach iterm $iterms {
             $iterm disconnect
             $iterm connect $net
         }
         lappend ::clock_group_roots [list $name [[ord::get_db_block] findInst clock_group_$name]]
         lappend nets $net
-        puts [format "clock group %-9s %5d loads, root at (%.1f %.1f)" $name [llength $iterms] $x $y]
+        puts [format "clock group %-9s %5d loads, root at (%.1f %.1f), %.1f um from %s" $name \
+            [llength $iterms] $x $y $nearest [[[net_driver $node] getInst] getName]]
     }
     own_gate_leaves
     return $nets
@@ -142,9 +174,8 @@ proc build_clock_groups {port} {
 # tapped that far ahead of its registers, which its enable cannot afford.
 # A gate of at most gate_leaf_limit registers instead drives one BUFx4 at
 # the centre of each part of its registers (at most leaf_span across).
-# Those nets are marked special while the builder runs, since it builds no
-# tree on a special net, and are returned to normal before the groups are
-# balanced.
+# Those nets go to the builder as skip nets (cts.tcl), since it follows
+# every net below a listed one through gates and buffers.
 proc own_gate_leaves {} {
     set ::gate_leaf_nets {}
     set gates 0
@@ -182,9 +213,6 @@ proc own_gate_leaves {} {
             lappend ::gate_leaf_nets $leaf
         }
         incr gates
-    }
-    foreach net $::gate_leaf_nets {
-        $net setSpecial
     }
     puts "clock gates with leaves of their own: $gates, [expr {[llength $::gate_leaf_nets] - $gates}] buffers"
 }
@@ -225,14 +253,9 @@ proc group_medians {} {
 }
 
 # Each group that reaches its registers early against the latest group
-# gets delay pads between the hub's net and its root, a few a round, since
+# gets delay pads between its spine node's net and its root, a few a round, since
 # a pad's delay depends on the wire that it drives.
 proc balance_clock_groups {} {
-    if {[info exists ::gate_leaf_nets]} {
-        foreach net $::gate_leaf_nets {
-            $net clearSpecial
-        }
-    }
     set pads 0
     for {set round 0} {$round < $::group_pad_rounds} {incr round} {
         estimate_parasitics -placement
@@ -277,11 +300,17 @@ proc balance_clock_groups {} {
     }
 }
 
-# Nets from the clock port's buffers down to the group roots' inputs
+# Nets from the clock port's buffers down to the group roots' inputs, and
+# every spine node's net
 proc trunk_nets {} {
     set nets {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clock_group_* [$inst getName]]} {
+        if {[string match clock_spine_* [$inst getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ni $nets} {
+                lappend nets $output
+            }
+        } elseif {![string match clock_group_* [$inst getName]]} {
             continue
         }
         set net [[$inst findITerm A] getNet]

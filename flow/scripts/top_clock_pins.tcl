@@ -36,11 +36,11 @@ foreach net $trunk {
 # channel or, for reprojection, the north strip. Wires of 120 to 190 um
 # from a tap in a channel or the top strip then gave those pins 200 to
 # 240 ps of slew (top-grt-7). Each pin now gets a driver beside it on a
-# branch of its own from the trunk ahead of the hub, and pads ahead of the
-# driver bring it to the pin's target. The groups' trees were too late for
+# branch of its own from the spine or the trunk ahead of it, and pads ahead
+# of the driver bring it to the pin's target. The groups' trees were too late for
 # reprojection's pin by up to 279 ps (top-cts-11).
 set pin_driver_master BUFx12_ASAP7_75t_L
-set pin_pad_rounds    12
+set pin_pad_rounds    24
 
 # ---------------------------------------------------------------------------
 # Targets and tap nets
@@ -70,10 +70,15 @@ foreach inst [$block getInsts] {
 }
 set target [median $free]
 
-# The trunk from the clock port's buffers to the hub is common to every
-# group, so a branch from it moves no group against another
-set hub [$block findInst clock_hub]
-set net [[$hub findITerm Y] getNet]
+# The spine's nodes, its root and the trunk from the clock port's buffers
+# to the root. A branch from them moves no group against another.
+foreach inst [$block getInsts] {
+    if {[string match clock_spine_* [$inst getName]] && [$inst getName] ne "clock_spine_root"} {
+        set output [$inst findITerm Y]
+        lappend candidates [list [$output getNet] {*}[tap_centre $inst] [tap_arrival $output]]
+    }
+}
+set net [[[$block findInst clock_spine_root] findITerm Y] getNet]
 while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set driver [net_driver $net]
     lappend candidates [list $net {*}[tap_centre [$driver getInst]] [tap_arrival $driver]]
@@ -107,9 +112,12 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -placement
 
-# Each driver's input moves to the trunk net that is early by the least
-# that pads can make up, counting the driver's own delay and 0.6 ps for
-# each micron of wire
+# Each driver's input moves to the nearest spine or trunk net that is not
+# late for it, counting the driver's own delay and 0.6 ps for each micron
+# of wire. Taking the net that the wire model showed early by the least
+# hung slice 3 on the trunk by the west pins, 657 um away, whose repaired
+# wire came 116 ps faster than the model, and twelve pads could not make
+# that up (107 ps early at top-cts-14).
 set left {}
 foreach entry $drivers {
     lassign $entry inst driver old_net
@@ -119,32 +127,37 @@ foreach entry $drivers {
     set want   [expr {$target - [block_insertion [[$inst getMaster] getName]] - $delay}]
     lassign [tap_centre $driver] x y
     set best ""
-    set least 1e18
+    set nearest 1e18
     foreach candidate $candidates {
         lassign $candidate net net_x net_y arrival
         set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
         set early [expr {$want - $arrival - $tap_delay_per_um * $distance}]
-        if {$early >= 0 && $early <= $pin_pad_rounds * $pad_step && $early < $least} {
-            set least $early
+        if {$early >= 0 && $distance < $nearest} {
+            set nearest $distance
             set best $net
         }
     }
-    if {$best ne ""} {
-        $input disconnect
-        $input connect $best
-        lappend left $old_net
+    if {$best eq ""} {
+        error "no spine or trunk net early enough for the clock pin of [$inst getName]"
     }
+    $input disconnect
+    $input connect $best
+    lappend left $old_net
+    puts [format "partition %s: driver on %s, %.1f um away" [$inst getName] [$best getName] $nearest]
 }
 foreach net $left {
     drop_unloaded $net
 }
 
 # Long wires to the drivers get their buffers, and a pin still early by
-# more than half a pad's delay gets pads ahead of its driver
+# more than half a pad's delay gets pads ahead of its driver. The pad's
+# delay is taken from the last one added to the same pin.
 estimate_parasitics -placement
 repair_clock_nets
 set pad_master_cell [$db findMaster $pad_master]
 set pads 0
+set pad_delays [dict create]
+set last_arrivals [dict create]
 for {set round 0} {$round < $pin_pad_rounds} {incr round} {
     estimate_parasitics -placement
     set added 0
@@ -152,9 +165,16 @@ for {set round 0} {$round < $pin_pad_rounds} {incr round} {
         lassign $entry inst driver
         set pin  [$inst findITerm clk]
         set want [expr {$target - [block_insertion [[$inst getMaster] getName]]}]
-        if {$want - [tap_arrival $pin] < 0.6 * $pad_step} {
+        set name [$inst getName]
+        if {[dict exists $last_arrivals $name]} {
+            dict set pad_delays $name [expr {[tap_arrival $pin] - [dict get $last_arrivals $name]}]
+        }
+        set step [expr {[dict exists $pad_delays $name] ? [dict get $pad_delays $name] : $pad_step}]
+        if {$want - [tap_arrival $pin] < 0.5 * $step} {
+            dict unset last_arrivals $name
             continue
         }
+        dict set last_arrivals $name [tap_arrival $pin]
         set input [$driver findITerm A]
         set name "clock_pin_pad_$pads"
         set pad [odb::dbInst_create $block $pad_master_cell $name]

@@ -190,9 +190,10 @@ set cts_delay_derate 1.0
 # The core clock's registers are grouped by region (the top strip, the
 # west and north strips beside reprojection, the row channel under the
 # compositor, each slice channel and each lane's strip), and each group
-# gets a tree of its own on a trunk from a hub beside the compositor's
-# corner. A tree over the whole die had its branch points on the
-# partitions and went round them once routed (top-cts-6).
+# gets a tree of its own on a spine along the row channel, with a node at
+# every mouth of the slice channels. A tree over the whole die had its
+# branch points on the partitions and went round them once routed
+# (top-cts-6).
 set clock_groups 1
 
 # The tree's leaves are placed at their registers, split where spread and
