@@ -115,9 +115,10 @@ estimate_parasitics -placement
 # Each driver's input moves to the nearest spine or trunk net that is not
 # late for it, counting the driver's own delay and 0.6 ps for each micron
 # of wire. Taking the net that the wire model showed early by the least
-# hung slice 3 on the trunk by the west pins, 657 um away, whose repaired
-# wire came 116 ps faster than the model, and twelve pads could not make
-# that up (107 ps early at top-cts-14).
+# hung slices 2 and 3 on the trunk by the west pins, 458 and 657 um away,
+# whose repaired wires came 58 and 116 ps faster than the model, so pads
+# had to make up to 319 ps, more than twelve rounds could give (slice 3
+# 107 ps early at top-cts-14, slice 2 using all twelve at top-cts-15).
 set left {}
 foreach entry $drivers {
     lassign $entry inst driver old_net
