@@ -67,6 +67,16 @@ Port                           Dir    Bits  Function
 AXI uses one ID, so read data returns in request order. A read burst is one or
 two beats and never crosses a 64-byte boundary. Every write is one beat.
 
+Every AXI and APB input is registered at its pin, and every output leaves
+from a register there. The AXI ready inputs reach only those registers, a
+read beat enters the fill engine a cycle after it is taken, and read beats
+and writes can still follow in consecutive cycles. An APB access ends with
+``apb_pready`` two ``pclk`` cycles later than the register file alone would
+take, one cycle for the input registers and one for the output registers.
+Reset synchronizers beside the lane and AXI pins hold ``laneN_ready``,
+``axi_rready``, ``axi_bready`` and the AXI valid outputs low from the third
+``clk`` edge of a core reset until the logic behind them has left reset.
+
 2 Partition ports
 =================
 

@@ -364,7 +364,11 @@ progress completes.
 
 No port accepts a transfer while the logic behind it is in reset: ``laneN_ready``,
 ``axi_rready`` and ``axi_bready`` are low during a core reset and
-``apb_pready`` is low during an APB reset.
+``apb_pready`` is low during an APB reset. Inside the core the reset reaches
+every region on the third edge after its synchronizer, so each lane's pins
+and the AXI pins have a reset synchronizer of their own, which holds their
+ready and valid registers low from the third edge of a core reset until
+the logic behind them has left reset.
 
 The sign-off modes are ``func`` (``test_mode`` and ``test_scan_en`` at 0, collar
 select at 0), ``bist`` (as func, with the collar select at 1 and the clock at
@@ -400,8 +404,9 @@ Links between partitions are credited. A sender holds a credit count that
 starts at the receiver's buffer depth after reset, sends one word for each
 credit, and gets one credit back for each one-cycle pulse of the credit signal.
 Reprojection's depth and motion intake holds 8 transfers for lanes 0 and 1 and
-12 for lanes 2 and 3, whose words and credits pass a link stage each way.
-Every partition port is registered inside the partition.
+12 for lanes 2 and 3. The words and credits of lanes 0 to 2 pass one top
+stage each way and those of lane 3 two. Every partition port is registered
+inside the partition.
 
 6.1 Top data movement
 ---------------------
@@ -420,37 +425,71 @@ release history rows to the fill engine, and counts write responses to find the
 end of the frame.
 
 The partitions' clock trees delay their output registers, and the longest
-wires between a slice and the top's own logic cross about 700 um. Partition
-outputs bound for distant top logic are therefore registered next to their
-partition first, so that a long wire ends at a flop. The registers on each path
-are listed below, with the cycles they add.
+routes between a slice and the top's own logic run about 830 um. Every
+crossing is therefore a register, a wire and a register, with one stage
+for every 300 um between two top registers and at most 200 um between a
+partition pin and the nearest top register (6.2). The registers on each
+path are listed below, with the cycles they add.
 
 =============================  ====================================  ======
 Path                           Registers                             Cycles
 =============================  ====================================  ======
-command, to slice              link stage                            1
-command credit, to reproj      link stage                            1
-depth and motion, lanes 2-3    link stage                            1
-depth and motion credit, 2-3   link stage                            1
-fill word, to slice            link stage                            1
-fill credit, to fill engine    by the slice, link stage              2
-result, to result writer       link stage, result writer input       2
-result credit, to slice        link stage                            1
+command, to slice              one stage                             1
+command credit, to reproj      one stage                             1
+depth and motion, lanes 0-2    one stage                             1
+depth and motion, lane 3       two stages                            2
+depth-motion credit, to lane   as its words, then at the lane        2 or 3
+fill word, slices 0 and 1      none                                  0
+fill word, slices 2 and 3      one stage                             1
+fill credit, to fill engine    as its words, then at the engine      1 or 2
+result, slices 0 and 1         result writer input                   1
+result, slice 2                one stage, result writer input        2
+result, slice 3                three stages, result writer input     4
+result credit, to slice        as its results                        0 to 3
 colour credit, to lane         at the lane                           1
-fill stall flag, to counter    by the slice, at the counter          2
-fill stall flag, slices 2-3    by the slice, midway, at the counter  3
-BIST done and fail flags       by the partition                      1
-BIST flags, slices 2-3         by the partition, midway              2
-frame start and discard        at the frame gate, at each lane       2
+stall flag, slices 0 to 2      one stage, at the counter             2
+stall flag, slice 3            two stages, at the counter            3
+BIST flags                     as the stall flag, at the sequencer   2 or 3
+frame start and discard        at the gate, one stage, at the lane   3
+frame start, to slices         at the gate, one stage                2
 =============================  ====================================  ======
 
-The fill engine spends a returning fill credit in the cycle it arrives. The
-result writer returns a result credit only once the pack register that the
-slice's next result will fill is free, so the credit count stays correct for
-any latency of the result path. The lanes are released by their own start
-registers in the cycle in which the top's ``frame_start`` pulse is high. A lane
-that is told to discard its sof still offers it for two cycles, and the frame
-gate ignores that offer and starts no frame in those cycles.
+The fill engine and the lanes register a returning credit and spend it in
+the next cycle. The result writer returns a result credit only once the
+pack register that the slice's next result will fill is free, so the
+credit count stays correct for any latency of the result path. The lanes
+are released by their own start registers, which frame start reaches on
+the third edge after ``frame_go``, as it reaches each slice's input
+register, the fill engine and the result writer. The configuration copies
+are loaded at ``frame_go`` and arrive by the same edge. A lane that is told
+to discard its sof still offers it for four cycles, which the frame gate
+sees two cycles later, so the gate ignores that lane's offer and starts no
+frame in the six cycles after the discard.
+
+6.2 Top floorplan
+-----------------
+
+The top's die is 813.888 x 304.896 um. The display compositor takes its
+northeast quarter, from (406.848, 152.448), and no pin faces it. The four
+slices stand in one row 12.096 um above the south edge, with 11.856 um
+channels between them and an 11.832 um row channel above them, and
+reprojection stands 49.728 um above the row channel, at (24.96, 202.176).
+The lanes enter on the south edge below their slices, and AXI, APB, clocks,
+resets and test control on the west edge within the northwest quarter. No
+channel is wider than 12 um. The top's own logic stands in the 49.728 um
+strip between the row channel and reprojection, the 24.96 um west strip,
+the 12.096 um south strip and the 12.0 um north strip.
+
+The test pins of slices 2 and 3 and slice 3's result, stall and BIST
+pins leave over their slice to the south strip, and the lanes' depth
+and motion words run along the south strip, so that no boundary of the
+routing carries more than about 80% of its tracks. A hop between two top
+registers is at most 300 um of Manhattan distance, and a hop with a
+partition's port register at one end at most 200 um. Every AXI and APB
+input is registered at its pin and every output leaves from a register
+there. The regions, the routing capacity, the stage spacing and every route
+with its stages are given in Batiste-TAA budgets, floorplan and clocking,
+sections 3 and 5.
 
 7 Test
 ======
