@@ -51,17 +51,19 @@ set quarter_y   [expr {$slice_y + [snap_down [expr {$slice_height + $row_channel
 set die_height  [expr {2 * $quarter_y}]
 set reproj_x    [snap_down [expr {$die_width / 2 - $reproj_width}] $block_grid]
 
-# Reprojection fills the quarter's width, so it stands at the north edge and
-# the top's own logic lies between it and the slice row, where the fill,
-# result and command buses meet. Against the notch corner it would wall the
-# top's logic off in the north strip (record 3.3 of the runs).
-set reproj_y    [snap_down [expr {$die_height - $edge_margin - $reproj_height}] $block_grid]
+# Reprojection stands a north strip below the die's edge. The top strip
+# between it and the row channel holds the fill, result and command buses
+# and the control logic.
+set reproj_y    [snap_down [expr {$die_height - $north_strip - $reproj_height}] $block_grid]
 
 # The notch starts a row channel above the slice row, east of reprojection
 set notch [list [expr {$reproj_x + $reproj_width}] $quarter_y $die_width $die_height]
 
 if {$reproj_x < 0 || $reproj_y < $quarter_y} {
     error "reprojection ($reproj_width x $reproj_height) does not fit the northwest quarter"
+}
+if {$slice_x + 2 * $slice_step >= $row_channel_free_east} {
+    error "the row channel's free part ends at $row_channel_free_east, west of slice 2"
 }
 
 set outline [list 0 0 $die_width $die_height]
@@ -143,28 +145,9 @@ foreach layer [[$db getTech] getLayers] {
 # Row channel under the compositor
 # ---------------------------------------------------------------------------
 
-# No rows from the quarter's corner to the east end of slice 2's north
-# pins, where the buses of slices 2 and 3 share the channel's tracks and a
-# cell's own wiring would take some of them
-if {[info exists row_channel_keepout] && $row_channel_keepout} {
-    set pins_east 0
-    foreach mterm [$slice_master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                if {[$box yMax] == [$slice_master getHeight]} {
-                    set pins_east [expr {max($pins_east, [$box xMax])}]
-                }
-            }
-        }
-    }
-    set keepout [list [lindex $notch 0] [expr {$slice_y + $slice_height}] \
-        [expr {$slice_x + 2 * $slice_step + [ord::dbu_to_microns $pins_east]}] $quarter_y]
-    cut_rows $block {*}[lmap value $keepout {ord::microns_to_dbu $value}]
-    puts [format "row channel kept free from (%.3f %.3f) to (%.3f %.3f)" {*}$keepout]
-}
+set row_free [list [lindex $notch 0] [expr {$slice_y + $slice_height}] $row_channel_free_east $quarter_y]
+cut_rows $block {*}[lmap value $row_free {ord::microns_to_dbu $value}]
+puts [format "row channel kept free from (%.3f %.3f) to (%.3f %.3f)" {*}$row_free]
 
 # ---------------------------------------------------------------------------
 # Tap cells
@@ -176,6 +159,46 @@ tapcell -distance 25 \
     -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $block_halo \
     -halo_width_y $block_halo
+
+# ---------------------------------------------------------------------------
+# Test routes of slices 2 and 3
+# ---------------------------------------------------------------------------
+
+# Each net gets one buffer in the south strip below its slice and one at
+# the west foot, so that it leaves over the slice on M7 and runs west along
+# the strip. Placement holds the buffers to those places.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+foreach index $south_test_slices {
+    set slice [$block findInst [lindex $slice_instances $index]]
+    set count 0
+    foreach iterm [$slice getITerms] {
+        set net [$iterm getNet]
+        if {![string match test_* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+            continue
+        }
+        set near [odb::dbInst_create $block $buffer_master u_test_south${index}_$count]
+        set far  [odb::dbInst_create $block $buffer_master u_test_west${index}_$count]
+        set slice_net [odb::dbNet_create $block test_south${index}_${count}_slice]
+        set strip_net [odb::dbNet_create $block test_south${index}_${count}_strip]
+        $iterm disconnect
+        $iterm connect $slice_net
+        if {[$iterm getIoType] eq "INPUT"} {
+            set chain [list $net $far $strip_net $near $slice_net]
+        } else {
+            set chain [list $slice_net $near $strip_net $far $net]
+        }
+        lassign $chain net_a buffer_a net_b buffer_b net_c
+        [$buffer_a findITerm A] connect $net_a
+        [$buffer_a findITerm Y] connect $net_b
+        [$buffer_b findITerm A] connect $net_b
+        [$buffer_b findITerm Y] connect $net_c
+        incr count
+    }
+    if {$count == 0} {
+        error "[$slice getName] has no connected test pin"
+    }
+    puts "[$slice getName]: $count test nets buffered to the south strip"
+}
 
 # ---------------------------------------------------------------------------
 # Routing layers

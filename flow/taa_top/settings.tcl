@@ -2,7 +2,11 @@
 # settings.tcl : floorplan settings of the top level
 # ===========================================================================
 
+# A run that shares the machine may take fewer threads
 set threads 4
+if {[info exists ::env(TAA_THREADS)]} {
+    set threads $::env(TAA_THREADS)
+}
 
 # Global routing leaves some overflow at the notch, so its rounds are
 # bounded. Repair on the routed wires is left out, since its first pass
@@ -24,14 +28,21 @@ set route_iterations 2
 # if that is wider, and twice the south strip, a slice and the channel
 # above it tall. The northeast quarter is the display compositor's.
 set edge_margin    6.0
-set south_strip    6.0
 set slice_channel  12.0
 set row_channel    12.0
 
-# The 614 west pins beside reprojection turn south in the strip west of
-# it. At 10 um it held about 480 vertical tracks for them (128%), at 25 um
-# about 1,200.
+# The south strip carries the lanes' depth and motion words west, and the
+# groups of slices 2 and 3 that leave their slice southward. At 6 um it
+# held 264 tracks against 284 nets.
+set south_strip    12.0
+
+# The 626 west pins at or above reprojection's south edge turn south in
+# the strip west of it, about 580 nets on 1,173 tracks.
 set west_strip     25.0
+
+# Reprojection stands this far below the north edge, which leaves the top
+# strip between it and the row channel 49.728 um tall.
+set north_strip    12.0
 
 # Rows start two rows in from the die edge, so that the edge rails and
 # their vias lie inside the die.
@@ -77,45 +88,34 @@ set reproj_instance   u_reproj
 set block_orientation R0
 
 # Every net between slices 2 and 3 and the northwest quarter runs west in
-# the row channel under the compositor, so no cell stands there between
-# the quarter's corner and the east end of slice 2's north pins, where the
-# cells' own wiring would take the tracks of that traffic.
-set row_channel_keepout 1
+# the row channel under the compositor, so no row stands there from the
+# quarter's corner to where slice 2's command pins end and the buses turn
+# west (x in um). A cell's own wiring would take M2 tracks of that traffic.
+set row_channel_free_east 460.0
 
-# Lanes 2 and 3 send their depth and motion west along the south strip and
-# up the channel between slices 1 and 2, off the row channel. Their link
-# stages stand in that channel, between the fractions of its height given.
-# The frame gate's decision registers and the registers that take the
-# lanes' offers stand at its north end, the middle of the four lanes; placed
-# freely the decision registers went to the top strip, 670 um from lane 3
-# (-199 ps at placement), and the offer registers towards the lanes, which
-# spread the gate's logic (-178.8 ps at top-place-15).
-# Lane 3's registers stand at the south end of the channel between slices
-# 2 and 3, within 190 um of its pins, whose inputs leave 440 ps. Pulled by
-# its link and the frame gate, its state machine and the depth-motion half
-# of its entries went to the channel between slices 1 and 2, 400 um from
-# the pins, and repair took those nets across slice 2 (-319 ps and 1,640
-# of the 1,691 overflow at top-grt-7).
-set channel_cells {
-    {^g_dm_link\[[23]\]\.} 1 0.15 0.85
-    {^u_frame\.(frame_go|frame_active|frame_start|discard|offer)} 1 0.88 0.98
-    {^u_lane3\.} 2 0.0 0.35
-}
+# Slices 2 and 3's test pins leave over their slice to the south strip and
+# run west along it. Each such net gets a buffer in the strip below its
+# slice and one at the foot of the channel between slices 0 and 1 (x in
+# um), since the row channel at the compositor corner has no tracks for
+# them.
+set south_test_slices {2 3}
+set south_test_west   208.0
 
 # ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 
 # Lane N enters on the south edge below slice N. The west edge holds the
-# remaining ports within the northwest quarter, listed south to north.
+# remaining ports within the northwest quarter, listed south to north. AXI
+# R comes first, so that its pin registers stand beside the fill engine.
 set lane_ports {valid ready data sof frame}
 
 set west_ports {
-    axi_awvalid axi_awready axi_awaddr axi_awlen axi_awsize axi_awburst
-    axi_wvalid axi_wready axi_wdata axi_wstrb axi_wlast
-    axi_bvalid axi_bready axi_bresp
-    axi_arvalid axi_arready axi_araddr axi_arlen axi_arsize axi_arburst
     axi_rvalid axi_rready axi_rdata axi_rresp axi_rlast
+    axi_arvalid axi_arready axi_araddr axi_arlen axi_arsize axi_arburst
+    axi_bvalid axi_bready axi_bresp
+    axi_wvalid axi_wready axi_wdata axi_wstrb axi_wlast
+    axi_awvalid axi_awready axi_awaddr axi_awlen axi_awsize axi_awburst
     clk rst_n pclk presetn
     apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata
     apb_prdata apb_pready apb_pslverr apb_irq
