@@ -378,6 +378,58 @@ if {$level eq "taa_top"} {
 }
 
 # ===========================================================================
+# Regions and the row channel's free part
+# ===========================================================================
+
+if {$level eq "taa_top"} {
+    # Placement gives each boxed instance its box (name x1 y1 x2 y2 in um).
+    # Legalisation may move a cell a little past its box's edge.
+    set outside {}
+    set held 0
+    set boxes [dict create]
+    set margin [ord::microns_to_dbu 2.0]
+    foreach inst $cells {
+        set property [odb::dbStringProperty_find $inst taa_box]
+        if {$property eq "NULL"} {
+            continue
+        }
+        incr held
+        lassign [$property getValue] name x1 y1 x2 y2
+        dict incr boxes $name
+        set limit [list [expr {[ord::microns_to_dbu $x1] - $margin}] [expr {[ord::microns_to_dbu $y1] - $margin}] \
+            [expr {[ord::microns_to_dbu $x2] + $margin}] [expr {[ord::microns_to_dbu $y2] + $margin}]]
+        if {![covers $limit [box $inst]]} {
+            lappend outside "[$inst getName] ($name)"
+        }
+    }
+    if {$held == 0} {
+        item ERROR regions "no instance carries a box"
+    } elseif {[llength $outside]} {
+        item FAIL regions "[llength $outside] of $held boxed instances more than 2 um outside their box: [lrange $outside 0 4]"
+    } else {
+        item PASS regions "$held instances within 2 um of [dict size $boxes] boxes"
+    }
+
+    if {$notch eq {} || ![info exists row_channel_free_east]} {
+        item ERROR row_channel "no compositor corner or no free part set"
+    } else {
+        set free [list [lindex $notch 0] $slice_y2 [ord::microns_to_dbu $row_channel_free_east] [lindex $notch 1]]
+        set standing {}
+        foreach inst $cells {
+            if {[$inst isPlaced] && [overlaps [box $inst] $free]} {
+                lappend standing [$inst getName]
+            }
+        }
+        set where [format "(%.3f %.3f) to (%.3f %.3f)" {*}[lmap value $free {um $value}]]
+        if {[llength $standing]} {
+            item FAIL row_channel "[llength $standing] cells in the free part $where: [lrange $standing 0 4]"
+        } else {
+            item PASS row_channel "no cell in the free part $where"
+        }
+    }
+}
+
+# ===========================================================================
 # Routing layers
 # ===========================================================================
 

@@ -102,6 +102,87 @@ set south_test_slices {2 3}
 set south_test_west   208.0
 
 # ---------------------------------------------------------------------------
+# Regions
+# ---------------------------------------------------------------------------
+
+# Modules held to boxes {x1 y1 x2 y2} in um during placement, each by
+# instance name patterns, in this order. A pattern that matches nothing
+# fails the floorplan.
+set top_regions {
+    axi     {0.54 152.448 24.96 259.0}      {^u_fill\\.(g_beat_part|beat_data) ^u_result\\.g_write_part}
+    result  {24.96 152.448 140.0 202.176}   {^u_result\\.}
+    fill    {140.0 152.448 290.0 202.176}   {^u_fill\\.}
+    control {290.0 152.448 400.944 202.176} {^u_frame\\. ^u_config\\. ^u_reset\\. ^u_bist\\.
+                                             ^u_status\\. ^u_apb\\.}
+}
+
+# Lane N stands under slice N's colour pins, from x0 + 2 to x0 + 100 um
+# (x0 the slice's origin), in the south strip
+set lane_region {2.0 100.0}
+
+# Route stages stand in boxes of this size (um) centred on their points.
+# Each route gives the point of its broadcast source register (stage 0),
+# if it has one, and its stages' points from the end where the forward
+# bits start. A stage without a point stands beside one of its route's
+# ends, unboxed.
+set stage_box 20.0
+set route_stages {
+    cmd0    {}          {{68 160}}
+    cmd1    {}          {{215 160}}
+    cmd2    {}          {{370 160}}
+    cmd3    {}          {{490 147}}
+    fill2   {}          {{400 150}}
+    fill3   {}          {{570 147}}
+    result2 {}          {{390 150}}
+    result3 {}          {{679 6} {400 6} {170 6}}
+    dm0     {}          {{62 150}}
+    dm1     {}          {{230 150}}
+    dm2     {}          {{330 150}}
+    dm3     {}          {{400 6} {370 150}}
+    lane0   {300 155}   {{208 100}}
+    lane1   {350 155}   {{}}
+    lane2   {400 155}   {{}}
+    lane3   {400 155}   {{480 6}}
+    slice0  {300 155}   {{160 150}}
+    slice1  {350 155}   {{}}
+    slice2  {400 155}   {{470 147}}
+    slice3  {400 155}   {{520 147}}
+    flags3  {400 155}   {{450 6} {740 6}}
+    reproj  {350 155}   {{250 298}}
+    fill    {300 160}   {{}}
+    result  {300 160}   {{}}
+    west    {300 175}   {{160 190}}
+}
+
+# The registers at a route's ends stand in boxes of the same size, so that
+# every hop keeps the length that its route was counted with
+set route_ends {
+    drained       {^u_result\.drained}         {82 177}
+    result_input  {^u_result\.arrived_}        {135 160}
+}
+
+# Until the staged RTL is in, the present link stages and far flag
+# registers take the points of the stages that replace them, and a stage
+# pattern that matches nothing is only reported.
+set staged_rtl 0
+set present_stages {
+    {^u_link0\.}                {68 160}
+    {^u_link1\.}                {215 160}
+    {^u_link2\.}                {370 160}
+    {^u_link3\.}                {490 147}
+    {^u_fill_link2\.}           {400 150}
+    {^u_fill_link3\.}           {570 147}
+    {^u_result_link2\.}         {390 150}
+    {^u_result_link3\.}         {679 6}
+    {^g_dm_link\[2\]\.}         {330 150}
+    {^g_dm_link\[3\]\.}         {400 6}
+    {^g_slice_control\[0\]\.}   {160 150}
+    {^g_slice_control\[2\]\.}   {470 147}
+    {^g_slice_control\[3\]\.}   {520 147}
+    {^(bist_done_far\[3\]|stall_fill_far\[3\]|bist_fail_far\[(2[7-9]|3[0-5])\])} {740 6}
+}
+
+# ---------------------------------------------------------------------------
 # Pins
 # ---------------------------------------------------------------------------
 
