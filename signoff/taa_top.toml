@@ -133,7 +133,8 @@ reason = "the top's own flops are swapped for scan flops and stitched after synt
 
 # SoC bumps under 16 um pads at 40 um for each rail, fed at three points
 # on every M9 strap that lies under a pad. Written by
-# flow/scripts/top_bumps.tcl on the 813.888 um die with M9 straps at 6 um.
+# flow/scripts/top_bumps.tcl on the 813.888 x 304.896 um die with M9 straps
+# at 6 um.
 [power]
 sources.VDD = [
     ["M9", 22.540, 16.000],
@@ -637,6 +638,12 @@ sources.VDD = [
     ["M9", 418.540, 96.000],
     ["M9", 418.540, 100.000],
     ["M9", 418.540, 104.000],
+    ["M9", 424.540, 136.000],
+    ["M9", 424.540, 140.000],
+    ["M9", 424.540, 144.000],
+    ["M9", 418.540, 136.000],
+    ["M9", 418.540, 140.000],
+    ["M9", 418.540, 144.000],
     ["M9", 466.540, 16.000],
     ["M9", 466.540, 20.000],
     ["M9", 466.540, 24.000],
@@ -664,6 +671,15 @@ sources.VDD = [
     ["M9", 454.540, 96.000],
     ["M9", 454.540, 100.000],
     ["M9", 454.540, 104.000],
+    ["M9", 466.540, 136.000],
+    ["M9", 466.540, 140.000],
+    ["M9", 466.540, 144.000],
+    ["M9", 460.540, 136.000],
+    ["M9", 460.540, 140.000],
+    ["M9", 460.540, 144.000],
+    ["M9", 454.540, 136.000],
+    ["M9", 454.540, 140.000],
+    ["M9", 454.540, 144.000],
     ["M9", 502.540, 16.000],
     ["M9", 502.540, 20.000],
     ["M9", 502.540, 24.000],
@@ -682,6 +698,12 @@ sources.VDD = [
     ["M9", 496.540, 96.000],
     ["M9", 496.540, 100.000],
     ["M9", 496.540, 104.000],
+    ["M9", 502.540, 136.000],
+    ["M9", 502.540, 140.000],
+    ["M9", 502.540, 144.000],
+    ["M9", 496.540, 136.000],
+    ["M9", 496.540, 140.000],
+    ["M9", 496.540, 144.000],
     ["M9", 544.540, 16.000],
     ["M9", 544.540, 20.000],
     ["M9", 544.540, 24.000],
@@ -700,6 +722,12 @@ sources.VDD = [
     ["M9", 538.540, 96.000],
     ["M9", 538.540, 100.000],
     ["M9", 538.540, 104.000],
+    ["M9", 544.540, 136.000],
+    ["M9", 544.540, 140.000],
+    ["M9", 544.540, 144.000],
+    ["M9", 538.540, 136.000],
+    ["M9", 538.540, 140.000],
+    ["M9", 538.540, 144.000],
     ["M9", 586.540, 16.000],
     ["M9", 586.540, 20.000],
     ["M9", 586.540, 24.000],
@@ -727,6 +755,15 @@ sources.VDD = [
     ["M9", 574.540, 96.000],
     ["M9", 574.540, 100.000],
     ["M9", 574.540, 104.000],
+    ["M9", 586.540, 136.000],
+    ["M9", 586.540, 140.000],
+    ["M9", 586.540, 144.000],
+    ["M9", 580.540, 136.000],
+    ["M9", 580.540, 140.000],
+    ["M9", 580.540, 144.000],
+    ["M9", 574.540, 136.000],
+    ["M9", 574.540, 140.000],
+    ["M9", 574.540, 144.000],
     ["M9", 622.540, 16.000],
     ["M9", 622.540, 20.000],
     ["M9", 622.540, 24.000],
@@ -745,6 +782,12 @@ sources.VDD = [
     ["M9", 616.540, 96.000],
     ["M9", 616.540, 100.000],
     ["M9", 616.540, 104.000],
+    ["M9", 622.540, 136.000],
+    ["M9", 622.540, 140.000],
+    ["M9", 622.540, 144.000],
+    ["M9", 616.540, 136.000],
+    ["M9", 616.540, 140.000],
+    ["M9", 616.540, 144.000],
     ["M9", 664.540, 16.000],
     ["M9", 664.540, 20.000],
     ["M9", 664.540, 24.000],
@@ -763,6 +806,12 @@ sources.VDD = [
     ["M9", 658.540, 96.000],
     ["M9", 658.540, 100.000],
     ["M9", 658.540, 104.000],
+    ["M9", 664.540, 136.000],
+    ["M9", 664.540, 140.000],
+    ["M9", 664.540, 144.000],
+    ["M9", 658.540, 136.000],
+    ["M9", 658.540, 140.000],
+    ["M9", 658.540, 144.000],
     ["M9", 706.540, 16.000],
     ["M9", 706.540, 20.000],
     ["M9", 706.540, 24.000],
@@ -790,6 +839,15 @@ sources.VDD = [
     ["M9", 694.540, 96.000],
     ["M9", 694.540, 100.000],
     ["M9", 694.540, 104.000],
+    ["M9", 706.540, 136.000],
+    ["M9", 706.540, 140.000],
+    ["M9", 706.540, 144.000],
+    ["M9", 700.540, 136.000],
+    ["M9", 700.540, 140.000],
+    ["M9", 700.540, 144.000],
+    ["M9", 694.540, 136.000],
+    ["M9", 694.540, 140.000],
+    ["M9", 694.540, 144.000],
     ["M9", 742.540, 16.000],
     ["M9", 742.540, 20.000],
     ["M9", 742.540, 24.000],
@@ -808,6 +866,12 @@ sources.VDD = [
     ["M9", 736.540, 96.000],
     ["M9", 736.540, 100.000],
     ["M9", 736.540, 104.000],
+    ["M9", 742.540, 136.000],
+    ["M9", 742.540, 140.000],
+    ["M9", 742.540, 144.000],
+    ["M9", 736.540, 136.000],
+    ["M9", 736.540, 140.000],
+    ["M9", 736.540, 144.000],
     ["M9", 784.540, 16.000],
     ["M9", 784.540, 20.000],
     ["M9", 784.540, 24.000],
@@ -825,7 +889,13 @@ sources.VDD = [
     ["M9", 784.540, 104.000],
     ["M9", 778.540, 96.000],
     ["M9", 778.540, 100.000],
-    ["M9", 778.540, 104.000]
+    ["M9", 778.540, 104.000],
+    ["M9", 784.540, 136.000],
+    ["M9", 784.540, 140.000],
+    ["M9", 784.540, 144.000],
+    ["M9", 778.540, 136.000],
+    ["M9", 778.540, 140.000],
+    ["M9", 778.540, 144.000]
 ]
 sources.VSS = [
     ["M9", 43.540, 36.000],
