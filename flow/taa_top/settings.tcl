@@ -107,7 +107,7 @@ set south_test_west   208.0
 
 # Modules held to boxes {x1 y1 x2 y2} in um during placement, each by
 # instance name patterns, in this order. A pattern that matches nothing
-# fails the floorplan.
+# stops placement.
 set top_regions {
     axi     {0.54 152.448 24.96 259.0}      {^u_fill\\.(g_beat_part|beat_data) ^u_result\\.g_write_part}
     result  {24.96 152.448 140.0 202.176}   {^u_result\\.}
