@@ -103,7 +103,8 @@ Reprojection stands 49.728 um above the row channel, at (24.96, 202.176),
 which leaves a top strip of 49.728 um between the two and a north strip of
 12.0 um above it. The top's own logic lies in the top strip, the 24.96 um
 west strip, the 12.096 um south strip, which holds the lane splitters and
-the stages bound west, and the parts of the row channel that have rows.
+the stages bound west, the north strip, which holds the stage of the
+``reproj`` route, and the parts of the row channel that have rows.
 Reprojection's command and depth-motion pins face the top strip. With
 reprojection at the notch corner instead, the top's logic was left in a
 strip north of it, reachable from the slice row only over reprojection on
@@ -163,8 +164,9 @@ west past the compositor corner, 458 nets on 509 tracks. Two groups
 leave the other way, down over their own slice on M7 to the south strip and
 west along it: the test pins of slices 2 and 3 (28 each), which are not
 timed in func and bist and shift at 5 ns, and slice 3's result, stall and
-BIST pins (46), whose destinations lie at the west end of the top strip and
-whose credit and flag loops are not bound to a latency (section 5.4). They
+BIST pins (46), whose destinations lie in the result writer at the west end
+of the top strip and in the control region, and whose credit and flag loops
+are not bound to a latency (section 5.4). They
 climb back north over slice 0 or through the channel between slices 0 and
 1. The lanes' depth and motion words run west along the south strip and
 climb over slice 1 to reprojection's pins, and the lanes' control comes
@@ -190,7 +192,7 @@ South strip, under slice 2's west end       12.096    hor.   520     284    55%
 South strip, under slice 3's west end       12.096    hor.   520     165    32%
 Top strip, between result and fill (x 140)  49.728    hor.   2,138   666    31%
 West strip, beside reprojection             24.96     vert.  1,173   580    49%
-North strip, above reprojection             12.0      hor.   516     48     9%
+North strip, above reprojection (x 200)     12.0      hor.   516     97     19%
 Over slice 1, M7 only                       187.056   vert.  1,964   281    14%
 Over slice 0, M7 only                       187.056   vert.  1,964   157    8%
 ==========================================  ========  =====  ======  =====  =====
@@ -202,9 +204,11 @@ west end carries the depth and motion words of lanes 2 and 3 (134), their
 control (44), the groups of slices 2 and 3 bound west (102) and 4 clock and
 scan nets. The west strip takes the 626 west pins at or above
 reprojection's south edge, less reprojection's 46 scan pins, which leave
-east along the north strip. The counts are taken from the pin tables of
-the earlier finished databases (run pins-1) and the routes of section 5.3.
-No global routing has been run on this floorplan.
+east along the north strip. At x 200 the north strip carries those 46 scan
+nets and about 51 of the ``reproj`` route (configuration, reset, BIST start
+and flags, with its stage's clock and scan). The counts are taken from the
+pin tables of the earlier finished databases (run pins-1) and the routes of
+section 5.3. No global routing has been run on this floorplan.
 
 3.2 Regions
 -----------
@@ -231,6 +235,33 @@ The stages of section 5 stand in boxes of 20 um along the strip or channel
 named in the hop table, centred at the points given there, each in its own
 box. No stage stands in a partition's halo or in the row channel between
 the compositor corner and x 460.0.
+
+A region is 110 to 150 um wide, so a register at the far side of its
+region would add up to that much to a hop. The registers at the ends of the
+routes are therefore boxed as well, each group in a box of 20 um centred
+at its point, by the names below. The hops of section 5.3 are measured
+between these points.
+
+=======================================================  ==================  ================================
+Registers                                                Point (um)          Route
+=======================================================  ==================  ================================
+``u_fill.g_send[0].send_*``, ``credit_arrived``          (150, 160)          fill0
+``u_fill.g_send[1].send_*``, ``credit_arrived``          (285, 160)          fill1
+``u_fill.g_send[2].send_*``, ``credit_arrived``          (285, 160)          fill2
+``u_fill.g_send[3].send_*``, ``credit_arrived``          (287, 160), 7 wide  fill3
+``u_result.g_input[N].arrived_*``, ``credit_sent``       (135, 160)          result0 to result3
+``u_result.drained``                                     (135, 177)          drained
+``u_frame.drained_arrived``                              (295, 177)          drained
+``u_fill.g_buffer[*].g_entry[*]`` (read beat entries)    (140, 152.448) to   AXI R
+                                                         (215, 202.176)
+``u_lane2`` entry 0 and ``dm_valid``, ``dm_sof``         (420, 6)            dm2
+``u_laneN.dm_credit_arrived``, ``start_q``, ``reset_q``  lane N's point      dmN, laneN
+``u_frame.offer_arrived``, ``u_bist.*_arrived``          (350 to 400, 155)   laneN, sliceN, flags3, reproj
+=======================================================  ==================  ================================
+
+The box of fill3's send registers is held to x 283 to 290 and that of its
+stage to at most 10 um wide, since that route cannot take a second stage
+(section 5.4).
 
 4 Clock distribution
 ====================
@@ -348,42 +379,64 @@ plus 0.89 ps per um of route. The 130 ps hold the launching register's
 clock-to-output, the capturing register's setup and the 60 ps clock
 allowance of section 1, so about 70 ps without that allowance.
 
+The slope and the intercept of that line are not both measured, since the
+intercept was assumed. The only figure from a global route of this top is
+lane 3's row-limit copy at top-grt-10, a register-to-register wire of up to
+about 600 um with four loads, which missed by 303.3 ps and so took about
+1,150 ps (record 7.5), about 1.8 ps per um with its detours, repair
+buffers and shared loads. The spacing is set at that rate until a present
+top run gives one from several hops, on the global routes and after
+extraction.
+
 The budget of a hop between two top registers at the slow corner is listed
 below. Each stage register is held within 44.4 ps of the mean clock
 arrival like a port register, and two of them may stand at opposite edges
 of that window.
 
-=========================================  ==========
-Item                                       ps
-=========================================  ==========
-Period                                     888.0
-Setup uncertainty                          -25.0
-Clock skew, both ends at the window edge   -88.8
-Left for the data path                     774.2
-Same, after 5% OCV on the data path        737.3
-Clock-to-output and setup                  -70.0
-One hold buffer (HB4xp67, record 7.3)      -121.0
-Left for route at 0.89 ps per um           546.3
-=========================================  ==========
+=========================================  ==========  ==========
+Item                                       ps          ps
+=========================================  ==========  ==========
+Period                                     888.0       888.0
+Setup uncertainty                          -25.0       -25.0
+Clock skew, both ends at the window edge   -88.8       -88.8
+Left for the data path                     774.2       774.2
+Same, after 5% OCV on the data path        737.3       737.3
+Clock-to-output and setup                  -70.0       -70.0
+One hold buffer (HB4xp67, record 7.3)      -121.0      \-
+Left for route                             546.3       667.3
+Route of 250 um at 1.8 ps per um           -450.0      \-
+Route of 300 um at 1.8 ps per um           \-          -540.0
+Margin                                     96.3        127.3
+=========================================  ==========  ==========
 
-That is about 610 um of route. The top's global routes run well behind
-this figure. At top-grt-10 lane 3's row-limit copy, a register-to-register
-wire of up to about 600 um with four loads, missed by 303.3 ps, so it took
-about 1,150 ps (record 7.5). Detours round the partitions, repair buffers
-and loads that share a net account for the difference. A hop between two
-top registers is therefore held to at most 300 um of Manhattan distance,
-about half the length that the measured rate allows.
+A hop between two top registers is therefore held to at most 250 um of
+Manhattan distance, which leaves about 100 ps with a hold buffer. The one
+longer hop is fill3's first, of up to 300 um, whose link cannot take a
+second stage (section 5.4). It needs no hold buffer (see below), which
+leaves about 127 ps. The margin also covers part of a stage register
+standing outside the 44.4 ps window, which no top run has yet met for every
+port register (417 of 1,797 outside at top-grt-10).
 
 A hop with a partition's port register at one end keeps the 355 ps of
-section 1, which the measured path fits at about 253 um. Such a hop is
-held to at most 200 um of Manhattan distance, the length that section 1
-assumes, which leaves about 50 um for detours.
+section 1. That figure holds 60 ps for the clock, while the window above
+takes 88.8 ps and the partitions' clock pins have stood up to 39.9 ps from
+their targets (top-place-6). The pin error is therefore held to 20 ps, and
+checked at each run with the clock report, so that the hop keeps 355 -
+88.8 - 20 - 35 = 211 ps for its route after the top register's own 35 ps.
+After 5% OCV that is about 225 um at 0.89 ps per um and about 110 um at
+1.8 ps per um.
+Such a hop is held to at most 200 um, as section 1 assumes, and the routes
+keep their partition hops as short as the floorplan allows (section 5.3).
+Whether 200 um fits depends on the measured rate, which the first global
+route must report for the partition hops before any layout run.
 
 At the fast corner a 61 um hop gives about 50 ps (closure review, finding
-C4), while two registers at opposite edges of the window need about 97 ps
-with the hold time. Two consecutive stages that hang on different clock
-groups therefore stand at least 120 um apart, or the hop takes its hold
-buffers beside the receiving register, where they drive nothing else.
+C4), of which 29 to 45 ps is the launching register's clock-to-output
+(SDFHx1, LVT). The wire adds about 0.25 ps per um. Two registers at opposite
+edges of the window need about 97 ps with the hold time, which the
+register and its wire give from about 270 um. Every hop between registers on different
+clock groups shorter than that takes its hold buffers beside the receiving
+register, where they drive nothing else, within the 121 ps of the table.
 Record 7.3 showed a shared hold buffer (121 ps on ``axi_awready``'s path)
 delaying a setup path that shared its net.
 
@@ -408,9 +461,12 @@ The crossings follow six rules.
 4. Resets reach every region on the third edge after the core
    synchronizer, through a register at the source, one stage and the
    region's reset register beside its loads. Each lane's pins and the AXI
-   pins have a reset synchronizer of their own, taken from ``rst_n``, whose
-   output holds their ready and valid registers low from the third edge of
-   a core reset until the region's own reset has been released.
+   pins have a reset synchronizer of their own, taken from ``rst_n``. Their
+   ready and valid registers are held low on the OR of that synchronizer
+   and the region's reset register, so the synchronizer asserts the hold at
+   the first edge of a core reset and the region's register releases it.
+   No depths need to match, and the two synchronizers may resolve a cycle
+   apart.
 5. Every AXI and APB input is registered at its pin and every output
    leaves from a register at its pin, so no ready or valid reaches logic
    in the cycle it arrives. A pin's ready reaches only the enables of the
@@ -425,58 +481,84 @@ counting from 1 at the end where the forward bits start. The register at
 the source of a broadcast is ``u_hop_<route>_0``. The flow holds each
 stage in its box by this name.
 
+The pin synchronizers take ``rst_n`` from its pin at (0, 259.5), and their
+input is constrained to 888 ps like every synchronizer's. The routes are
+long, so each gets a budget, and the flow reports them after global
+routing, before any layout run. A route within its budget needs repeaters
+on M6 and M7 at under 0.85 ps per um, which the 1.8 ps per um of unbuffered
+routes at top-grt-10 does not give. The budgets are listed below, at the
+slow corner, after 25 ps of uncertainty, 44.4 ps of clock window and 40 ps
+of recovery time.
+
+======================================  ===========  ==========  =============
+Synchronizer                            Point (um)   Route (um)  Budget (ps)
+======================================  ===========  ==========  =============
+AXI pins                                (12, 228)    44          778
+Lane 0                                  (62, 6)      316         778
+Lane 1                                  (261, 6)     514         778
+Lane 2                                  (460, 6)     714         778
+Lane 3                                  (659, 6)     912         778
+======================================  ===========  ==========  =============
+
+A late release at a pin synchronizer moves no port, provided that it comes
+before the region's own release two cycles after the core synchronizer's.
+A route that misses its budget by less than a cycle therefore delays
+nothing, but it must still be closed or its constraint changed with a
+testbench assertion that covers it.
+
 5.3 Hops
 --------
 
 Every route of the top is listed below with its end points, the points of
 its stages and its length. Points are in um from the die origin, at the
-partition's pin group or the register that drives or takes the route. The
-length runs through the stages, each hop as the Manhattan distance between
-two points, and the stage count leaves out both ends. Pin positions come
-from the pin tables of the earlier finished databases (run pins-1), whose
-reprojection was 6 um wider, so the figures can move by a few um once the
-tables are written again. Every hop between top registers is at most 300
-um, every hop to a partition pin at most 200 um.
+partition's pin group or the boxed register that drives or takes the route
+(section 3.2). The length runs through the stages, each hop as the
+Manhattan distance between two points, and the stage count leaves out both
+ends. Pin positions come from the pin tables of the earlier finished
+databases (run pins-1), whose reprojection was 6 um wider, so the figures
+can move by a few um once the tables are written again. Every hop between
+top registers is at most 250 um, but fill3's first (296 um, section 5.1),
+and every hop to a partition pin at most 200 um.
 
-============  ====================  =====================  ========================  ============================  ===========  ======
-Route         Forward, backward     From                   To                        Stage points                  um           Stages
-============  ====================  =====================  ========================  ============================  ===========  ======
-cmd0          command, credit       reproj (91, 202)       slice 0 (46, 141)         (68, 160)                     107          1
-cmd1          command, credit       reproj (188, 202)      slice 1 (245, 141)        (215, 160)                    119          1
-cmd2          command, credit       reproj (284, 202)      slice 2 (444, 141)        (370, 160)                    221          1
-cmd3          command, credit       reproj (380, 202)      slice 3 (643, 141)        (490, 147)                    324          1
-fill0         fill word, credit     fill (150, 160)        slice 0 (145, 141)        \-                            25           0
-fill1         fill word, credit     fill (285, 160)        slice 1 (343, 141)        \-                            78           0
-fill2         fill word, credit     fill (285, 160)        slice 2 (542, 141)        (400, 150)                    277          1
-fill3         fill word, credit     fill (285, 160)        slice 3 (741, 141)        (560, 147)                    476          1
-result0       result, credit        slice 0 (82, 141)      result (135, 160)         \-                            73           0
-result1       result, credit        slice 1 (281, 141)     result (135, 160)         \-                            165          0
-result2       result, credit        slice 2 (480, 141)     result (135, 160)         (400, 150)                    364          1
-result3       result, credit        slice 3 (679, 141)     result (135, 160)         (679, 6), (400, 6), (170, 6)  832          3
-dm0           depth-motion, credit  lane 0 (62, 6)         reproj (62, 202)          (62, 150)                     197          1
-dm1           depth-motion, credit  lane 1 (261, 6)        reproj (158, 202)         (230, 150)                    299          1
-dm2           depth-motion, credit  lane 2 (460, 6)        reproj (255, 202)         (330, 150)                    402          1
-dm3           depth-motion, credit  lane 3 (659, 6)        reproj (351, 202)         (400, 6), (370, 150)          504          2
-col0 to col3  colour, credit        lane N (x0 + 47, 6)    slice N (x0 + 47, 12)     \-                            about 10     0
-lane0         control, offer        control (300, 155)     lane 0 (62, 6)            (208, 100)                    387          1
-lane1         control, offer        control (350, 155)     lane 1 (261, 6)           beside lane 1                 238          1
-lane2         control, offer        control (400, 155)     lane 2 (460, 6)           beside lane 2                 209          1
-lane3         control, offer        control (400, 155)     lane 3 (659, 6)           (480, 6)                      408          1
-slice0        control, flags        control (300, 155)     slice 0 (65, 141)         (160, 150)                    249          1
-slice1        control, flags        control (350, 155)     slice 1 (264, 141)        beside slice 1                100          1
-slice2        control, flags        control (400, 155)     slice 2 (463, 141)        (470, 147)                    78           1
-slice3        control               control (400, 155)     slice 3 (662, 141)        (520, 147)                    276          1
-flags3        BIST start, flags     control (400, 155)     slice 3 (761, 141)        (450, 6), (740, 6)            695          2
-reproj        control, BIST flags   control (350, 155)     reproj (143 to 243, 293)  (250, 298)                    355          1
-fill          control               control (300, 160)     fill (215, 177)           beside the fill engine        102          1
-result        control               control (300, 160)     result (82, 177)          beside the result writer      235          1
-west          reset                 control (300, 175)     AXI pins (12, 228)        (160, 190)                    341          1
-drained       drained               result (82, 177)       control (350, 177)        \-                            268          0
-AXI R, AR, B  read, address         pins (12, 154 to 205)  fill (140 to 290)         \-                            294          0
-AXI W, AW     write, address        result (82, 177)       pins (12, 205 to 259)     \-                            148          0
-APB (pclk)    access, read data     pins (12, 266)         control (350, 177)        \-                            427          0
-test          scan in, scan out     pins (0, 273 to 303)   slice 3 (776, 141)        \-                            about 1,190  0
-============  ====================  =====================  ========================  ============================  ===========  ======
+============  ====================  =====================  ========================  ============================  ============  ======
+Route         Forward, backward     From                   To                        Stage points                  um            Stages
+============  ====================  =====================  ========================  ============================  ============  ======
+cmd0          command, credit       reproj (91, 202)       slice 0 (46, 141)         (68, 160)                     106           1
+cmd1          command, credit       reproj (188, 202)      slice 1 (245, 141)        (215, 160)                    118           1
+cmd2          command, credit       reproj (284, 202)      slice 2 (444, 141)        (370, 160)                    221           1
+cmd3          command, credit       reproj (380, 202)      slice 3 (643, 141)        (490, 147)                    324           1
+fill0         fill word, credit     fill (150, 160)        slice 0 (145, 141)        \-                            24            0
+fill1         fill word, credit     fill (285, 160)        slice 1 (343, 141)        \-                            77            0
+fill2         fill word, credit     fill (285, 160)        slice 2 (542, 141)        (400, 150)                    276           1
+fill3         fill word, credit     fill (287, 160)        slice 3 (741, 141)        (570, 147)                    473           1
+result0       result, credit        slice 0 (82, 141)      result (135, 160)         \-                            72            0
+result1       result, credit        slice 1 (281, 141)     result (135, 160)         \-                            165           0
+result2       result, credit        slice 2 (480, 141)     result (135, 160)         (350, 165)                    374           1
+result3       result, credit        slice 3 (679, 141)     result (135, 160)         (620, 6), (400, 6), (170, 6)  833           3
+dm0           depth-motion, credit  lane 0 (62, 6)         reproj (62, 202)          (62, 150)                     196           1
+dm1           depth-motion, credit  lane 1 (261, 6)        reproj (158, 202)         (230, 150)                    299           1
+dm2           depth-motion, credit  lane 2 (420, 6)        reproj (255, 202)         (330, 150)                    361           1
+dm3           depth-motion, credit  lane 3 (659, 6)        reproj (351, 202)         (440, 6), (370, 150)          504           2
+col0 to col3  colour, credit        lane N (x0 + 47, 6)    slice N (x0 + 47, 12)     \-                            about 10      0
+lane0         control, offer        control (300, 155)     lane 0 (62, 6)            (208, 100)                    387           1
+lane1         control, offer        control (350, 155)     lane 1 (261, 6)           beside lane 1 (265, 12)       238           1
+lane2         control, offer        control (400, 155)     lane 2 (460, 6)           beside lane 2 (462, 12)       213           1
+lane3         control, offer        control (400, 155)     lane 3 (659, 6)           (480, 6)                      408           1
+slice0        control, flags        control (300, 155)     slice 0 (65, 141)         (160, 150)                    249           1
+slice1        control, flags        control (350, 155)     slice 1 (264, 141)        beside slice 1 (264, 150)     100           1
+slice2        control, flags        control (400, 155)     slice 2 (463, 141)        (470, 147)                    91            1
+slice3        control               control (400, 155)     slice 3 (662, 141)        (520, 147)                    276           1
+flags3        BIST start, flags     control (400, 155)     slice 3 (761, 141)        (460, 6), (600, 6), (740, 6)  645           3
+reproj        control, BIST flags   control (350, 155)     reproj (143 to 243, 293)  (250, 298)                    255 to 355    1
+fill          control               control (300, 160)     fill (215, 177)           beside the fill engine        102           1
+result        control               control (300, 160)     result (82, 177)          beside the result writer      235           1
+west          reset                 control (300, 175)     AXI pins (12, 228)        (160, 190)                    341           1
+drained       drained               result (135, 177)      control (295, 177)        \-                            160           0
+AXI R, AR, B  read, address         pins (12, 154 to 205)  fill (140 to 215)         \-                            at most 251   0
+AXI W, AW     write, address        result (82, 177)       pins (12, 205 to 259)     \-                            152           0
+APB (pclk)    access, read data     pins (12, 266)         control (350, 177)        \-                            427           0
+test          scan in, scan out     pins (0, 273 to 303)   slice 3 (776, 141)        \-                            about 1,190   0
+============  ====================  =====================  ========================  ============================  ============  ======
 
 The lane routes carry frame start, discard, the row limit less one and the
 reset to the lane, and the offer and its frame number back. The slice
@@ -485,16 +567,19 @@ slice, and the stall and BIST flags back. Slice 3's BIST and stall pins
 take ``flags3`` along the south strip, and its other control pins take
 ``slice3`` past the corner. The ``reproj`` route carries reprojection's
 configuration, reset and BIST start, and its BIST flags back, over
-reprojection on M7 to a stage in the north strip. The test pins of the
-partitions are not timed in func and bist, and their longest route, to
-slice 3 by the south strip, takes about 1.2 ns of the 5 ns shift period.
-``test_mode`` and ``test_scan_en`` are constant in every sign-off mode and
-are buffered only. APB runs on ``pclk`` (10 ns, 5 ns in shift) and needs
-no stage.
+reprojection on M7 to a stage in the north strip.
 
-The longest routes are slice 3's results (832 um, three stages along the
-south strip), slice 3's BIST and stall flags (695 um, two), lane 3's
-depth and motion words (504 um, two) and slice 3's fill words (476 um,
+Two routes are exempt from the spacing and have no stage. APB runs on
+``pclk`` (10 ns, 5 ns in shift), and its pin registers reach the register
+file in the control region over 427 um within one ``pclk`` cycle. The test
+pins of the partitions are not timed in func and bist, and their longest
+route, to slice 3 by the south strip, takes about 1.2 ns of the 5 ns shift
+period. ``test_mode`` and ``test_scan_en`` are constant in every sign-off
+mode and are buffered only.
+
+The longest routes are slice 3's results (833 um, three stages along the
+south strip), slice 3's BIST and stall flags (645 um, three), lane 3's
+depth and motion words (504 um, two) and slice 3's fill words (473 um,
 one). The command links keep one stage each, and their longest hops, 165
 and 159 um on slice 3's, stay within the 200 um of a partition hop.
 
@@ -502,36 +587,46 @@ and 159 um on slice 3's, stay within the 200 um of a partition hop.
 -----------
 
 A credit count covers its link when it is at least the round trip, the
-cycles from a send to the use of the credit that it returns. With both
-ends registering their inputs, that is 2k + 4 cycles for k stages each
-way, plus the time the receiver takes to free an entry. The counts are
-the receivers' buffer depths, which the partitions fix, and are listed
-below with their round trips (estimated, not simulated).
+cycles from a send to the use of the credit that it returns. The lanes and
+the fill engine register a returning credit on arrival, and that register
+feeds the send decision directly and the count a cycle later, so a credit
+can be spent in the cycle after it arrives. The counts are the receivers'
+buffer depths, which the partitions fix. They are listed below with their
+round trips, counted cycle by cycle from the RTL of the senders and of
+reprojection's intake, which frees its entries a row-store word (four
+transfers) at a time.
 
-=====================  =======  ======  ===========  ==========================
+=====================  =======  ======  ===========  ==============================
 Link                   Credits  Stages  Round trip   Rate the credits allow
-=====================  =======  ======  ===========  ==========================
+=====================  =======  ======  ===========  ==============================
 Command, every slice   8        1       6            one a cycle, as before
 Colour, every lane     8        0       4            one a cycle, as before
-Depth-motion, lane 0   8        1       about 10     below one a cycle in bursts
-Depth-motion, lane 1   8        1       about 10     below one a cycle in bursts
-Depth-motion, lane 2   12       1       about 10     one a cycle, as before
-Depth-motion, lane 3   12       2       about 12     one a cycle
+Depth-motion, lane 0   8        1       11           0.73 a cycle in bursts
+Depth-motion, lane 1   8        1       11           0.73 a cycle in bursts
+Depth-motion, lane 2   12       1       11           one a cycle, as before
+Depth-motion, lane 3   12       2       13           0.92 a cycle in bursts
 Fill, slices 0 and 1   4        0       4            one word a cycle
 Fill, slices 2 and 3   4        1       6            0.67 words a cycle, as before
 Result, slices 0, 1    16       0       5            one a cycle
 Result, slice 2        16       1       7            one a cycle
 Result, slice 3        16       3       11           one a cycle
-=====================  =======  ======  ===========  ==========================
+=====================  =======  ======  ===========  ==============================
 
-Reprojection's intake frees its entries a row-store word (four transfers)
-at a time, which the depth-motion round trips include. A slice resolving
-one eye-pixel a cycle needs 128 fill words for every 192 commands, 0.67
-words a cycle, which the fill links of slices 2 and 3 give exactly, as they
-did through their link stages before. The result credit goes back only
-once the pack register that the slice's next result will fill is free, so
-the count stays correct for any stage count. No count changes, since the
-partitions' buffers do not.
+A slice resolving one eye-pixel a cycle needs 128 fill words for every 192
+commands, 0.67 words a cycle, which the fill links of slices 2 and 3 give
+exactly, as they did through their link stages before. At the 0.8
+eye-pixels a cycle of the rate bar a slice needs 0.53 words a cycle, so a
+second fill stage (round trip 8, 0.5 words a cycle) is not possible, and
+fill3's first hop is kept under 300 um instead (section 5.1). The result
+credit goes back only once the pack register that the slice's next result
+will fill is free, so the count stays correct for any stage count. No count
+changes, since the partitions' buffers do not.
+
+Depth and motion of lanes 0, 1 and 3 now arrive in bursts below one a
+cycle. Lanes 2 and 3 ran at 0.73 a cycle in bursts when they first took a
+link stage with 8 credits (record 6.7), which took the workload rate from
+88% to 87%. The figures of the testbench on the staged RTL therefore decide
+whether the counts suffice, and they are taken before any layout run.
 
 5.5 Latency and rates
 ---------------------
@@ -541,55 +636,67 @@ command register to the blend stays at 11 cycles (specification, section
 6). The other changes of latency are listed below, against the design
 before this floorplan.
 
-=====================================  ==========  ==========
-Path                                   Before      Now
-=====================================  ==========  ==========
-Frame start to each lane               1           3
-Frame start to each slice's input      3           3
-Frame start to fill and result         1           3
-Reset to each module                   1           3
-Depth-motion, lanes 0 and 1            0 stages    1 stage
-Depth-motion, lane 3                   1 stage     2 stages
-Fill, slices 0 and 1                   1 stage     none
-Result, slices 0 and 1                 1 stage     none
-Result, slice 3                        1 stage     3 stages
-Discarded offer ignored at the gate    3 cycles    6 cycles
-BIST done flags ignored after start    7 cycles    11 cycles
-=====================================  ==========  ==========
+========================================  ==========  ==========
+Path                                      Before      Now
+========================================  ==========  ==========
+Frame start to each lane                  1           3
+Frame start to each slice's input         3           3
+Frame start to fill and result            1           3
+Reset to each region                      1           3
+Depth-motion, lanes 0 and 1               0 stages    1 stage
+Depth-motion, lane 3                      1 stage     2 stages
+Fill, slices 0 and 1                      1 stage     none
+Result, slices 0 and 1                    1 stage     none
+Result, slice 3                           1 stage     3 stages
+BIST start to slice 3's input             1           5
+BIST flags of slice 3 to the sequencer    2           4
+Discarded offer ignored at the gate       3 cycles    6 cycles
+``drained`` ignored after ``frame_go``    1 cycle     5 cycles
+BIST done flags ignored after start       7 cycles    13 cycles
+========================================  ==========  ==========
 
-The effects on the testbench's figures are estimated as follows. None was
-simulated.
+A discarded lane's offer returns to the gate six cycles after the
+discard: three edges to the lane, which drops its offer on the next, and
+two edges back. ``drained`` is cleared at the result writer on the edge
+after its frame start, the third after ``frame_go``, and reaches the
+gate's arrival register one edge later. The BIST settle time grows from 7
+by the four cycles that the start gains on its way to slice 3 and the two
+that slice 3's flags gain on their way back.
 
-- Resolve rate. Lanes 0 and 1 now pass a stage each way with 8 credits.
-  When lanes 2 and 3 took the same change (record 6.7) the workload rate
-  fell from 88% to 87%. Lane 3's longer loop stays within its 12 credits,
-  the fill links of slices 2 and 3 keep their round trip, and those of
-  slices 0 and 1 shorten. The workload rate is therefore expected at 87%
-  to 89% (89% now) and the distant scene at 88% to 90% (90% now), against
-  the 80% bar. The read data's register at the pins adds a cycle to a read
-  latency of up to 200 cycles.
+The other effects are as follows.
+
 - Frame start. Each frame starts two cycles later after the gate's
   decision, a few cycles in the tens of thousands of a frame.
-- BIST. The start reaches slice 3 three cycles later and its flags return
-  one cycle later, so a run takes about 5,206 cycles (5,202 now) against
+- BIST. A run is expected to take about 5,208 cycles (5,202 now) against
   30,000.
 - Latency check. The command path is unchanged, and the check reads 11.
-- Resets. Ports are still low from the third edge of a core reset, since
-  their pin synchronizers do not wait for the reset chains.
+- Resets. The ready and valid registers at the lanes and the AXI pins are
+  low from the first edge of a core reset, through their pin
+  synchronizers, and stay low until their region's reset register is
+  released (section 5.2, rule 4).
 
 5.6 Cost
 --------
 
-The copies, stages and pin registers add about 1,250 flops to the top's
-own logic. The registers that they replace (the single active set, the
-slice control copies, the link stages and far flag registers that no
-route needs, and the reset flops) remove about 710. The net growth of about
-530 flops is estimated from the widths above, not from synthesis. The size
-check passed at 74a62b7 (``synth_cells`` 30,752, record 7.2) against 1.5
-times the planned 20,000 cells, and the margin left is not known from the
-records, so synthesis must confirm the size before any layout run. At about
-11,870 flops the top's own 17 scan chains would hold about 698 flops each,
-against 700.
+The flow's synthesis of the RTL before these changes (``make
+synth-taa_top`` at 84b077c) holds 12,009 flops, 12,003 of them scanned
+and 6 in reset synchronizers, and 30,757 cells, of which 1,646 are
+buffers and 2 ties. The copies, stages and pin registers add registers and
+remove the single active set, the slice control copies, the link stages
+that no route needs and the far flag registers. The size bar of 1.5 times
+the planned 20,000 cells leaves little room, so the staged RTL is
+synthesized by the same target before any layout run and its figures are
+given in the run records.
+
+The top's own scan chains are sized from the scanned flops of that
+synthesis. Every chain of every level holds at most 700 flops, and all
+lie within 10% of each other, where the slice's chains hold 655 to 656 and
+reprojection's 678 to 679. At 12,003 flops the 17 chains of the present
+ports would hold 707 each, over the limit already. A chain of the top must
+hold between 617 flops (679 less 10%) and 700, so 19 chains serve from
+11,723 to 13,300 scanned flops. The top therefore gets 19 chains, and its
+scan ports grow from 92 to 94 bits, with the top's own chains on bits 75
+to 93.
 
 5.7 Changes to the top's RTL
 ----------------------------
@@ -602,56 +709,67 @@ Module                     Change
 =========================  ==================================================
 ``taa_top_hop``            New. A stage of forward and backward bits with no
                            reset, kept apart in synthesis. It replaces
-                           ``taa_top_link``.
+                           ``taa_top_link``, and with no backward bits it is
+                           the source register of a route's frame start,
+                           discard, reset and BIST start.
 ``taa_top``                Routes as in section 5.3, named by route and
                            stage. The command links become ``u_hop_cmdN_1``.
                            Fill stages only for slices 2 and 3, result stages
                            for slices 2 (one) and 3 (three), depth-motion
-                           stages for every lane (two for lane 3). The far
-                           flag registers, ``fill_credit_q`` and the slice
-                           control copies go. The lanes' credit counts stay
-                           8, 8, 12 and 12.
-``taa_top_reset``          Core synchronizer in the control region, one kept
-                           register for each route's reset, and a
-                           synchronizer beside each lane's pins and the AXI
-                           pins for the ready and valid registers there.
-``taa_top_frame``          A start and a discard register for each lane and a
-                           frame start register for each slice, the fill
-                           engine and the result writer. A discarded lane's
-                           offer is ignored for six cycles, and ``drained``
-                           is registered on arrival and ignored for five
-                           cycles after ``frame_go``.
-``taa_top_config``         One active copy for each destination, loaded from
-                           the waiting set at ``frame_go``, in place of the
-                           single active set. Each lane's copy holds the row
-                           limit less one.
-``taa_top_lane``           The depth-motion credit registered on arrival.
-                           Ready and the valid registers held by the pin
-                           synchronizer. Start, discard and the row limit
-                           stay registered in the lane as now.
-``taa_top_fill``           The fill credit registered on arrival and spent a
-                           cycle later. The read beat's valid registered at
-                           the pins with the beat, and ready leaving room for
-                           the beat held there. The read order's push
-                           registered from ``axi_arready``, with ready rising
-                           a cycle later (record 7.6). Frame start and
-                           configuration from its own copies.
+                           stages for every lane (two for lane 3) and three
+                           stages for ``flags3``. The far flag registers,
+                           ``fill_credit_q`` and the slice control copies go.
+                           The lanes' credit counts stay 8, 8, 12 and 12.
+                           Scan ports of 94 bits, 19 of them the top's own.
+``taa_top_reset``          Core synchronizer in the control region, with the
+                           control region's own reset register on the third
+                           edge. Each route's reset leaves from the route's
+                           source register.
+``taa_top_frame``          The lanes' offers registered on arrival. A
+                           discarded lane's offer is ignored for six cycles,
+                           and ``drained`` is registered on arrival and
+                           ignored for five cycles after ``frame_go``. The
+                           stall flags arrive at the stall counter's own
+                           registers.
+``taa_top_config``         One active copy for each destination (each lane,
+                           slice and reprojection, the fill engine and the
+                           result writer), loaded from the waiting set at
+                           ``frame_go``, in place of the single active set.
+                           Each lane's copy holds the row limit less one.
+``taa_top_lane``           A reset register beside its loads, and the
+                           depth-motion credit registered on arrival and
+                           spent from that register. Ready and the valid
+                           registers held on the OR of the pin synchronizer
+                           and the lane's reset register. Start, discard and
+                           the row limit stay registered in the lane as now.
+``taa_top_fill``           The fill credit registered on arrival and spent
+                           from that register, per-slice send registers
+                           (``send_*``), and a reset register. The read
+                           beat's valid registered at the pins with the
+                           beat, and ready leaving room for the beat held
+                           there. The read order's push registered from
+                           ``axi_arready``, with ready rising a cycle later
+                           (record 7.6). Frame start and configuration from
+                           its own route.
 ``taa_top_result``         Results of slices 0 and 1 straight into the input
-                           register. AW and W registers at the pins, loaded
-                           from the pack registers through a registered
-                           select, with a second entry that holds only the
-                           beat's pack position and address, since the pack
-                           registers keep a beat until its write is
+                           register, which is kept per slice with its credit
+                           register (``g_input``). AW and W registers at the
+                           pins, loaded from the pack registers through a
+                           registered select, with a second entry that holds
+                           only the beat's pack position and address, since
+                           the pack registers keep a beat until its write is
                            accepted. ``axi_bvalid`` registered at the pin.
-``taa_top_bist``           Start through a register for each partition, and
-                           11 settle cycles in place of 7.
+``taa_top_bist``           Start through a register for each partition, the
+                           done and fail flags registered on arrival, and 13
+                           settle cycles in place of 7.
 ``taa_top_apb``            Inputs registered at the pins and outputs leaving
-                           from registers there. An access whose ``pready``
-                           is on its way is not taken a second time.
+                           from registers there, in ``taa_top_apb_pins``. An
+                           access whose ``pready`` is on its way is not taken
+                           a second time.
 ``taa_top_slice_control``  Removed.
 =========================  ==================================================
 
 The unit benches of the APB register file and the fill engine drive those
 modules' ports, so they follow the changes at their pins. The flow takes the
-settings of section 3, the regions of section 3.2 and a box for each stage
-by its instance name.
+settings of section 3, the regions and register boxes of section 3.2 and a
+box for each stage by its instance name.

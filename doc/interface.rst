@@ -60,8 +60,8 @@ Port                           Dir    Bits  Function
 ``apb_irq``                    out    1     interrupt, pclk domain, high
 ``test_mode``                  in     1     scan test mode
 ``test_scan_en``               in     1     scan shift enable
-``test_scan_in``               in     92    scan chain inputs (spec 7.2)
-``test_scan_out``              out    92    scan chain outputs (spec 7.2)
+``test_scan_in``               in     94    scan chain inputs (spec 7.2)
+``test_scan_out``              out    94    scan chain outputs (spec 7.2)
 =============================  =====  ====  ===========================================
 
 AXI uses one ID, so read data returns in request order. A read burst is one or
@@ -74,7 +74,7 @@ and writes can still follow in consecutive cycles. An APB access ends with
 ``apb_pready`` two ``pclk`` cycles later than the register file alone would
 take, one cycle for the input registers and one for the output registers.
 Reset synchronizers beside the lane and AXI pins hold ``laneN_ready``,
-``axi_rready``, ``axi_bready`` and the AXI valid outputs low from the third
+``axi_rready``, ``axi_bready`` and the AXI valid outputs low from the first
 ``clk`` edge of a core reset until the logic behind them has left reset.
 
 2 Partition ports

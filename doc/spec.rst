@@ -365,10 +365,12 @@ progress completes.
 No port accepts a transfer while the logic behind it is in reset: ``laneN_ready``,
 ``axi_rready`` and ``axi_bready`` are low during a core reset and
 ``apb_pready`` is low during an APB reset. Inside the core the reset reaches
-every region on the third edge after its synchronizer, so each lane's pins
-and the AXI pins have a reset synchronizer of their own, which holds their
-ready and valid registers low from the third edge of a core reset until
-the logic behind them has left reset.
+every region on the third edge after its synchronizer. Each lane's pins
+and the AXI pins therefore have a reset synchronizer of their own, and
+their ready and valid registers are held low on the OR of that
+synchronizer and the region's own reset register. They are low from the
+first ``clk`` edge of a core reset and stay low until the logic behind them
+has left reset, whatever the two synchronizers resolve.
 
 The sign-off modes are ``func`` (``test_mode`` and ``test_scan_en`` at 0, collar
 select at 0), ``bist`` (as func, with the collar select at 1 and the clock at
@@ -426,9 +428,9 @@ end of the frame.
 
 The partitions' clock trees delay their output registers, and the longest
 routes between a slice and the top's own logic run about 830 um. Every
-crossing is therefore a register, a wire and a register, with one stage
-for every 300 um between two top registers and at most 200 um between a
-partition pin and the nearest top register (6.2). The registers on each
+crossing is therefore a register, a wire and a register, with a stage
+wherever two top registers would lie more than 250 um apart or a partition
+pin more than 200 um from the nearest top register (6.2). The registers on each
 path are listed below, with the cycles they add.
 
 =============================  ====================================  ======
@@ -448,8 +450,9 @@ result, slice 3                three stages, result writer input     4
 result credit, to slice        as its results                        0 to 3
 colour credit, to lane         at the lane                           1
 stall flag, slices 0 to 2      one stage, at the counter             2
-stall flag, slice 3            two stages, at the counter            3
-BIST flags                     as the stall flag, at the sequencer   2 or 3
+stall flag, slice 3            three stages, at the counter          4
+BIST flags                     as the stall flag, at the sequencer   2 or 4
+BIST start, to partitions      at the sequencer, stages, at input    3 or 5
 frame start and discard        at the gate, one stage, at the lane   3
 frame start, to slices         at the gate, one stage                2
 =============================  ====================================  ======
@@ -484,10 +487,13 @@ The test pins of slices 2 and 3 and slice 3's result, stall and BIST
 pins leave over their slice to the south strip, and the lanes' depth
 and motion words run along the south strip, so that no boundary of the
 routing carries more than about 80% of its tracks. A hop between two top
-registers is at most 300 um of Manhattan distance, and a hop with a
-partition's port register at one end at most 200 um. Every AXI and APB
-input is registered at its pin and every output leaves from a register
-there. The regions, the routing capacity, the stage spacing and every route
+registers is at most 250 um of Manhattan distance, and a hop with a
+partition's port register at one end at most 200 um. The one exception is
+the first hop of slice 3's fill words, at most 300 um, whose credit loop
+cannot take a second stage and which needs no hold buffer. APB, on the
+10 ns ``pclk``, and the test pins, which are timed only in shift at 5 ns,
+take no stage. Every AXI and APB input is registered at its pin and every
+output leaves from a register there. The regions, the routing capacity, the stage spacing and every route
 with its stages are given in Batiste-TAA budgets, floorplan and clocking,
 sections 3 and 5.
 
@@ -527,10 +533,10 @@ Level           Flops   Chains  Bits of ``test_scan_in`` and ``test_scan_out``
 ==============  ======  ======  ==============================================
 slice i         8,531   13      13i to 13i+12 (0 to 51 for the four slices)
 reprojection    15,088  23      52 to 74
-top, own logic  11,337  17      75 to 91
+top, own logic  12,003  19      75 to 93
 ==============  ======  ======  ==============================================
 
-Each partition has scan ports as wide as its chain count, and the top has 92
+Each partition has scan ports as wide as its chain count, and the top has 94
 of each. Clock gates are wrapped ICGx1 cells whose test enable is
 ``test_scan_en``. In the RTL the outputs of every level's own chains are tied
 low, and the flow rewires them. At the top the partitions' scan outputs drive
