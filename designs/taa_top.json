@@ -39,6 +39,7 @@
     "rtl/reproj/taa_reproj_window.sv",
     "rtl/reproj/taa_reproj.sv",
     "rtl/top/taa_top_apb.sv",
+    "rtl/top/taa_top_apb_pins.sv",
     "rtl/top/taa_top_bist.sv",
     "rtl/top/taa_top_config.sv",
     "rtl/top/taa_top_fill.sv",

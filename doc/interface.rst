@@ -71,8 +71,9 @@ Every AXI and APB input is registered at its pin, and every output leaves
 from a register there. The AXI ready inputs reach only those registers, a
 read beat enters the fill engine a cycle after it is taken, and read beats
 and writes can still follow in consecutive cycles. An APB access ends with
-``apb_pready`` two ``pclk`` cycles later than the register file alone would
-take, one cycle for the input registers and one for the output registers.
+``apb_pready`` one ``pclk`` cycle later than before, for the input
+registers. The response registers stand at the pins, and the register file
+reaches them within the ``pclk`` cycle.
 Reset synchronizers beside the lane and AXI pins hold ``laneN_ready``,
 ``axi_rready``, ``axi_bready`` and the AXI valid outputs low from the first
 ``clk`` edge of a core reset until the logic behind them has left reset.

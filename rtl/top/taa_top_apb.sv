@@ -10,10 +10,7 @@ module taa_top_apb (
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
-  // Registers are decoded by word, the byte offset is ignored
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] apb_paddr,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
@@ -70,6 +67,43 @@ module taa_top_apb (
   localparam logic [31:0] ID_VALUE = 32'h7AA0_0100;
 
   // ---------------------------------------------------------------------------
+  // Pin registers
+  // ---------------------------------------------------------------------------
+
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  // Registers are decoded by word, the byte offset is ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] paddr;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0] pwdata;
+  logic [31:0] prdata_next;
+  logic        pready_next;
+  logic        pslverr_next;
+
+  taa_top_apb_pins u_pins (
+    .pclk        (pclk),
+    .apb_rst     (apb_rst),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .paddr       (paddr),
+    .pwdata      (pwdata),
+    .prdata_next  (prdata_next),
+    .pready_next  (pready_next),
+    .pslverr_next (pslverr_next)
+  );
+
+  // ---------------------------------------------------------------------------
   // Synchronizers
   // ---------------------------------------------------------------------------
 
@@ -108,6 +142,7 @@ module taa_top_apb (
   logic        write_error;
   logic        write_taken;
   logic        write_ok;
+  logic        ready_done;
   logic [31:0] read_value;
 
   logic [1:0]  irq;
@@ -122,15 +157,19 @@ module taa_top_apb (
   logic        bist_busy;
   logic        status_capture;
 
-  assign word           = apb_paddr[11:2];
-  assign respond        = apb_psel && !apb_pready;
-  assign access         = apb_psel && apb_penable && apb_pready;
+  // The access is seen here a cycle after the pins, and the response is
+  // registered at the pins. psel still shows the access for a cycle after
+  // it has ended, so ready_done, pready a cycle late, keeps it from being
+  // answered a second time.
+  assign word           = paddr[11:2];
+  assign respond        = psel && !apb_pready && !ready_done;
+  assign access         = psel && penable && ready_done;
   assign set_register   = (word[9:3] == 7'd1);
   assign commit_pending = commit_req || commit_ack_seen;
-  assign commit_write   = (word == ADDR_CTRL) && apb_pwdata[1];
+  assign commit_write   = (word == ADDR_CTRL) && pwdata[1];
 
   // A rejected CTRL write changes neither enable nor bist_start.
-  assign write_error = apb_pwrite && ((set_register && commit_pending)
+  assign write_error = pwrite && ((set_register && commit_pending)
                        || (commit_write && (commit_pending || core_rst_pclk)));
 
   // status_flags holds BIST failed, BIST done, BIST active and frame active.
@@ -170,24 +209,24 @@ module taa_top_apb (
   // Bus response
   // ---------------------------------------------------------------------------
 
-  // The response is decided in the setup cycle and registered, so every
-  // transfer completes with no wait state. A transfer whose setup cycle fell
-  // in the APB reset is answered with one wait state.
+  assign pready_next  = respond;
+  assign pslverr_next = respond && write_error;
+  assign prdata_next  = (respond && !pwrite) ? read_value : 32'd0;
+
+  // write_ok is held from the response until the access ends
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
-      apb_pready  <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= 32'd0;
-      write_ok    <= 1'b0;
+      write_ok   <= 1'b0;
+      ready_done <= 1'b0;
     end else begin
-      apb_pready  <= respond;
-      apb_pslverr <= respond && write_error;
-      apb_prdata  <= (respond && !apb_pwrite) ? read_value : 32'd0;
-      write_ok    <= respond && apb_pwrite && !write_error;
+      if (respond) begin
+        write_ok <= pwrite && !write_error;
+      end
+      ready_done <= apb_pready;
     end
   end
 
-  assign write_taken = access && apb_pwrite && write_ok;
+  assign write_taken = access && pwrite && write_ok;
 
   // ---------------------------------------------------------------------------
   // Configuration set
@@ -209,24 +248,24 @@ module taa_top_apb (
   end
 
   always_ff @(posedge set_clk[0]) begin
-    set_stripes <= apb_pwdata[3:0];
-    set_height  <= apb_pwdata[27:16];
+    set_stripes <= pwdata[3:0];
+    set_height  <= pwdata[27:16];
   end
 
-  always_ff @(posedge set_clk[1]) set_hist_base_l   <= apb_pwdata;
-  always_ff @(posedge set_clk[2]) set_hist_base_r   <= apb_pwdata;
-  always_ff @(posedge set_clk[3]) set_result_base_l <= apb_pwdata;
-  always_ff @(posedge set_clk[4]) set_result_base_r <= apb_pwdata;
-  always_ff @(posedge set_clk[5]) set_pitch         <= apb_pwdata[15:0];
+  always_ff @(posedge set_clk[1]) set_hist_base_l   <= pwdata;
+  always_ff @(posedge set_clk[2]) set_hist_base_r   <= pwdata;
+  always_ff @(posedge set_clk[3]) set_result_base_l <= pwdata;
+  always_ff @(posedge set_clk[4]) set_result_base_r <= pwdata;
+  always_ff @(posedge set_clk[5]) set_pitch         <= pwdata[15:0];
 
   always_ff @(posedge set_clk[6]) begin
-    set_disp_scale <= apb_pwdata[15:0];
-    set_depth_tol  <= apb_pwdata[31:16];
+    set_disp_scale <= pwdata[15:0];
+    set_depth_tol  <= pwdata[31:16];
   end
 
   always_ff @(posedge set_clk[7]) begin
-    set_alpha      <= apb_pwdata[7:0];
-    set_history_en <= apb_pwdata[8];
+    set_alpha      <= pwdata[7:0];
+    set_history_en <= pwdata[8];
   end
 
   // Stripe rows for the slices, settled long before any commit can follow
@@ -245,7 +284,7 @@ module taa_top_apb (
       bist_req   <= 1'b0;
     end else begin
       if (write_taken && (word == ADDR_CTRL)) begin
-        enable <= apb_pwdata[0];
+        enable <= pwdata[0];
       end
 
       if (write_taken && commit_write) begin
@@ -255,7 +294,7 @@ module taa_top_apb (
       end
 
       // A start during a run is ignored.
-      if (write_taken && (word == ADDR_CTRL) && apb_pwdata[2] && !bist_busy) begin
+      if (write_taken && (word == ADDR_CTRL) && pwdata[2] && !bist_busy) begin
         bist_req <= 1'b1;
       end else if (bist_ack_seen) begin
         bist_req <= 1'b0;
@@ -328,7 +367,7 @@ module taa_top_apb (
   logic [1:0] irq_clear;
 
   assign irq_set   = status_capture ? hold_events : 2'd0;
-  assign irq_clear = (write_taken && (word == ADDR_IRQ)) ? apb_pwdata[1:0] : 2'd0;
+  assign irq_clear = (write_taken && (word == ADDR_IRQ)) ? pwdata[1:0] : 2'd0;
 
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
@@ -338,7 +377,7 @@ module taa_top_apb (
     end else begin
       irq <= (irq & ~irq_clear) | irq_set;
       if (write_taken && (word == ADDR_IRQ_MASK)) begin
-        irq_mask <= apb_pwdata[1:0];
+        irq_mask <= pwdata[1:0];
       end
       apb_irq <= |(irq & irq_mask);
     end

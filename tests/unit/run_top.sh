@@ -34,7 +34,7 @@ run_bench () {
 }
 
 run_bench taa_top_apb_tb \
-  "$root/rtl/top/taa_top_reset.sv" "$root/rtl/top/taa_top_apb.sv" "$root/rtl/top/taa_top_config.sv" \
+  "$root/rtl/top/taa_top_reset.sv" "$root/rtl/top/taa_top_apb.sv" "$root/rtl/top/taa_top_apb_pins.sv" "$root/rtl/top/taa_top_config.sv" \
   "$root/rtl/top/taa_top_status.sv" "$root/rtl/top/taa_top_bist.sv"
 
 run_bench taa_top_fill_tb "$root/rtl/top/taa_top_fill.sv"

@@ -391,9 +391,14 @@ module taa_top_apb_tb;
     read_expect(12'h038, {16'd701, 16'd3001}, 32'hFFFF_FFFF);
     read_expect(12'h03C, 32'h0000_0141, 32'hFFFF_FFFF);
 
-    // Commit, then writes while it is pending
+    // Commit, then writes while it is pending. The input registers at the
+    // pins make an access take three pclk cycles, so only the access right
+    // after a commit is sure to find it pending, and each refused write gets
+    // a commit of its own.
     write_expect(12'h004, 32'h2, 1'b0);
     write_expect(12'h020, 32'h0001_0001, 1'b1);
+    wait_status(0, 1'b0);
+    write_expect(12'h004, 32'h2, 1'b0);
     write_expect(12'h004, 32'h3, 1'b1);
     read_expect(12'h020, {4'd0, 12'd101, 12'd0, 4'd3}, 32'hFFFF_FFFF);
     read_expect(12'h004, 32'h0, 32'h1);
