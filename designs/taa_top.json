@@ -44,11 +44,10 @@
     "rtl/top/taa_top_config.sv",
     "rtl/top/taa_top_fill.sv",
     "rtl/top/taa_top_frame.sv",
+    "rtl/top/taa_top_hop.sv",
     "rtl/top/taa_top_lane.sv",
-    "rtl/top/taa_top_link.sv",
     "rtl/top/taa_top_reset.sv",
     "rtl/top/taa_top_result.sv",
-    "rtl/top/taa_top_slice_control.sv",
     "rtl/top/taa_top_status.sv",
     "rtl/top/taa_top.sv"
   ],

@@ -249,7 +249,8 @@ Registers                                                Point (um)          Rou
 ``u_fill.g_send[1].send_*``, ``credit_arrived``          (285, 160)          fill1
 ``u_fill.g_send[2].send_*``, ``credit_arrived``          (285, 160)          fill2
 ``u_fill.g_send[3].send_*``, ``credit_arrived``          (287, 160), 7 wide  fill3
-``u_result.g_input[N].arrived_*``, ``credit_sent``       (135, 160)          result0 to result3
+``u_result.g_input[N].arrived_*``                        (135, 160)          result0 to result3
+``u_result.g_slice[N].credit_sent``                      (135, 160)          result0 to result3
 ``u_result.drained``                                     (135, 177)          drained
 ``u_frame.drained_arrived``                              (295, 177)          drained
 ``u_fill.g_buffer[*].g_entry[*]`` (read beat entries)    (140, 152.448) to   AXI R
@@ -456,8 +457,13 @@ The crossings follow six rules.
    writer on the third edge after ``frame_go``, through a register at the
    source, one stage and the destination's own register. A destination
    whose route needs no stage gets its stage beside it. The configuration
-   copies are loaded from the waiting set at ``frame_go`` and reach every
-   destination by the same edge, at most one stage out.
+   copies of the lanes, the slices and reprojection are loaded from the
+   waiting set at ``frame_go`` and reach every destination by the same
+   edge, at most one stage out. Those of slices 1 and 2 and the row limits
+   of lanes 1 and 2 lie within one hop of their destination and take no
+   stage. The fill engine and the result writer load their own copies from
+   the waiting set on the edge of their frame start, and the waiting set
+   takes no commit from ``frame_go`` until then.
 4. Resets reach every region on the third edge after the core
    synchronizer, through a register at the source, one stage and the
    region's reset register beside its loads. Each lane's pins and the AXI
@@ -685,8 +691,29 @@ buffers and 2 ties. The copies, stages and pin registers add registers and
 remove the single active set, the slice control copies, the link stages
 that no route needs and the far flag registers. The size bar of 1.5 times
 the planned 20,000 cells leaves little room, so the staged RTL is
-synthesized by the same target before any layout run and its figures are
-given in the run records.
+synthesized by the same target before any layout run.
+
+The figures of both syntheses are listed below (cells without buffers and
+ties, the partitions' five instances included).
+
+=============================  ==============  ==============
+Figure                         84b077c         Staged RTL
+=============================  ==============  ==============
+Cells                          30,757          31,429
+Buffers and ties               1,648           1,600
+Cells without buffers, ties    29,109          29,829
+Flops, scanned                 12,003          12,503
+Flops in reset synchronizers   6               6
+Clock gates                    377             379
+=============================  ==============  ==============
+
+The first staged version held 12,810 flops and 30,461 cells without
+buffers and ties, over the bar. Three changes brought it under: the fill
+engine and the result writer load their configuration from the waiting set
+with their frame start instead of taking a copy and a stage, the copies of
+slices 1 and 2 and the row limits of lanes 1 and 2 take no stage, and the
+copies take their reset value through the waiting set instead of a reset
+term on every bit. The margin to 30,000 is 171 cells.
 
 The top's own scan chains are sized from the scanned flops of that
 synthesis. Every chain of every level holds at most 700 flops, and all
@@ -694,9 +721,9 @@ lie within 10% of each other, where the slice's chains hold 655 to 656 and
 reprojection's 678 to 679. At 12,003 flops the 17 chains of the present
 ports would hold 707 each, over the limit already. A chain of the top must
 hold between 617 flops (679 less 10%) and 700, so 19 chains serve from
-11,723 to 13,300 scanned flops. The top therefore gets 19 chains, and its
-scan ports grow from 92 to 94 bits, with the top's own chains on bits 75
-to 93.
+11,723 to 13,300 scanned flops. The top therefore gets 19 chains, 658 or
+659 flops each for the staged RTL's 12,503, and its scan ports grow from
+92 to 94 bits, with the top's own chains on bits 75 to 93.
 
 5.7 Changes to the top's RTL
 ----------------------------
@@ -731,11 +758,13 @@ Module                     Change
                            ignored for five cycles after ``frame_go``. The
                            stall flags arrive at the stall counter's own
                            registers.
-``taa_top_config``         One active copy for each destination (each lane,
-                           slice and reprojection, the fill engine and the
-                           result writer), loaded from the waiting set at
+``taa_top_config``         One active copy for each lane, slice and
+                           reprojection, loaded from the waiting set at
                            ``frame_go``, in place of the single active set.
-                           Each lane's copy holds the row limit less one.
+                           Each lane's copy holds the row limit less one. No
+                           commit is taken in the three cycles from
+                           ``frame_go``, and the copies take the waiting
+                           set's reset value by loading during a reset.
 ``taa_top_lane``           A reset register beside its loads, and the
                            depth-motion credit registered on arrival and
                            spent from that register. Ready and the valid
@@ -744,7 +773,9 @@ Module                     Change
                            the row limit stay registered in the lane as now.
 ``taa_top_fill``           The fill credit registered on arrival and spent
                            from that register, per-slice send registers
-                           (``send_*``), and a reset register. The read
+                           (``send_*``), a reset register, and its
+                           configuration loaded from the waiting set with
+                           its frame start. The read
                            beat's valid registered at the pins with the
                            beat, and ready leaving room for the beat held
                            there. The read order's push registered from
@@ -752,8 +783,9 @@ Module                     Change
                            (record 7.6). Frame start and configuration from
                            its own route.
 ``taa_top_result``         Results of slices 0 and 1 straight into the input
-                           register, which is kept per slice with its credit
-                           register (``g_input``). AW and W registers at the
+                           register, which is kept per slice (``g_input``).
+                           Configuration loaded from the waiting set with its
+                           frame start. AW and W registers at the
                            pins, loaded from the pack registers through a
                            registered select, with a second entry that holds
                            only the beat's pack position and address, since

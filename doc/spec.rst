@@ -464,7 +464,9 @@ credit count stays correct for any latency of the result path. The lanes
 are released by their own start registers, which frame start reaches on
 the third edge after ``frame_go``, as it reaches each slice's input
 register, the fill engine and the result writer. The configuration copies
-are loaded at ``frame_go`` and arrive by the same edge. A lane that is told
+are loaded at ``frame_go`` and arrive by the same edge, and the fill engine
+and the result writer load theirs on that edge, so no commit is taken in the
+three cycles from ``frame_go``. A lane that is told
 to discard its sof still offers it for four cycles, which the frame gate
 sees two cycles later, so the gate ignores that lane's offer and starts no
 frame in the six cycles after the discard.
@@ -533,7 +535,7 @@ Level           Flops   Chains  Bits of ``test_scan_in`` and ``test_scan_out``
 ==============  ======  ======  ==============================================
 slice i         8,531   13      13i to 13i+12 (0 to 51 for the four slices)
 reprojection    15,088  23      52 to 74
-top, own logic  12,003  19      75 to 93
+top, own logic  12,503  19      75 to 93
 ==============  ======  ======  ==============================================
 
 Each partition has scan ports as wide as its chain count, and the top has 94

@@ -17,13 +17,17 @@ module taa_top_bist (
   output logic        bist_done,
   output logic        bist_failed,
   output logic        bist_event,
-  output logic [43:0] fail_flags
+  output logic [43:0] fail_flags,
+  output logic [4:0]  done_flags
 );
 
-  logic       req_seen;
-  logic       pending;
-  logic       running;
-  logic [2:0] settle;
+  logic        req_seen;
+  logic        pending;
+  logic        running;
+  logic [3:0]  settle;
+  logic [4:0]  done_arrived;
+  logic [35:0] slice_fail_arrived;
+  logic [7:0]  reproj_fail_arrived;
 
   taa_sync u_req_sync (
     .clk (clk),
@@ -32,11 +36,30 @@ module taa_top_bist (
   );
 
   // ---------------------------------------------------------------------------
+  // Flags
+  // ---------------------------------------------------------------------------
+
+  // The flags come over their routes' stages and are registered here first.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_arrived        <= 5'd0;
+      slice_fail_arrived  <= 36'd0;
+      reproj_fail_arrived <= 8'd0;
+    end else begin
+      done_arrived        <= partition_done;
+      slice_fail_arrived  <= slice_fail;
+      reproj_fail_arrived <= reproj_fail;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Sequencer
   // ---------------------------------------------------------------------------
 
   // The partitions' done flags still show the previous run for a few cycles
   // after the start pulse, so they are ignored until settle has run out.
+  // Slice 3 is the farthest: its start passes a source register and three
+  // stages, and its flags three stages and the arrival register.
   always_ff @(posedge clk) begin
     if (rst) begin
       bist_ack   <= 1'b0;
@@ -45,7 +68,7 @@ module taa_top_bist (
       bist_start <= 1'b0;
       bist_done  <= 1'b0;
       bist_event <= 1'b0;
-      settle     <= 3'd0;
+      settle     <= 4'd0;
     end else begin
       bist_start <= 1'b0;
       bist_event <= 1'b0;
@@ -64,11 +87,11 @@ module taa_top_bist (
         running    <= 1'b1;
         bist_start <= 1'b1;
         bist_done  <= 1'b0;
-        settle     <= 3'd7;
+        settle     <= 4'd13;
       end else if (running) begin
-        if (settle != 3'd0) begin
-          settle <= settle - 3'd1;
-        end else if (&partition_done) begin
+        if (settle != 4'd0) begin
+          settle <= settle - 4'd1;
+        end else if (&done_arrived) begin
           running    <= 1'b0;
           bist_done  <= 1'b1;
           bist_event <= 1'b1;
@@ -87,7 +110,8 @@ module taa_top_bist (
   // Slice i owns macros 9i to 9i+8 and reprojection owns 36 to 43, so the
   // fail flags concatenate in partition order. Done flags are expanded to
   // macros in the register file.
-  assign fail_flags  = {reproj_fail, slice_fail};
+  assign fail_flags  = {reproj_fail_arrived, slice_fail_arrived};
   assign bist_failed = |fail_flags;
+  assign done_flags  = done_arrived;
 
 endmodule

@@ -4,14 +4,11 @@
 
 module taa_top_fill (
   input  logic         clk,
-  input  logic         rst,
+  input  logic         route_rst,
+  input  logic         pin_rst,
   input  logic         test_scan_en,
-  input  logic         frame_start,
-  input  logic [3:0]   cfg_stripes,
-  input  logic [11:0]  cfg_height,
-  input  logic [25:0]  cfg_hist_base_l,
-  input  logic [25:0]  cfg_hist_base_r,
-  input  logic [9:0]   cfg_pitch,
+  input  logic         route_start,
+  input  logic [77:0]  waiting_set,
   input  logic [3:0]   row_done,
   output logic         axi_arvalid,
   input  logic         axi_arready,
@@ -32,6 +29,52 @@ module taa_top_fill (
 
   // Addresses are in units of 64 bytes, one read of two beats. Row offsets
   // stay below 2^22 (height 3840, pitch below 64 KB).
+
+  // ---------------------------------------------------------------------------
+  // Reset and frame start
+  // ---------------------------------------------------------------------------
+
+  // Both arrive over the engine's route and are registered beside their
+  // loads, on the third edge after the control region's.
+  logic rst;
+  logic frame_start;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst <= route_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= route_start;
+    end
+  end
+
+  // Configuration, loaded from the waiting set on the edge of the frame
+  // start, as the other destinations' copies reach them by that edge. The
+  // waiting set holds still from frame_go until then, and a reset loads its
+  // reset value.
+  logic [3:0]  cfg_stripes;
+  logic [11:0] cfg_height;
+  logic [25:0] cfg_hist_base_l;
+  logic [25:0] cfg_hist_base_r;
+  logic [9:0]  cfg_pitch;
+  logic        config_clk;
+
+  taa_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (route_rst || route_start),
+    .test_enable (test_scan_en),
+    .gclk        (config_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge config_clk) begin
+    {cfg_stripes, cfg_height, cfg_hist_base_l, cfg_hist_base_r, cfg_pitch} <= waiting_set;
+  end
 
   logic [11:0] height_m1;
   logic [3:0]  stripes_m1;
@@ -220,13 +263,22 @@ module taa_top_fill (
     end
   end
 
+  // The pin registers are held by the AXI pins' own reset, which asserts
+  // at the first edge of a core reset.
+  always_ff @(posedge clk) begin
+    if (pin_rst) begin
+      axi_arvalid <= 1'b0;
+    end else begin
+      axi_arvalid <= a_move || (axi_arvalid && !axi_arready);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       round       <= 2'd0;
       reserved    <= 7'd0;
       a_valid     <= 1'b0;
       a_fresh     <= 1'b0;
-      axi_arvalid <= 1'b0;
     end else begin
       if (take) begin
         for (int s = 0; s < SLICES; s++) begin
@@ -238,7 +290,6 @@ module taa_top_fill (
       reserved    <= reserved + {6'd0, take} - {6'd0, order_pop};
       a_valid     <= take || (a_valid && !a_move);
       a_fresh     <= take;
-      axi_arvalid <= a_move || (axi_arvalid && !axi_arready);
     end
   end
 
@@ -273,7 +324,19 @@ module taa_top_fill (
   assign two_now    = (order_count > 7'd2) || ((order_count == 7'd2) && !order_pop);
   assign head_slice = order_pop ? order_slice[1] : order_slice[0];
   assign next_slice = order_pop ? order_slice[2] : order_slice[1];
-  assign order_push = axi_arvalid && axi_arready;
+
+  // A read enters the order a cycle after its address is taken, from a
+  // registered acceptance flag beside the pins, so axi_arready reaches no
+  // decode. ar_slice holds until then, since the next address moves only
+  // once axi_arvalid has fallen. The data cannot overtake the entry, as
+  // axi_rready follows the order count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_push <= 1'b0;
+    end else begin
+      order_push <= axi_arvalid && axi_arready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < ORDER_DEPTH; k++) begin
@@ -404,7 +467,7 @@ module taa_top_fill (
   // Ready drops when the slice of the next beat may have no room. After a
   // taken last beat of a read, the next beat may belong to the next read.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (pin_rst) begin
       axi_rready <= 1'b0;
     end else begin
       axi_rready <= any_now && room[head_slice]
@@ -454,12 +517,15 @@ module taa_top_fill (
     logic [7:0]  pick_start;
     logic [7:0]  word_pick;
     logic [63:0] stored_word;
+    logic        credit_arrived;
+    logic        send_valid;
+    logic [63:0] send_word;
 
     // A beat sent as zeros selects no word
     assign zero_pair   = (word_pick == 8'd0);
-    // A returning credit is spent in the cycle it arrives, which takes one
-    // cycle off the round trip through the fill link stage.
-    assign send[s]     = row_ok && ((credits != 3'd0) || fill_credit[s])
+    // A returning credit is registered on arrival and may be spent from that
+    // register in the next cycle, before the count has it.
+    assign send[s]     = row_ok && ((credits != 3'd0) || credit_arrived)
                          && (zero_pair || (occupied[s] != 2'd0));
     assign send_pop[s] = send[s] && !zero_pair && (word[1:0] == 2'd3);
     assign row_end     = send[s] && (word == 7'd127);
@@ -539,17 +605,22 @@ module taa_top_fill (
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        credits       <= FILL_DEPTH;
-        fill_valid[s] <= 1'b0;
+        credits        <= FILL_DEPTH;
+        credit_arrived <= 1'b0;
+        send_valid     <= 1'b0;
       end else begin
-        credits       <= credits + {2'd0, fill_credit[s]} - {2'd0, send[s]};
-        fill_valid[s] <= send[s];
+        credits        <= credits + {2'd0, credit_arrived} - {2'd0, send[s]};
+        credit_arrived <= fill_credit[s];
+        send_valid     <= send[s];
       end
     end
 
     always_ff @(posedge clk) begin
-      fill_data[64*s +: 64] <= stored_word;
+      send_word <= stored_word;
     end
+
+    assign fill_valid[s]         = send_valid;
+    assign fill_data[64*s +: 64] = send_word;
   end
 
 endmodule

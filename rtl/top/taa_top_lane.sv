@@ -8,6 +8,7 @@ module taa_top_lane #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
   input  logic         test_scan_en,
   input  logic         lane_valid,
   output logic         lane_ready,
@@ -65,7 +66,33 @@ module taa_top_lane #(
   logic         last_row;
   logic [3:0]   colour_credits;
   logic [DM_COUNT-1:0] dm_credits;
+  logic         dm_credit_arrived;
   logic         colour_column;
+  logic         reset_q;
+  logic         pin_reset;
+  logic         ready_hold;
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+
+  // The lane's reset arrives over its route and is registered beside its
+  // loads. The ready register at the pins is also held by a synchronizer
+  // of its own, which asserts at the first edge of a core reset, while the
+  // release follows the lane's reset register, so ready cannot rise before
+  // the logic behind it has left reset.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_q <= rst;
+  end
+
+  taa_reset_sync u_pin_sync (
+    .clk     (clk),
+    .reset_n (rst_n),
+    .reset   (pin_reset)
+  );
+
+  assign ready_hold = reset_q || pin_reset;
 
   // ---------------------------------------------------------------------------
   // Input buffer
@@ -133,11 +160,17 @@ module taa_top_lane #(
   // The lane valid arrives late from the pins, so it only selects between
   // the two next values of each fill flag.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      filled     <= 2'd0;
+    if (reset_q) begin
+      filled <= 2'd0;
+    end else begin
+      filled <= (lane_valid && lane_ready) ? {remaining[0], 1'b1} : remaining;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ready_hold) begin
       lane_ready <= 1'b0;
     end else begin
-      filled     <= (lane_valid && lane_ready) ? {remaining[0], 1'b1} : remaining;
       lane_ready <= ({1'b0, count_left} + {2'd0, lane_ready} - {2'd0, send}) < 3'd2;
     end
   end
@@ -146,9 +179,10 @@ module taa_top_lane #(
   // Frame gate decisions
   // ---------------------------------------------------------------------------
 
-  // The gate sits far from the outer lanes, so its decisions and the slice's
-  // colour credit are registered here before any logic. Every lane takes
-  // them a cycle late, so all lanes still start together. Synthesis would
+  // The gate's decisions arrive over the lane's route and the slice's
+  // colour credit from its pins, and all are registered here before any
+  // logic. Every lane takes them on the same edge, so all lanes start
+  // together. Synthesis would
   // merge the lanes' equal copies, and the frame gate's own frame start
   // with them, into one register that then drove every lane and the fill
   // engine from one place (-98 ps at top-place-12), so each lane keeps its
@@ -159,7 +193,7 @@ module taa_top_lane #(
 
   (* keep *)
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       start_q      <= 1'b0;
       discard_q    <= 1'b0;
       col_credit_q <= 1'b0;
@@ -175,7 +209,9 @@ module taa_top_lane #(
   // ---------------------------------------------------------------------------
 
   assign colour_column = (column >= FIRST_COLOUR) && (column <= LAST_COLOUR);
-  assign send          = (state == RUN) && next_valid && (dm_credits != '0)
+  // A returning depth-motion credit is registered on arrival and may be
+  // spent from that register in the next cycle, before the count has it.
+  assign send          = (state == RUN) && next_valid && ((dm_credits != '0) || dm_credit_arrived)
                          && (!colour_column || (colour_credits != 4'd0));
 
   // A transfer is dropped only when none is on the links, so at most one
@@ -195,7 +231,7 @@ module taa_top_lane #(
   // A lane that has seen its last transfer, or is reset, drops transfers up
   // to the next sof. A sof inside a running frame is taken as data.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       state     <= SEEK;
       offer     <= 1'b0;
       column    <= 7'd0;
@@ -251,7 +287,7 @@ module taa_top_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       row_step <= 1'b0;
     end else begin
       row_step <= (state == RUN) && send && (column == 7'd127);
@@ -259,7 +295,7 @@ module taa_top_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || ((state == OFFER) && start_q)) begin
+    if (reset_q || ((state == OFFER) && start_q)) begin
       row <= 16'd0;
     end else if (row_step) begin
       row <= row + 16'd1;
@@ -268,12 +304,14 @@ module taa_top_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      colour_credits <= COLOUR_CREDITS;
-      dm_credits     <= DM_COUNT'(DM_CREDITS);
+    if (reset_q) begin
+      colour_credits    <= COLOUR_CREDITS;
+      dm_credits        <= DM_COUNT'(DM_CREDITS);
+      dm_credit_arrived <= 1'b0;
     end else begin
-      colour_credits <= colour_credits + {3'd0, col_credit_q} - {3'd0, send && colour_column};
-      dm_credits     <= dm_credits + DM_COUNT'(dm_credit) - DM_COUNT'(send);
+      colour_credits    <= colour_credits + {3'd0, col_credit_q} - {3'd0, send && colour_column};
+      dm_credits        <= dm_credits + DM_COUNT'(dm_credit_arrived) - DM_COUNT'(send);
+      dm_credit_arrived <= dm_credit;
     end
   end
 
@@ -285,7 +323,7 @@ module taa_top_lane #(
   assign dm_data  = {entry0[127:96], entry0[63:32]};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (reset_q) begin
       col_valid <= 1'b0;
       col_sof   <= 1'b0;
       dm_valid  <= 1'b0;

@@ -1,22 +1,17 @@
 // ===========================================================================
-// taa_top_reset.sv : reset synchronizers and partition reset flops
+// taa_top_reset.sv : reset synchronizers and control region reset
 // ===========================================================================
 
 module taa_top_reset (
-  input  logic       clk,
-  input  logic       pclk,
-  input  logic       rst_n,
-  input  logic       presetn,
-  output logic       rst,
-  output logic       config_rst,
-  output logic [3:0] slice_rst,
-  output logic [3:0] lane_rst,
-  output logic       reproj_rst,
-  output logic       apb_rst,
-  output logic       core_rst_pclk
+  input  logic clk,
+  input  logic pclk,
+  input  logic rst_n,
+  input  logic presetn,
+  output logic core_reset,
+  output logic rst,
+  output logic apb_rst,
+  output logic core_rst_pclk
 );
-
-  logic core_reset;
 
   // ---------------------------------------------------------------------------
   // Synchronizers
@@ -42,32 +37,18 @@ module taa_top_reset (
   );
 
   // ---------------------------------------------------------------------------
-  // Synchronous resets
+  // Control region
   // ---------------------------------------------------------------------------
 
-  // One flop for each partition, one for each lane and its links, one for
-  // the configuration sets and one for the rest of the top, so that each
-  // reset net starts at its own register and can be placed next to its
-  // loads. Synthesis merges equal registers, which had left one flop for
-  // all of them, 600 um from lane 3 (-228 ps at top-grt-8), so they are
-  // kept apart.
-  (* keep *)
+  // Every other region takes the core reset through its route's source
+  // register, a stage and a reset register of its own, so the control
+  // region's reset passes three registers as well and all regions leave
+  // reset on the same edge.
+  logic [1:0] delay;
+
   always_ff @(posedge clk) begin
-    rst        <= core_reset;
-    config_rst <= core_reset;
-    reproj_rst <= core_reset;
-  end
-
-  for (genvar index = 0; index < 4; index++) begin : g_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      slice_rst[index] <= core_reset;
-    end
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      lane_rst[index] <= core_reset;
-    end
+    delay <= {delay[0], core_reset};
+    rst   <= delay[1];
   end
 
 endmodule

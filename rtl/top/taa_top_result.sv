@@ -4,14 +4,11 @@
 
 module taa_top_result (
   input  logic         clk,
-  input  logic         rst,
+  input  logic         route_rst,
+  input  logic         pin_rst,
   input  logic         test_scan_en,
-  input  logic         frame_start,
-  input  logic [11:0]  cfg_height,
-  input  logic [15:0]  cfg_rows,
-  input  logic [25:0]  cfg_result_base_l,
-  input  logic [25:0]  cfg_result_base_r,
-  input  logic [9:0]   cfg_pitch,
+  input  logic         route_start,
+  input  logic [89:0]  waiting_set,
   input  logic [3:0]   result_valid,
   input  logic [127:0] result_data,
   output logic [3:0]   result_credit,
@@ -53,6 +50,52 @@ module taa_top_result (
   logic [SLICES-1:0] slice_idle;
   logic [11:0]       height_m1;
 
+  // ---------------------------------------------------------------------------
+  // Reset and frame start
+  // ---------------------------------------------------------------------------
+
+  // Both arrive over the writer's route and are registered beside their
+  // loads, on the third edge after the control region's.
+  logic rst;
+  logic frame_start;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst <= route_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= route_start;
+    end
+  end
+
+  // Configuration, loaded from the waiting set on the edge of the frame
+  // start, as the other destinations' copies reach them by that edge. The
+  // waiting set holds still from frame_go until then, and a reset loads its
+  // reset value.
+  logic [11:0] cfg_height;
+  logic [15:0] cfg_rows;
+  logic [25:0] cfg_result_base_l;
+  logic [25:0] cfg_result_base_r;
+  logic [9:0]  cfg_pitch;
+  logic        config_clk;
+
+  taa_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (route_rst || route_start),
+    .test_enable (test_scan_en),
+    .gclk        (config_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge config_clk) begin
+    {cfg_height, cfg_rows, cfg_result_base_l, cfg_result_base_r, cfg_pitch} <= waiting_set;
+  end
+
   always_ff @(posedge clk) begin
     height_m1 <= cfg_height - 12'd1;
   end
@@ -61,21 +104,30 @@ module taa_top_result (
   // Input register
   // ---------------------------------------------------------------------------
 
-  // The result links sit by the slices, so the buses reach this register
-  // over a long wire. Entry clock gates and counts see only its outputs.
+  // The buses reach this register over a long wire, from the slices' pins
+  // or from the last stage of their route. Entry clock gates and counts see
+  // only its outputs.
   logic [3:0]   arrived_valid;
   logic [127:0] arrived_data;
 
-  always_ff @(posedge clk) begin
-    arrived_data <= result_data;
-  end
+  for (genvar s = 0; s < SLICES; s++) begin : g_input
+    logic        arrived_flag;
+    logic [31:0] arrived_word;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      arrived_valid <= 4'd0;
-    end else begin
-      arrived_valid <= result_valid;
+    always_ff @(posedge clk) begin
+      arrived_word <= result_data[32*s +: 32];
     end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        arrived_flag <= 1'b0;
+      end else begin
+        arrived_flag <= result_valid[s];
+      end
+    end
+
+    assign arrived_valid[s]          = arrived_flag;
+    assign arrived_data[32*s +: 32] = arrived_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -92,6 +144,7 @@ module taa_top_result (
     logic [4:0]  credit_slot;
     logic [4:0]  uncredited;
     logic        credit_free;
+    logic        credit_sent;
     logic        load_r;
     logic        advancing;
     logic [3:0]  beat_column;
@@ -178,15 +231,17 @@ module taa_top_result (
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        credit_slot      <= 5'd16;
-        uncredited       <= 5'd0;
-        result_credit[s] <= 1'b0;
+        credit_slot <= 5'd16;
+        uncredited  <= 5'd0;
+        credit_sent <= 1'b0;
       end else begin
-        result_credit[s] <= credit_free;
-        credit_slot      <= credit_slot + {4'd0, credit_free};
-        uncredited       <= uncredited + {4'd0, arrived_valid[s]} - {4'd0, credit_free};
+        credit_sent <= credit_free;
+        credit_slot <= credit_slot + {4'd0, credit_free};
+        uncredited  <= uncredited + {4'd0, arrived_valid[s]} - {4'd0, credit_free};
       end
     end
+
+    assign result_credit[s] = credit_sent;
 
     // Beats of a slice leave in arrival order, left then right, then the
     // next group in the other half.
@@ -468,17 +523,25 @@ module taa_top_result (
     assign axi_wdata[GATE_PART*part +: GATE_PART] = value;
   end
 
+  // The pin registers are held by the AXI pins' own reset, which asserts
+  // at the first edge of a core reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (pin_rst) begin
       axi_awvalid <= 1'b0;
       axi_wvalid  <= 1'b0;
       axi_bready  <= 1'b0;
-      b_taken     <= 1'b0;
-      outstanding <= 8'd0;
     end else begin
       axi_awvalid <= load || (axi_awvalid && !axi_awready);
       axi_wvalid  <= load || (axi_wvalid && !axi_wready);
       axi_bready  <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_taken     <= 1'b0;
+      outstanding <= 8'd0;
+    end else begin
       b_taken     <= axi_bvalid && axi_bready;
       outstanding <= outstanding_next;
     end

@@ -23,8 +23,7 @@ module taa_top_apb_tb;
   // ---------------------------------------------------------------------------
 
   logic        rst;
-  logic [3:0]  slice_rst;
-  logic        reproj_rst;
+  logic        core_reset;
   logic        apb_rst;
   logic        core_rst_pclk;
 
@@ -70,7 +69,11 @@ module taa_top_apb_tb;
   logic [3:0]  cfg_stripes;
   logic [11:0] cfg_height;
   logic [15:0] cfg_rows;
-  logic [15:0] cfg_rows_m1;
+  logic [15:0] copy_lane_rows_m1 [4];
+  logic [35:0] copy_slice        [4];
+  logic [48:0] copy_reproj;
+  logic [77:0] fill_waiting;
+  logic [89:0] result_waiting;
   logic [25:0] cfg_hist_base_l;
   logic [25:0] cfg_hist_base_r;
   logic [25:0] cfg_result_base_l;
@@ -93,6 +96,7 @@ module taa_top_apb_tb;
   logic        bist_failed;
   logic        bist_event;
   logic [43:0] fail_flags;
+  logic [4:0]  done_flags;
   logic [4:0]  partition_done = 5'd0;
   logic [35:0] slice_fail     = 36'd0;
   logic [7:0]  reproj_fail    = 8'd0;
@@ -102,9 +106,8 @@ module taa_top_apb_tb;
     .pclk          (pclk),
     .rst_n         (rst_n),
     .presetn       (presetn),
+    .core_reset    (core_reset),
     .rst           (rst),
-    .slice_rst     (slice_rst),
-    .reproj_rst    (reproj_rst),
     .apb_rst       (apb_rst),
     .core_rst_pclk (core_rst_pclk)
   );
@@ -171,20 +174,33 @@ module taa_top_apb_tb;
     .set_depth_tol     (set_depth_tol),
     .set_alpha         (set_alpha),
     .set_history_en    (set_history_en),
-    .cfg_stripes       (cfg_stripes),
-    .cfg_height        (cfg_height),
-    .cfg_rows          (cfg_rows),
-    .cfg_rows_m1       (cfg_rows_m1),
-    .cfg_hist_base_l   (cfg_hist_base_l),
-    .cfg_hist_base_r   (cfg_hist_base_r),
-    .cfg_result_base_l (cfg_result_base_l),
-    .cfg_result_base_r (cfg_result_base_r),
-    .cfg_pitch         (cfg_pitch),
-    .cfg_disp_scale    (cfg_disp_scale),
-    .cfg_depth_tol     (cfg_depth_tol),
-    .cfg_alpha         (cfg_alpha),
-    .cfg_history_en    (cfg_history_en)
+    .lane_rows_m1      (copy_lane_rows_m1),
+    .slice_word        (copy_slice),
+    .reproj_word       (copy_reproj),
+    .fill_waiting      (fill_waiting),
+    .result_waiting    (result_waiting)
   );
+
+  // The fill engine and the result writer load their copies from the
+  // waiting set on the third edge after frame_go, which their routes bring.
+  // The active fields come from reprojection's, slice 0's and these copies,
+  // and check_active compares the others with them.
+  logic [1:0]  go_route = 2'd0;
+  logic [77:0] fill_copy;
+  logic [89:0] result_copy;
+
+  always @(posedge clk) begin
+    go_route <= {go_route[0], frame_go};
+    if (rst || go_route[1]) begin
+      fill_copy   <= fill_waiting;
+      result_copy <= result_waiting;
+    end
+  end
+
+  assign {cfg_stripes, cfg_height, cfg_disp_scale, cfg_depth_tol, cfg_history_en} = copy_reproj;
+  assign {cfg_alpha, cfg_rows} = {copy_slice[0][35:28], copy_slice[0][15:0]};
+  assign {cfg_hist_base_l, cfg_hist_base_r, cfg_pitch} = fill_copy[61:0];
+  assign {cfg_result_base_l, cfg_result_base_r} = result_copy[61:10];
 
   taa_top_bist u_bist (
     .clk            (clk),
@@ -201,7 +217,8 @@ module taa_top_apb_tb;
     .bist_done      (bist_done),
     .bist_failed    (bist_failed),
     .bist_event     (bist_event),
-    .fail_flags     (fail_flags)
+    .fail_flags     (fail_flags),
+    .done_flags     (done_flags)
   );
 
   taa_top_status u_status (
@@ -214,7 +231,7 @@ module taa_top_apb_tb;
     .bist_active      (bist_active),
     .bist_done        (bist_done),
     .bist_failed      (bist_failed),
-    .partition_done   (partition_done),
+    .partition_done   (done_flags),
     .bist_fail_flags  (fail_flags),
     .frame_event      (frame_event),
     .bist_event       (bist_event),
@@ -359,6 +376,13 @@ module taa_top_apb_tb;
     check(cfg_depth_tol == 16'(700 + seed), "active depth_tol");
     check(cfg_alpha == 8'(64 + seed), "active alpha");
     check(cfg_history_en == 1'b1, "active history_en");
+    check(fill_copy[77:62] == {cfg_stripes, cfg_height}, "fill engine's copy");
+    check(result_copy[89:62] == {cfg_height, cfg_rows} && result_copy[9:0] == cfg_pitch,
+          "result writer's copy");
+    for (int index = 0; index < 4; index++) begin
+      check(copy_slice[index] == {cfg_alpha, cfg_height, cfg_rows}, $sformatf("slice %0d's copy", index));
+      check(copy_lane_rows_m1[index] == cfg_rows - 16'd1, $sformatf("lane %0d's row limit", index));
+    end
   endtask
 
   // ---------------------------------------------------------------------------

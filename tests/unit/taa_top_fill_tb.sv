@@ -37,14 +37,11 @@ module taa_top_fill_tb;
 
   taa_top_fill u_fill (
     .clk             (clk),
-    .rst             (rst),
+    .route_rst       (rst),
+    .pin_rst         (rst),
     .test_scan_en    (1'b0),
-    .frame_start     (frame_start),
-    .cfg_stripes     (cfg_stripes),
-    .cfg_height      (cfg_height),
-    .cfg_hist_base_l (HIST_BASE_L),
-    .cfg_hist_base_r (HIST_BASE_R),
-    .cfg_pitch       (10'(PITCH_UNITS)),
+    .route_start     (frame_start),
+    .waiting_set     ({cfg_stripes, cfg_height, HIST_BASE_L, HIST_BASE_R, 10'(PITCH_UNITS)}),
     .row_done        (row_done),
     .axi_arvalid     (arvalid),
     .axi_arready     (arready),
