@@ -59,6 +59,19 @@ gds  = "build/taa_reproj/final.gds"
 lib  = { slow = "build/taa_reproj/views/taa_reproj_slow.lib", typical = "build/taa_reproj/views/taa_reproj_typical.lib", fast = "build/taa_reproj/views/taa_reproj_fast.lib" }
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+# The seams case with read data 400 cycles late, so that the slices' issue
+# would outrun the history fill if a slice took a wrong row count. The
+# design's twelve runs all return reads within 200 cycles, and a stuck bit
+# of slice 0's row count survived them (top-src-7).
+[[extra_bench]]
+top      = "taa_top_tb"
+files    = ["tb/taa_tb_apb_master.sv", "tb/taa_tb_axi_memory.sv", "tb/taa_tb_lane_driver.sv", "tb/taa_top_tb.sv"]
+plusargs = ["+test=seams +read_latency=400"]
+
+# ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
 
