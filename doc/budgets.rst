@@ -632,7 +632,9 @@ Depth and motion of lanes 0, 1 and 3 now arrive in bursts below one a
 cycle. Lanes 2 and 3 ran at 0.73 a cycle in bursts when they first took a
 link stage with 8 credits (record 6.7), which took the workload rate from
 88% to 87%. The figures of the testbench on the staged RTL therefore decide
-whether the counts suffice, and they are taken before any layout run.
+whether the counts suffice. With the stages in place the workload rate is
+87% and the distant scene's 89%, against 89% and 90% before and the bar of
+80% (runs, record 8.3).
 
 5.5 Latency and rates
 ---------------------
@@ -673,8 +675,8 @@ The other effects are as follows.
 
 - Frame start. Each frame starts two cycles later after the gate's
   decision, a few cycles in the tens of thousands of a frame.
-- BIST. A run is expected to take about 5,208 cycles (5,202 now) against
-  30,000.
+- BIST. A run takes 5,203 cycles in the testbench (5,202 before) against
+  30,000 (runs, record 8.3).
 - Latency check. The command path is unchanged, and the check reads 11.
 - Resets. The ready and valid registers at the lanes and the AXI pins are
   low from the first edge of a core reset, through their pin

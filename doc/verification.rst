@@ -151,6 +151,12 @@ plusargs.
        others. Lane 0 alone through a whole frame with clumped read data,
        then the others.
      - S3, S5, S6, R2, specification 3.3
+   * - ``+test=seams +read_latency=400``
+     - The seams run with read data 400 cycles late, so that the fill lags
+       the slices' issue and a slice that took a wrong row count would issue
+       before its history rows are filled. It is an extra bench of the
+       sign-off, next to the design's twelve runs.
+     - Specification 4.1
 
 3 Figures
 =========
