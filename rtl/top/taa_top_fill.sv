@@ -298,8 +298,8 @@ module taa_top_fill (
   // ---------------------------------------------------------------------------
 
   // One entry per read in issue order, shifted towards entry 0. The order
-  // state is updated a cycle after each beat from the registered beat flag,
-  // so the late rvalid only reaches that flag and the registered writes.
+  // state is updated a cycle after each beat, from the beat's valid
+  // registered at the pins.
   logic [1:0] order_slice [ORDER_DEPTH];
   logic [6:0] order_count;
   logic [6:0] count_now;
@@ -312,12 +312,17 @@ module taa_top_fill (
   logic [1:0] next_slice;
   logic       r_taken;
   logic       order_shift;
+  logic       pop_armed;
+  logic       shift_armed;
   logic [1:0] r_slice;
 
-  // The pop of the last beat is registered straight from the bus, and the
-  // shift of the entries has a copy of its own that skips a lone entry. Both
-  // keep the fanout of the pop off the ready path. any_now and two_now
-  // compare the registered count.
+  // The pop of the last beat and the shift of the entries are armed from
+  // registered state in the cycle of the beat, and take effect with its
+  // registered valid. The shift has a copy of its own that skips a lone
+  // entry, which keeps the fanout of the pop off the ready path. any_now and
+  // two_now compare the registered count.
+  assign order_pop   = r_taken && pop_armed;
+  assign order_shift = r_taken && shift_armed;
   assign odd_now    = beat_odd ^ r_taken;
   assign count_now  = order_count - {6'd0, order_pop};
   assign any_now    = (order_count > 7'd1) || ((order_count == 7'd1) && !order_pop);
@@ -352,15 +357,23 @@ module taa_top_fill (
     if (rst) begin
       order_count <= 7'd0;
       beat_odd    <= 1'b0;
-      r_taken     <= 1'b0;
-      order_pop   <= 1'b0;
-      order_shift <= 1'b0;
+      pop_armed   <= 1'b0;
+      shift_armed <= 1'b0;
     end else begin
       order_count <= count_now + {6'd0, order_push};
       beat_odd    <= odd_now;
-      r_taken     <= axi_rvalid && axi_rready;
-      order_pop   <= axi_rvalid && axi_rready && odd_now;
-      order_shift <= axi_rvalid && axi_rready && odd_now && (two_now || (any_now && order_push));
+      pop_armed   <= axi_rready && odd_now;
+      shift_armed <= axi_rready && odd_now && (two_now || (any_now && order_push));
+    end
+  end
+
+  // Read beat valid, registered at the pins with the beat. It is the only
+  // load of axi_rvalid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_taken <= 1'b0;
+    end else begin
+      r_taken <= axi_rvalid && axi_rready;
     end
   end
 
@@ -383,10 +396,12 @@ module taa_top_fill (
 
   // A beat is registered at the pins and written into its entry a cycle
   // later, in the cycle in which occupied counts it from r_taken. The entry
-  // gates then take their enables from registers, since the read valid
-  // arrives too late for a gate tapped ahead of its registers (design
-  // review, C3). The pin register's gates follow the registered ready,
-  // because no beat is taken while it is low.
+  // write is armed from the select alone and does not wait for the valid,
+  // so an entry that the next beat will fill is also written while no beat
+  // arrives. Such an entry is free, since the select is only given with room
+  // for the beat. The entry gates then take their enables from registers
+  // (design review, C3). The pin register's gates follow the registered
+  // ready, because no beat is taken while it is low.
   logic [255:0] beat_data;
 
   for (genvar part = 0; part < 256 / GATE_PART; part++) begin : g_beat_part
@@ -428,7 +443,7 @@ module taa_top_fill (
         if (rst) begin
           write <= 1'b0;
         end else begin
-          write <= axi_rvalid && select && (write_entry == 1'(entry));
+          write <= select && (write_entry == 1'(entry));
         end
       end
 
