@@ -41,7 +41,6 @@ module taa_top_result (
   logic [3:0]        take_slice;
   logic [SLICES-1:0] next_half;
   logic [SLICES-1:0] next_eye;
-  logic [15:0]       load_beat;
   logic [15:0]       written_beat;
   logic              load;
   logic [255:0]      beat_data  [SLICES][4];
@@ -326,8 +325,10 @@ module taa_top_result (
   logic [26:0] operand_offset;
   logic [1:0]  queue_count;
   logic [1:0]  queue_count_next;
+  logic        queue_room;
   logic        queue_write;
   logic        queue_read;
+  logic        loaded;
   logic [15:0] head_beat;
   logic [26:0] head_address;
   logic        operand_move;
@@ -339,6 +340,7 @@ module taa_top_result (
   logic        write_armed;
   logic        armed_hold;
   logic        armed_load;
+  logic        outstanding_room;
   logic        b_taken;
 
   always_comb begin
@@ -359,30 +361,37 @@ module taa_top_result (
   end
 
   // The AXI ready inputs arrive late, so they reach only the write
-  // registers' load select, the valid flags, the queue head and the written
-  // flags. The stages
-  // before the queue move on registered state alone: the queue takes a beat
-  // whenever it holds fewer than two, and take needs a hole in the stages.
+  // registers beside the pins: the address and data registers' load
+  // select, the valid flags, the queue's read pointer, write_armed and the
+  // registered load flag. The queue entries stand in as the pins' second
+  // entry, holding a beat's pack position and address while its data stays
+  // in the pack registers. The read pointer moves with the load itself, and
+  // the count follows a cycle later from the load flag, which also marks
+  // the loaded entry as free.
   assign load         = write_armed && (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready);
-  assign address_move = operand_valid && (queue_count != 2'd2);
+  assign queue_room   = (queue_count != 2'd2) || loaded;
+  assign address_move = operand_valid && queue_room;
   assign operand_move = chosen_valid && (!operand_valid || address_move);
-  assign take         = (!chosen_valid || !operand_valid || (queue_count != 2'd2)) && (|ready_slice);
+  assign take         = (!chosen_valid || !operand_valid || queue_room) && (|ready_slice);
 
   assign head_beat    = queue_read ? g_queue[1].beat : g_queue[0].beat;
   assign head_address = queue_read ? g_queue[1].address : g_queue[0].address;
-  assign load_beat    = load ? head_beat : 16'd0;
 
-  // A write may be loaded when the queue holds a beat and the write limit
-  // allows it. outstanding counts a write a cycle after its load, which
-  // the limit allows for.
-  assign queue_count_next = queue_count + {1'b0, address_move} - {1'b0, load};
+  // The loaded entry is the one before the read pointer, and it is only
+  // written again from the next cycle.
+  assign written_beat = loaded ? (queue_read ? g_queue[0].beat : g_queue[1].beat) : 16'd0;
 
-  // The next write_armed is formed for both values of load, so the ready
-  // inputs only select between them.
-  assign armed_hold = ((queue_count != 2'd0) || address_move) && (outstanding_next != MAX_OUTSTANDING);
-  assign armed_load = ((queue_count == 2'd2) || ((queue_count == 2'd1) && address_move))
-                      && (outstanding_next != MAX_OUTSTANDING);
-  assign outstanding_next = outstanding + {7'd0, |written_beat} - {7'd0, b_taken};
+  assign queue_count_next = queue_count + {1'b0, address_move} - {1'b0, loaded};
+
+  // A write may be loaded when the queue holds a beat that is not yet
+  // loaded and the write limit allows it. outstanding counts a write a cycle
+  // after its load flag, so the limit leaves room for two loads that it
+  // does not count yet. The next write_armed is formed for both values of
+  // load, so the ready inputs only select between them.
+  assign outstanding_next = outstanding + {7'd0, loaded} - {7'd0, b_taken};
+  assign outstanding_room = outstanding_next < MAX_OUTSTANDING - 8'd1;
+  assign armed_hold       = (queue_count_next != 2'd0) && outstanding_room;
+  assign armed_load       = (queue_count_next == 2'd2) && outstanding_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -393,7 +402,7 @@ module taa_top_result (
       queue_read    <= 1'b0;
       write_armed   <= 1'b0;
       round         <= 2'd0;
-      written_beat  <= 16'd0;
+      loaded        <= 1'b0;
     end else begin
       if (take) begin
         chosen_valid <= 1'b1;
@@ -414,7 +423,7 @@ module taa_top_result (
       queue_write  <= queue_write ^ address_move;
       queue_read   <= queue_read ^ load;
       write_armed  <= load ? armed_load : armed_hold;
-      written_beat <= load_beat;
+      loaded       <= load;
     end
   end
 
