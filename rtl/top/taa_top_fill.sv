@@ -309,26 +309,23 @@ module taa_top_fill (
   logic       odd_now;
   logic       order_push;
   logic [1:0] head_slice;
-  logic [1:0] next_slice;
   logic       r_taken;
   logic       order_shift;
   logic       pop_armed;
   logic       shift_armed;
   logic [1:0] r_slice;
 
-  // The pop of the last beat and the shift of the entries are armed from
-  // registered state in the cycle of the beat, and take effect with its
-  // registered valid. The shift has a copy of its own that skips a lone
-  // entry, which keeps the fanout of the pop off the ready path. any_now and
-  // two_now compare the registered count.
+  // The pop of a read's last beat and the shift of the entries are armed
+  // from registered state in the beat's cycle and take effect with its
+  // registered valid. The shift skips a lone entry. any_now and two_now
+  // compare the registered count.
   assign order_pop   = r_taken && pop_armed;
   assign order_shift = r_taken && shift_armed;
-  assign odd_now    = beat_odd ^ r_taken;
-  assign count_now  = order_count - {6'd0, order_pop};
-  assign any_now    = (order_count > 7'd1) || ((order_count == 7'd1) && !order_pop);
-  assign two_now    = (order_count > 7'd2) || ((order_count == 7'd2) && !order_pop);
-  assign head_slice = order_pop ? order_slice[1] : order_slice[0];
-  assign next_slice = order_pop ? order_slice[2] : order_slice[1];
+  assign odd_now     = beat_odd ^ r_taken;
+  assign count_now   = order_count - {6'd0, order_pop};
+  assign any_now     = (order_count > 7'd1) || ((order_count == 7'd1) && !order_pop);
+  assign two_now     = (order_count > 7'd2) || ((order_count == 7'd2) && !order_pop);
+  assign head_slice  = order_pop ? order_slice[1] : order_slice[0];
 
   // A read enters the order a cycle after its address is taken, from a
   // registered acceptance flag beside the pins, so axi_arready reaches no
@@ -362,8 +359,8 @@ module taa_top_fill (
     end else begin
       order_count <= count_now + {6'd0, order_push};
       beat_odd    <= odd_now;
-      pop_armed   <= axi_rready && odd_now;
-      shift_armed <= axi_rready && odd_now && (two_now || (any_now && order_push));
+      pop_armed   <= ready_copy && odd_now;
+      shift_armed <= ready_copy && odd_now && (two_now || (any_now && order_push));
     end
   end
 
@@ -390,7 +387,8 @@ module taa_top_fill (
   logic [SLICES-1:0] beat_rd;
   logic [1:0]        occupied      [SLICES];
   logic [1:0]        occupied_next [SLICES];
-  logic [SLICES-1:0] room;
+  logic              ready_copy;
+  logic [1:0]        ready_if;
   logic [SLICES-1:0] send;
   logic [SLICES-1:0] send_pop;
 
@@ -426,12 +424,7 @@ module taa_top_fill (
     assign beat_counted[s]  = r_taken && (r_slice == 2'(s));
     assign occupied_next[s] = occupied[s] + {1'b0, beat_counted[s]} - {1'b0, send_pop[s]};
     assign write_entry      = beat_wr[s] ^ beat_counted[s];
-    assign select           = axi_rready && any_now && (head_slice == 2'(s));
-
-    // Room for one more beat by the end of the next cycle, assuming the beat
-    // on the bus now is taken and none is sent
-    assign room[s] = (occupied[s] == 2'd0) ? !(beat_counted[s] && select)
-                                           : ((occupied[s] == 2'd1) && !beat_counted[s] && !select);
+    assign select           = ready_copy && any_now && (head_slice == 2'(s));
 
     // Each gate clocks one part of the beat, so its branch stays short and
     // it is tapped close to its registers' arrival.
@@ -479,14 +472,62 @@ module taa_top_fill (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Read ready
+  // ---------------------------------------------------------------------------
+
   // Ready drops when the slice of the next beat may have no room. After a
   // taken last beat of a read, the next beat may belong to the next read.
+  // The next ready is formed in the engine for both values of the pins'
+  // r_taken, which only selects between them beside the pins, so no path
+  // runs from the pins to the engine and back in one cycle. ready_copy
+  // stands for axi_rready in the engine.
+  for (genvar taken = 0; taken < 2; taken++) begin : g_ready
+    logic              pop;
+    logic              odd;
+    logic              any;
+    logic              two;
+    logic [1:0]        head;
+    logic [1:0]        next;
+    logic [SLICES-1:0] room;
+
+    assign pop  = (taken == 1) && pop_armed;
+    assign odd  = beat_odd ^ 1'(taken);
+    assign any  = (order_count > 7'd1) || ((order_count == 7'd1) && !pop);
+    assign two  = (order_count > 7'd2) || ((order_count == 7'd2) && !pop);
+    assign head = pop ? order_slice[1] : order_slice[0];
+    assign next = pop ? order_slice[2] : order_slice[1];
+
+    // Room for one more beat by the end of the next cycle, assuming the beat
+    // on the bus now is taken and none is sent
+    for (genvar s = 0; s < SLICES; s++) begin : g_room
+      logic counted;
+      logic chosen;
+
+      assign counted = (taken == 1) && (r_slice == 2'(s));
+      assign chosen  = ready_copy && any && (head == 2'(s));
+      assign room[s] = (occupied[s] == 2'd0) ? !(counted && chosen)
+                                             : ((occupied[s] == 2'd1) && !counted && !chosen);
+    end
+
+    assign ready_if[taken] = any && room[head] && (!(odd && ready_copy) || (two && room[next]));
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
     if (pin_rst) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= any_now && room[head_slice]
-                    && (!(odd_now && axi_rready) || (two_now && room[next_slice]));
+      axi_rready <= r_taken ? ready_if[1] : ready_if[0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (pin_rst) begin
+      ready_copy <= 1'b0;
+    end else begin
+      ready_copy <= r_taken ? ready_if[1] : ready_if[0];
     end
   end
 
