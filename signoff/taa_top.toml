@@ -71,6 +71,14 @@ top      = "taa_top_tb"
 files    = ["tb/taa_tb_apb_master.sv", "tb/taa_tb_axi_memory.sv", "tb/taa_tb_lane_driver.sv", "tb/taa_top_tb.sv"]
 plusargs = ["+test=seams +read_latency=400"]
 
+# The seams case with every AXI channel held for 6 cycles against a waiting
+# transfer, AR, AW and W by their ready and R between a read's two beats.
+# The random gaps of the design's runs last a cycle or two.
+[[extra_bench]]
+top      = "taa_top_tb"
+files    = ["tb/taa_tb_apb_master.sv", "tb/taa_tb_axi_memory.sv", "tb/taa_tb_lane_driver.sv", "tb/taa_top_tb.sv"]
+plusargs = ["+test=seams +axi_hold=6"]
+
 # ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------

@@ -50,11 +50,13 @@ module taa_tb_axi_memory #(
   bit clump        = 1'b0;
   int clump_beats  = 8;
   int clump_wait   = 64;
+  int hold_cycles  = 0;
 
   initial begin
     if (!$value$plusargs("read_latency=%d", read_latency)) read_latency = 200;
     if (!$value$plusargs("axi_gap_pct=%d", gap_pct)) gap_pct = 12;
     if ($test$plusargs("clump")) clump = 1'b1;
+    if (!$value$plusargs("axi_hold=%d", hold_cycles)) hold_cycles = 0;
   end
 
   // ---------------------------------------------------------------------------
@@ -204,6 +206,23 @@ module taa_tb_axi_memory #(
   bit           r_taken      = 1'b0;
   bit           b_taken      = 1'b0;
 
+  // Holds: a ready kept low against a waiting valid, or a read's second
+  // beat kept back, for hold_cycles cycles. Each channel waits its own
+  // spacing after a hold before it starts another.
+  int           ar_hold      = 0;
+  int           aw_hold      = 0;
+  int           w_hold       = 0;
+  int           r_hold       = 0;
+  int           ar_wait      = 0;
+  int           aw_wait      = 0;
+  int           w_wait       = 0;
+  int           r_wait       = 0;
+  int           ar_holds     = 0;
+  int           aw_holds     = 0;
+  int           w_holds      = 0;
+  int           r_holds      = 0;
+  int           r_refused    = 0;
+
   initial begin
     arready = 1'b0;
     rvalid  = 1'b0;
@@ -230,6 +249,15 @@ module taa_tb_axi_memory #(
     write_cycles.delete();
   endtask
 
+  // Every channel must have met a hold with a transfer waiting, so that the
+  // run tests what it is meant to.
+  task automatic check_holds();
+    $display("- AXI holds of %0d cycles: AR %0d, AW %0d, W %0d, R mid-burst %0d; rready low against rvalid %0d cycles",
+             hold_cycles, ar_holds, aw_holds, w_holds, r_holds, r_refused);
+    if (ar_holds == 0 || aw_holds == 0 || w_holds == 0 || r_holds == 0)
+      fail("a channel met no hold with a transfer waiting");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Handshakes, sampled on the rising edge
   // ---------------------------------------------------------------------------
@@ -250,6 +278,10 @@ module taa_tb_axi_memory #(
       ar_held   = 1'b0;
       aw_held   = 1'b0;
       w_held    = 1'b0;
+      ar_hold   = 0;
+      aw_hold   = 0;
+      w_hold    = 0;
+      r_hold    = 0;
     end else if (alive) begin
       // stability of held requests
       if (ar_held && (!arvalid || araddr != ar_addr_q || arlen != ar_len_q))
@@ -277,6 +309,7 @@ module taa_tb_axi_memory #(
       end
 
       // read data
+      if (rvalid && !rready) r_refused = r_refused + 1;
       if (rvalid && rready) begin
         reads = reads + 1;
         void'(read_word.pop_front());
@@ -284,6 +317,11 @@ module taa_tb_axi_memory #(
         void'(read_last.pop_front());
         if (releasing > 0) releasing = releasing - 1;
         r_taken = 1'b1;
+        if (hold_cycles > 0 && !rlast && r_wait == 0 && read_due.size() > 0 && read_due[0] <= cycle) begin
+          r_hold  = hold_cycles;
+          r_wait  = 23;
+          r_holds = r_holds + 1;
+        end
       end
 
       // write address and data
@@ -321,6 +359,25 @@ module taa_tb_axi_memory #(
         b_taken = 1'b1;
       end
 
+      // holds start against a valid that waits
+      if (hold_cycles > 0) begin
+        if (arvalid && !arready && ar_hold == 0 && ar_wait == 0) begin
+          ar_hold  = hold_cycles;
+          ar_wait  = 41;
+          ar_holds = ar_holds + 1;
+        end
+        if (awvalid && !awready && aw_hold == 0 && aw_wait == 0) begin
+          aw_hold  = hold_cycles;
+          aw_wait  = 37;
+          aw_holds = aw_holds + 1;
+        end
+        if (wvalid && !wready && w_hold == 0 && w_wait == 0) begin
+          w_hold  = hold_cycles;
+          w_wait  = 31;
+          w_holds = w_holds + 1;
+        end
+      end
+
       ar_held   = arvalid && !arready;
       ar_addr_q = araddr;
       ar_len_q  = arlen;
@@ -355,6 +412,24 @@ module taa_tb_axi_memory #(
       arready = $urandom_range(99) >= gap_pct;
       awready = $urandom_range(99) >= gap_pct;
       wready  = $urandom_range(99) >= gap_pct;
+      if (ar_hold > 0) begin
+        arready = 1'b0;
+        ar_hold = ar_hold - 1;
+      end else if (ar_wait > 0) begin
+        ar_wait = ar_wait - 1;
+      end
+      if (aw_hold > 0) begin
+        awready = 1'b0;
+        aw_hold = aw_hold - 1;
+      end else if (aw_wait > 0) begin
+        aw_wait = aw_wait - 1;
+      end
+      if (w_hold > 0) begin
+        wready = 1'b0;
+        w_hold = w_hold - 1;
+      end else if (w_wait > 0) begin
+        w_wait = w_wait - 1;
+      end
 
       // Clumping holds returned beats until eight are due or the oldest has
       // waited, then sends them back to back against rready.
@@ -366,6 +441,12 @@ module taa_tb_axi_memory #(
             if (due_now >= clump_beats || cycle - read_due[0] >= clump_wait) releasing = due_now;
           end
           if (!clump || releasing > 0) rvalid = 1'b1;
+        end
+        if (r_hold > 0) begin
+          rvalid = 1'b0;
+          r_hold = r_hold - 1;
+        end else if (r_wait > 0) begin
+          r_wait = r_wait - 1;
         end
       end
       if (read_word.size() > 0) begin

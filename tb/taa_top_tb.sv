@@ -16,6 +16,9 @@
 //   +test=reset_apb      APB reset alone mid-frame
 //   +test=reset_both     both resets from a random state, core reset over a commit
 //   +test=lanes          lane skew, frame numbers, one lane alone with clumped reads
+//   +axi_hold=N          with any run, AR, AW and W ready held low for N cycles
+//                        against a waiting transfer, and a read's second beat
+//                        held back N cycles, each channel in its own rhythm
 //
 // Every run appends +period_ns=0.888. +case=NAME selects another case folder.
 
@@ -1373,6 +1376,7 @@ module taa_top_tb;
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
+    if (memory.hold_cycles > 0) memory.check_holds();
     $display("BENCH PASS");
     $finish;
   end

@@ -31,9 +31,10 @@ declare -A plusargs=(
   [reset_both]="+test=reset_both +verilator+rand+reset+2 +verilator+seed+7"
   [lanes]="+test=lanes"
   [seams_late]="+test=seams +read_latency=400"
+  [holds]="+test=seams +axi_hold=6"
 )
 order=(workload distant seams edges config bist bist_fault bist_fault_reproj reset_core reset_apb reset_both lanes
-       seams_late)
+       seams_late holds)
 
 if [ $# -gt 0 ]; then
   selected=("$@")
