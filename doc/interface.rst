@@ -68,9 +68,16 @@ AXI uses one ID, so read data returns in request order. A read burst is one or
 two beats and never crosses a 64-byte boundary. Every write is one beat.
 
 Every AXI and APB input is registered at its pin, and every output leaves
-from a register there. The AXI ready inputs reach only those registers, a
-read beat enters the fill engine a cycle after it is taken, and read beats
-and writes can still follow in consecutive cycles. An APB access ends with
+from a register there. ``axi_rvalid`` is registered with its beat, and the
+beat enters the fill engine a cycle after it is taken. ``axi_rready`` is
+formed in the fill engine for both values of that registered valid and
+chosen beside the pins. ``axi_arready``, ``axi_awready`` and ``axi_wready``
+reach only the registers beside the pins and a registered acceptance flag.
+The write address and data registers are loaded from the pack registers
+through the writer's queue of two beats, which holds each beat's pack
+position and address and serves as their second entry. Read beats and
+writes can still follow in consecutive cycles, and at most 254 writes wait
+for their response. An APB access ends with
 ``apb_pready`` one ``pclk`` cycle later than before, for the input
 registers. The response registers stand at the pins, and the register file
 reaches them within the ``pclk`` cycle.

@@ -424,7 +424,9 @@ The result writer packs eight pixels of one slice, eye and row into a write
 beat (the pixel of the lowest address in bits 31:0) and writes it with a single
 beat burst. It counts the results of each slice to find completed rows, which
 release history rows to the fill engine, and counts write responses to find the
-end of the frame.
+end of the frame. A beat whose address or data is refused waits in the pin
+registers, and the next one waits in the writer's queue, so a ready input held
+low for any number of cycles neither loses nor repeats a write.
 
 The partitions' clock trees delay their output registers, and the longest
 routes between a slice and the top's own logic run about 830 um. Every

@@ -42,6 +42,12 @@ Clumped read data             returned beats held until 8 are due or the
                               oldest has waited 64 cycles, then sent back
                               to back against ``axi_rready``
                               (``+clump``, or set by the run)
+Holds                         ``axi_arready``, ``axi_awready`` and
+                              ``axi_wready`` held low for N cycles against
+                              a waiting transfer, and a read's second beat
+                              held back N cycles, each channel at most once
+                              in 31 to 41 cycles (``+axi_hold=N``, 0 by
+                              default)
 Reset                         ``rst_n`` drops every request in flight, as
                               the interconnect port does
 ============================  ===========================================
@@ -157,6 +163,12 @@ plusargs.
        before its history rows are filled. It is an extra bench of the
        sign-off, next to the design's twelve runs.
      - Specification 4.1
+   * - ``+test=seams +axi_hold=6``
+     - The seams run with every AXI channel held for 6 cycles against a
+       waiting transfer (1.1), AR, AW and W by their ready and R between the
+       two beats of a read. The run fails unless every channel met a hold.
+       It is an extra bench of the sign-off.
+     - Specification 6.1, interface 1
 
 3 Figures
 =========
@@ -185,7 +197,7 @@ Figure                 Definition
 prints one line per run and a closing count of passed and failed runs. All
 runs together must take less than 40 seconds of simulation.
 
-The plusargs below change a run without changing its checks.
+The plusargs below change a run. Only ``+axi_hold`` adds a check.
 
 =====================  ===================================================
 Plusarg                Effect
@@ -194,6 +206,8 @@ Plusarg                Effect
 ``+cases=DIR``         folder of the cases (default ``tests/cases``)
 ``+read_latency=N``    AXI read latency in cycles (default 200)
 ``+axi_gap_pct=N``     ready and response gaps in percent (default 12)
+``+axi_hold=N``        holds of N cycles on every AXI channel (1.1), and a
+                       check at the end that each channel met one
 ``+watchdog=N``        ``clk`` cycles before the watchdog fails the run
 ``+sweep_points=N``    core resets over the commit handshake (default 16)
 ``+corrupt_macro=N``   expected failing macro where the instance name in
