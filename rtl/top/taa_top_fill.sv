@@ -4,14 +4,11 @@
 
 module taa_top_fill (
   input  logic         clk,
-  input  logic         rst,
+  input  logic         route_rst,
+  input  logic         pin_rst,
   input  logic         test_scan_en,
-  input  logic         frame_start,
-  input  logic [3:0]   cfg_stripes,
-  input  logic [11:0]  cfg_height,
-  input  logic [25:0]  cfg_hist_base_l,
-  input  logic [25:0]  cfg_hist_base_r,
-  input  logic [9:0]   cfg_pitch,
+  input  logic         route_start,
+  input  logic [77:0]  waiting_set,
   input  logic [3:0]   row_done,
   output logic         axi_arvalid,
   input  logic         axi_arready,
@@ -32,6 +29,52 @@ module taa_top_fill (
 
   // Addresses are in units of 64 bytes, one read of two beats. Row offsets
   // stay below 2^22 (height 3840, pitch below 64 KB).
+
+  // ---------------------------------------------------------------------------
+  // Reset and frame start
+  // ---------------------------------------------------------------------------
+
+  // Both arrive over the engine's route and are registered beside their
+  // loads, on the third edge after the control region's.
+  logic rst;
+  logic frame_start;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst <= route_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= route_start;
+    end
+  end
+
+  // Configuration, loaded from the waiting set on the edge of the frame
+  // start, as the other destinations' copies reach them by that edge. The
+  // waiting set holds still from frame_go until then, and a reset loads its
+  // reset value.
+  logic [3:0]  cfg_stripes;
+  logic [11:0] cfg_height;
+  logic [25:0] cfg_hist_base_l;
+  logic [25:0] cfg_hist_base_r;
+  logic [9:0]  cfg_pitch;
+  logic        config_clk;
+
+  taa_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (route_rst || route_start),
+    .test_enable (test_scan_en),
+    .gclk        (config_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge config_clk) begin
+    {cfg_stripes, cfg_height, cfg_hist_base_l, cfg_hist_base_r, cfg_pitch} <= waiting_set;
+  end
 
   logic [11:0] height_m1;
   logic [3:0]  stripes_m1;
@@ -220,13 +263,22 @@ module taa_top_fill (
     end
   end
 
+  // The pin registers are held by the AXI pins' own reset, which asserts
+  // at the first edge of a core reset.
+  always_ff @(posedge clk) begin
+    if (pin_rst) begin
+      axi_arvalid <= 1'b0;
+    end else begin
+      axi_arvalid <= a_move || (axi_arvalid && !axi_arready);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       round       <= 2'd0;
       reserved    <= 7'd0;
       a_valid     <= 1'b0;
       a_fresh     <= 1'b0;
-      axi_arvalid <= 1'b0;
     end else begin
       if (take) begin
         for (int s = 0; s < SLICES; s++) begin
@@ -238,7 +290,6 @@ module taa_top_fill (
       reserved    <= reserved + {6'd0, take} - {6'd0, order_pop};
       a_valid     <= take || (a_valid && !a_move);
       a_fresh     <= take;
-      axi_arvalid <= a_move || (axi_arvalid && !axi_arready);
     end
   end
 
@@ -247,8 +298,8 @@ module taa_top_fill (
   // ---------------------------------------------------------------------------
 
   // One entry per read in issue order, shifted towards entry 0. The order
-  // state is updated a cycle after each beat from the registered beat flag,
-  // so the late rvalid only reaches that flag and the registered writes.
+  // state is updated a cycle after each beat, from the beat's valid
+  // registered at the pins.
   logic [1:0] order_slice [ORDER_DEPTH];
   logic [6:0] order_count;
   logic [6:0] count_now;
@@ -258,22 +309,36 @@ module taa_top_fill (
   logic       odd_now;
   logic       order_push;
   logic [1:0] head_slice;
-  logic [1:0] next_slice;
   logic       r_taken;
   logic       order_shift;
+  logic       pop_armed;
+  logic       shift_armed;
   logic [1:0] r_slice;
 
-  // The pop of the last beat is registered straight from the bus, and the
-  // shift of the entries has a copy of its own that skips a lone entry. Both
-  // keep the fanout of the pop off the ready path. any_now and two_now
+  // The pop of a read's last beat and the shift of the entries are armed
+  // from registered state in the beat's cycle and take effect with its
+  // registered valid. The shift skips a lone entry. any_now and two_now
   // compare the registered count.
-  assign odd_now    = beat_odd ^ r_taken;
-  assign count_now  = order_count - {6'd0, order_pop};
-  assign any_now    = (order_count > 7'd1) || ((order_count == 7'd1) && !order_pop);
-  assign two_now    = (order_count > 7'd2) || ((order_count == 7'd2) && !order_pop);
-  assign head_slice = order_pop ? order_slice[1] : order_slice[0];
-  assign next_slice = order_pop ? order_slice[2] : order_slice[1];
-  assign order_push = axi_arvalid && axi_arready;
+  assign order_pop   = r_taken && pop_armed;
+  assign order_shift = r_taken && shift_armed;
+  assign odd_now     = beat_odd ^ r_taken;
+  assign count_now   = order_count - {6'd0, order_pop};
+  assign any_now     = (order_count > 7'd1) || ((order_count == 7'd1) && !order_pop);
+  assign two_now     = (order_count > 7'd2) || ((order_count == 7'd2) && !order_pop);
+  assign head_slice  = order_pop ? order_slice[1] : order_slice[0];
+
+  // A read enters the order a cycle after its address is taken, from a
+  // registered acceptance flag beside the pins, so axi_arready reaches no
+  // decode. ar_slice holds until then, since the next address moves only
+  // once axi_arvalid has fallen. The data cannot overtake the entry, as
+  // axi_rready follows the order count.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_push <= 1'b0;
+    end else begin
+      order_push <= axi_arvalid && axi_arready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < ORDER_DEPTH; k++) begin
@@ -289,15 +354,23 @@ module taa_top_fill (
     if (rst) begin
       order_count <= 7'd0;
       beat_odd    <= 1'b0;
-      r_taken     <= 1'b0;
-      order_pop   <= 1'b0;
-      order_shift <= 1'b0;
+      pop_armed   <= 1'b0;
+      shift_armed <= 1'b0;
     end else begin
       order_count <= count_now + {6'd0, order_push};
       beat_odd    <= odd_now;
-      r_taken     <= axi_rvalid && axi_rready;
-      order_pop   <= axi_rvalid && axi_rready && odd_now;
-      order_shift <= axi_rvalid && axi_rready && odd_now && (two_now || (any_now && order_push));
+      pop_armed   <= ready_copy && odd_now;
+      shift_armed <= ready_copy && odd_now && (two_now || (any_now && order_push));
+    end
+  end
+
+  // Read beat valid, registered at the pins with the beat. It is the only
+  // load of axi_rvalid.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_taken <= 1'b0;
+    end else begin
+      r_taken <= axi_rvalid && axi_rready;
     end
   end
 
@@ -314,16 +387,19 @@ module taa_top_fill (
   logic [SLICES-1:0] beat_rd;
   logic [1:0]        occupied      [SLICES];
   logic [1:0]        occupied_next [SLICES];
-  logic [SLICES-1:0] room;
+  logic              ready_copy;
+  logic [1:0]        ready_if;
   logic [SLICES-1:0] send;
   logic [SLICES-1:0] send_pop;
 
   // A beat is registered at the pins and written into its entry a cycle
   // later, in the cycle in which occupied counts it from r_taken. The entry
-  // gates then take their enables from registers, since the read valid
-  // arrives too late for a gate tapped ahead of its registers (design
-  // review, C3). The pin register's gates follow the registered ready,
-  // because no beat is taken while it is low.
+  // write is armed from the select alone and does not wait for the valid,
+  // so an entry that the next beat will fill is also written while no beat
+  // arrives. Such an entry is free, since the select is only given with room
+  // for the beat. The entry gates then take their enables from registers
+  // (design review, C3). The pin register's gates follow the registered
+  // ready, because no beat is taken while it is low.
   logic [255:0] beat_data;
 
   for (genvar part = 0; part < 256 / GATE_PART; part++) begin : g_beat_part
@@ -348,12 +424,7 @@ module taa_top_fill (
     assign beat_counted[s]  = r_taken && (r_slice == 2'(s));
     assign occupied_next[s] = occupied[s] + {1'b0, beat_counted[s]} - {1'b0, send_pop[s]};
     assign write_entry      = beat_wr[s] ^ beat_counted[s];
-    assign select           = axi_rready && any_now && (head_slice == 2'(s));
-
-    // Room for one more beat by the end of the next cycle, assuming the beat
-    // on the bus now is taken and none is sent
-    assign room[s] = (occupied[s] == 2'd0) ? !(beat_counted[s] && select)
-                                           : ((occupied[s] == 2'd1) && !beat_counted[s] && !select);
+    assign select           = ready_copy && any_now && (head_slice == 2'(s));
 
     // Each gate clocks one part of the beat, so its branch stays short and
     // it is tapped close to its registers' arrival.
@@ -365,7 +436,7 @@ module taa_top_fill (
         if (rst) begin
           write <= 1'b0;
         end else begin
-          write <= axi_rvalid && select && (write_entry == 1'(entry));
+          write <= select && (write_entry == 1'(entry));
         end
       end
 
@@ -401,14 +472,62 @@ module taa_top_fill (
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // Read ready
+  // ---------------------------------------------------------------------------
+
   // Ready drops when the slice of the next beat may have no room. After a
   // taken last beat of a read, the next beat may belong to the next read.
+  // The next ready is formed in the engine for both values of the pins'
+  // r_taken, which only selects between them beside the pins, so no path
+  // runs from the pins to the engine and back in one cycle. ready_copy
+  // stands for axi_rready in the engine.
+  for (genvar taken = 0; taken < 2; taken++) begin : g_ready
+    logic              pop;
+    logic              odd;
+    logic              any;
+    logic              two;
+    logic [1:0]        head;
+    logic [1:0]        next;
+    logic [SLICES-1:0] room;
+
+    assign pop  = (taken == 1) && pop_armed;
+    assign odd  = beat_odd ^ 1'(taken);
+    assign any  = (order_count > 7'd1) || ((order_count == 7'd1) && !pop);
+    assign two  = (order_count > 7'd2) || ((order_count == 7'd2) && !pop);
+    assign head = pop ? order_slice[1] : order_slice[0];
+    assign next = pop ? order_slice[2] : order_slice[1];
+
+    // Room for one more beat by the end of the next cycle, assuming the beat
+    // on the bus now is taken and none is sent
+    for (genvar s = 0; s < SLICES; s++) begin : g_room
+      logic counted;
+      logic chosen;
+
+      assign counted = (taken == 1) && (r_slice == 2'(s));
+      assign chosen  = ready_copy && any && (head == 2'(s));
+      assign room[s] = (occupied[s] == 2'd0) ? !(counted && chosen)
+                                             : ((occupied[s] == 2'd1) && !counted && !chosen);
+    end
+
+    assign ready_if[taken] = any && room[head] && (!(odd && ready_copy) || (two && room[next]));
+  end
+
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (pin_rst) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= any_now && room[head_slice]
-                    && (!(odd_now && axi_rready) || (two_now && room[next_slice]));
+      axi_rready <= r_taken ? ready_if[1] : ready_if[0];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (pin_rst) begin
+      ready_copy <= 1'b0;
+    end else begin
+      ready_copy <= r_taken ? ready_if[1] : ready_if[0];
     end
   end
 
@@ -454,12 +573,15 @@ module taa_top_fill (
     logic [7:0]  pick_start;
     logic [7:0]  word_pick;
     logic [63:0] stored_word;
+    logic        credit_arrived;
+    logic        send_valid;
+    logic [63:0] send_word;
 
     // A beat sent as zeros selects no word
     assign zero_pair   = (word_pick == 8'd0);
-    // A returning credit is spent in the cycle it arrives, which takes one
-    // cycle off the round trip through the fill link stage.
-    assign send[s]     = row_ok && ((credits != 3'd0) || fill_credit[s])
+    // A returning credit is registered on arrival and may be spent from that
+    // register in the next cycle, before the count has it.
+    assign send[s]     = row_ok && ((credits != 3'd0) || credit_arrived)
                          && (zero_pair || (occupied[s] != 2'd0));
     assign send_pop[s] = send[s] && !zero_pair && (word[1:0] == 2'd3);
     assign row_end     = send[s] && (word == 7'd127);
@@ -539,17 +661,22 @@ module taa_top_fill (
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        credits       <= FILL_DEPTH;
-        fill_valid[s] <= 1'b0;
+        credits        <= FILL_DEPTH;
+        credit_arrived <= 1'b0;
+        send_valid     <= 1'b0;
       end else begin
-        credits       <= credits + {2'd0, fill_credit[s]} - {2'd0, send[s]};
-        fill_valid[s] <= send[s];
+        credits        <= credits + {2'd0, credit_arrived} - {2'd0, send[s]};
+        credit_arrived <= fill_credit[s];
+        send_valid     <= send[s];
       end
     end
 
     always_ff @(posedge clk) begin
-      fill_data[64*s +: 64] <= stored_word;
+      send_word <= stored_word;
     end
+
+    assign fill_valid[s]         = send_valid;
+    assign fill_data[64*s +: 64] = send_word;
   end
 
 endmodule

@@ -4,14 +4,11 @@
 
 module taa_top_result (
   input  logic         clk,
-  input  logic         rst,
+  input  logic         route_rst,
+  input  logic         pin_rst,
   input  logic         test_scan_en,
-  input  logic         frame_start,
-  input  logic [11:0]  cfg_height,
-  input  logic [15:0]  cfg_rows,
-  input  logic [25:0]  cfg_result_base_l,
-  input  logic [25:0]  cfg_result_base_r,
-  input  logic [9:0]   cfg_pitch,
+  input  logic         route_start,
+  input  logic [89:0]  waiting_set,
   input  logic [3:0]   result_valid,
   input  logic [127:0] result_data,
   output logic [3:0]   result_credit,
@@ -44,7 +41,6 @@ module taa_top_result (
   logic [3:0]        take_slice;
   logic [SLICES-1:0] next_half;
   logic [SLICES-1:0] next_eye;
-  logic [15:0]       load_beat;
   logic [15:0]       written_beat;
   logic              load;
   logic [255:0]      beat_data  [SLICES][4];
@@ -52,6 +48,52 @@ module taa_top_result (
   logic [SLICES-1:0] slice_done;
   logic [SLICES-1:0] slice_idle;
   logic [11:0]       height_m1;
+
+  // ---------------------------------------------------------------------------
+  // Reset and frame start
+  // ---------------------------------------------------------------------------
+
+  // Both arrive over the writer's route and are registered beside their
+  // loads, on the third edge after the control region's.
+  logic rst;
+  logic frame_start;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    rst <= route_rst;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_start <= 1'b0;
+    end else begin
+      frame_start <= route_start;
+    end
+  end
+
+  // Configuration, loaded from the waiting set on the edge of the frame
+  // start, as the other destinations' copies reach them by that edge. The
+  // waiting set holds still from frame_go until then, and a reset loads its
+  // reset value.
+  logic [11:0] cfg_height;
+  logic [15:0] cfg_rows;
+  logic [25:0] cfg_result_base_l;
+  logic [25:0] cfg_result_base_r;
+  logic [9:0]  cfg_pitch;
+  logic        config_clk;
+
+  taa_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (route_rst || route_start),
+    .test_enable (test_scan_en),
+    .gclk        (config_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge config_clk) begin
+    {cfg_height, cfg_rows, cfg_result_base_l, cfg_result_base_r, cfg_pitch} <= waiting_set;
+  end
 
   always_ff @(posedge clk) begin
     height_m1 <= cfg_height - 12'd1;
@@ -61,21 +103,30 @@ module taa_top_result (
   // Input register
   // ---------------------------------------------------------------------------
 
-  // The result links sit by the slices, so the buses reach this register
-  // over a long wire. Entry clock gates and counts see only its outputs.
+  // The buses reach this register over a long wire, from the slices' pins
+  // or from the last stage of their route. Entry clock gates and counts see
+  // only its outputs.
   logic [3:0]   arrived_valid;
   logic [127:0] arrived_data;
 
-  always_ff @(posedge clk) begin
-    arrived_data <= result_data;
-  end
+  for (genvar s = 0; s < SLICES; s++) begin : g_input
+    logic        arrived_flag;
+    logic [31:0] arrived_word;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      arrived_valid <= 4'd0;
-    end else begin
-      arrived_valid <= result_valid;
+    always_ff @(posedge clk) begin
+      arrived_word <= result_data[32*s +: 32];
     end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        arrived_flag <= 1'b0;
+      end else begin
+        arrived_flag <= result_valid[s];
+      end
+    end
+
+    assign arrived_valid[s]          = arrived_flag;
+    assign arrived_data[32*s +: 32] = arrived_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -92,6 +143,7 @@ module taa_top_result (
     logic [4:0]  credit_slot;
     logic [4:0]  uncredited;
     logic        credit_free;
+    logic        credit_sent;
     logic        load_r;
     logic        advancing;
     logic [3:0]  beat_column;
@@ -178,15 +230,17 @@ module taa_top_result (
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        credit_slot      <= 5'd16;
-        uncredited       <= 5'd0;
-        result_credit[s] <= 1'b0;
+        credit_slot <= 5'd16;
+        uncredited  <= 5'd0;
+        credit_sent <= 1'b0;
       end else begin
-        result_credit[s] <= credit_free;
-        credit_slot      <= credit_slot + {4'd0, credit_free};
-        uncredited       <= uncredited + {4'd0, arrived_valid[s]} - {4'd0, credit_free};
+        credit_sent <= credit_free;
+        credit_slot <= credit_slot + {4'd0, credit_free};
+        uncredited  <= uncredited + {4'd0, arrived_valid[s]} - {4'd0, credit_free};
       end
     end
+
+    assign result_credit[s] = credit_sent;
 
     // Beats of a slice leave in arrival order, left then right, then the
     // next group in the other half.
@@ -271,8 +325,10 @@ module taa_top_result (
   logic [26:0] operand_offset;
   logic [1:0]  queue_count;
   logic [1:0]  queue_count_next;
+  logic        queue_room;
   logic        queue_write;
   logic        queue_read;
+  logic        loaded;
   logic [15:0] head_beat;
   logic [26:0] head_address;
   logic        operand_move;
@@ -284,6 +340,7 @@ module taa_top_result (
   logic        write_armed;
   logic        armed_hold;
   logic        armed_load;
+  logic        outstanding_room;
   logic        b_taken;
 
   always_comb begin
@@ -304,30 +361,37 @@ module taa_top_result (
   end
 
   // The AXI ready inputs arrive late, so they reach only the write
-  // registers' load select, the valid flags, the queue head and the written
-  // flags. The stages
-  // before the queue move on registered state alone: the queue takes a beat
-  // whenever it holds fewer than two, and take needs a hole in the stages.
+  // registers beside the pins: the address and data registers' load
+  // select, the valid flags, the queue's read pointer, write_armed and the
+  // registered load flag. The queue entries stand in as the pins' second
+  // entry, holding a beat's pack position and address while its data stays
+  // in the pack registers. The read pointer moves with the load itself, and
+  // the count follows a cycle later from the load flag, which also marks
+  // the loaded entry as free.
   assign load         = write_armed && (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready);
-  assign address_move = operand_valid && (queue_count != 2'd2);
+  assign queue_room   = (queue_count != 2'd2) || loaded;
+  assign address_move = operand_valid && queue_room;
   assign operand_move = chosen_valid && (!operand_valid || address_move);
-  assign take         = (!chosen_valid || !operand_valid || (queue_count != 2'd2)) && (|ready_slice);
+  assign take         = (!chosen_valid || !operand_valid || queue_room) && (|ready_slice);
 
   assign head_beat    = queue_read ? g_queue[1].beat : g_queue[0].beat;
   assign head_address = queue_read ? g_queue[1].address : g_queue[0].address;
-  assign load_beat    = load ? head_beat : 16'd0;
 
-  // A write may be loaded when the queue holds a beat and the write limit
-  // allows it. outstanding counts a write a cycle after its load, which
-  // the limit allows for.
-  assign queue_count_next = queue_count + {1'b0, address_move} - {1'b0, load};
+  // The loaded entry is the one before the read pointer, and it is only
+  // written again from the next cycle.
+  assign written_beat = loaded ? (queue_read ? g_queue[0].beat : g_queue[1].beat) : 16'd0;
 
-  // The next write_armed is formed for both values of load, so the ready
-  // inputs only select between them.
-  assign armed_hold = ((queue_count != 2'd0) || address_move) && (outstanding_next != MAX_OUTSTANDING);
-  assign armed_load = ((queue_count == 2'd2) || ((queue_count == 2'd1) && address_move))
-                      && (outstanding_next != MAX_OUTSTANDING);
-  assign outstanding_next = outstanding + {7'd0, |written_beat} - {7'd0, b_taken};
+  assign queue_count_next = queue_count + {1'b0, address_move} - {1'b0, loaded};
+
+  // A write may be loaded when the queue holds a beat that is not yet
+  // loaded and the write limit allows it. outstanding counts a write a cycle
+  // after its load flag, so the limit leaves room for two loads that it
+  // does not count yet. The next write_armed is formed for both values of
+  // load, so the ready inputs only select between them.
+  assign outstanding_next = outstanding + {7'd0, loaded} - {7'd0, b_taken};
+  assign outstanding_room = outstanding_next < MAX_OUTSTANDING - 8'd1;
+  assign armed_hold       = (queue_count_next != 2'd0) && outstanding_room;
+  assign armed_load       = (queue_count_next == 2'd2) && outstanding_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -338,7 +402,7 @@ module taa_top_result (
       queue_read    <= 1'b0;
       write_armed   <= 1'b0;
       round         <= 2'd0;
-      written_beat  <= 16'd0;
+      loaded        <= 1'b0;
     end else begin
       if (take) begin
         chosen_valid <= 1'b1;
@@ -359,7 +423,7 @@ module taa_top_result (
       queue_write  <= queue_write ^ address_move;
       queue_read   <= queue_read ^ load;
       write_armed  <= load ? armed_load : armed_hold;
-      written_beat <= load_beat;
+      loaded       <= load;
     end
   end
 
@@ -468,17 +532,25 @@ module taa_top_result (
     assign axi_wdata[GATE_PART*part +: GATE_PART] = value;
   end
 
+  // The pin registers are held by the AXI pins' own reset, which asserts
+  // at the first edge of a core reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (pin_rst) begin
       axi_awvalid <= 1'b0;
       axi_wvalid  <= 1'b0;
       axi_bready  <= 1'b0;
-      b_taken     <= 1'b0;
-      outstanding <= 8'd0;
     end else begin
       axi_awvalid <= load || (axi_awvalid && !axi_awready);
       axi_wvalid  <= load || (axi_wvalid && !axi_wready);
       axi_bready  <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_taken     <= 1'b0;
+      outstanding <= 8'd0;
+    end else begin
       b_taken     <= axi_bvalid && axi_bready;
       outstanding <= outstanding_next;
     end
