@@ -72,12 +72,12 @@ floorplan-taa_top: synth-taa_top views-taa_slice views-taa_reproj
 TOP_VIEWS = $(foreach level,taa_slice taa_reproj,$(foreach corner,slow fast, \
     build/$(level)/views/$(level)_$(corner).lib))
 
-TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.stamp flow/scripts/place.tcl \
+TOP_PLACE_INPUTS = $(TOP_BUILD)/floorplan.stamp flow/scripts/top_place.tcl flow/scripts/place.tcl \
     flow/scripts/libraries.tcl flow/sdc/taa_top.sdc $(TOP_VIEWS)
 
 place-taa_top: floorplan-taa_top
 	$(call top_stage,$(TOP_BUILD)/place.stamp,$(TOP_PLACE_INPUTS), \
-	    TAA_LEVEL=taa_top $(TOP_OPENROAD) flow/scripts/place.tcl > $(TOP_BUILD)/3_place.log 2>&1 && \
+	    TAA_LEVEL=taa_top $(TOP_OPENROAD) flow/scripts/top_place.tcl > $(TOP_BUILD)/3_place.log 2>&1 && \
 	    TAA_LEVEL=taa_top $(TOP_OPENROAD) scripts/check_floorplan.tcl \
 	        > $(TOP_BUILD)/check_floorplan.log 2>&1)
 
@@ -85,7 +85,10 @@ place-taa_top: floorplan-taa_top
 # Scan chains, clock tree, routing and layout
 # -----------------------------------------------------------------------------
 
-# The partitions' stage scripts serve the top, with its settings
+# The partitions' stage scripts serve the top, with its settings. The
+# top's own steps go into top-only scripts (top_place.tcl, clock_trunk.tcl,
+# clock_report.tcl), since every change to a shared script reruns the
+# partitions.
 TOP_STAGE = TAA_LEVEL=taa_top TAA_MODE=func $(TOP_OPENROAD)
 
 cts-taa_top: place-taa_top
@@ -102,7 +105,8 @@ cts-taa_top: place-taa_top
 # own, before detailed routing
 route-taa_top: cts-taa_top
 	$(call top_stage,$(TOP_BUILD)/route.stamp,$(TOP_BUILD)/cts.stamp flow/scripts/grt.tcl \
-	    flow/scripts/grt_layers.tcl flow/scripts/clock_report.tcl flow/scripts/drt.tcl, \
+	    flow/scripts/grt_layers.tcl flow/scripts/clock_report.tcl flow/scripts/clock_taps.tcl \
+	    flow/scripts/clock_trunk.tcl flow/scripts/drt.tcl, \
 	    $(TOP_STAGE) flow/scripts/grt.tcl > $(TOP_BUILD)/5_1_grt.log 2>&1 && \
 	    for corner in slow typical fast; do \
 	        TAA_STAGE=5_1_grt TAA_CORNER=$$corner $(TOP_STAGE) flow/scripts/clock_report.tcl \

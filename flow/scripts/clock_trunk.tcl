@@ -174,8 +174,9 @@ proc build_clock_groups {port} {
 # tapped that far ahead of its registers, which its enable cannot afford.
 # A gate of at most gate_leaf_limit registers instead drives one BUFx4 at
 # the centre of each part of its registers (at most leaf_span across).
-# Those nets go to the builder as skip nets (cts.tcl), since it follows
-# every net below a listed one through gates and buffers.
+# Those nets go to the builder as skip nets, set here for the tree that
+# cts.tcl builds next, since it follows every net below a listed one
+# through gates and buffers.
 proc own_gate_leaves {} {
     set ::gate_leaf_nets {}
     set gates 0
@@ -215,6 +216,18 @@ proc own_gate_leaves {} {
         incr gates
     }
     puts "clock gates with leaves of their own: $gates, [expr {[llength $::gate_leaf_nets] - $gates}] buffers"
+
+    set skip_nets {}
+    foreach net $::gate_leaf_nets {
+        set found [sta::find_net [string map {\\ {}} [$net getName]]]
+        if {$found eq "NULL" || $found eq ""} {
+            error "gate leaf net [$net getName] not found by the timer"
+        }
+        lappend skip_nets $found
+    }
+    if {[llength $skip_nets] > 0} {
+        set_cts_config -skip_nets $skip_nets
+    }
 }
 
 # Arrivals at the registers of a group's own tree, leaving out gated ones
@@ -256,6 +269,7 @@ proc group_medians {} {
 # gets delay pads between its spine node's net and its root, a few a round, since
 # a pad's delay depends on the wire that it drives.
 proc balance_clock_groups {} {
+    reset_cts_config -skip_nets
     set pads 0
     for {set round 0} {$round < $::group_pad_rounds} {incr round} {
         estimate_parasitics -placement

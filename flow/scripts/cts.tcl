@@ -57,8 +57,8 @@ foreach inst [$block getInsts] {
 }
 
 # A level that sets clock_groups splits the core clock's registers by
-# region, each region under a root of its own on a spine along the row
-# channel (clock_trunk.tcl). The builder then builds the tree of each region and of
+# region, each region under a root of its own on a trunk from a hub
+# (clock_trunk.tcl). The builder then builds the tree of each region and of
 # each gate, and no tree spans a partition.
 set grouped [expr {[info exists clock_groups] && $clock_groups}]
 set tree_nets {}
@@ -84,29 +84,11 @@ if {$grouped} {
 # escapes and all, so they go as one string rather than a Tcl list.
 set tree_args [expr {$grouped ? [list -clk_nets [join $tree_nets " "]] : {}}]
 
-# Small gates' own leaves are skipped by name
-set skip_nets {}
-if {[info exists gate_leaf_nets]} {
-    foreach net $gate_leaf_nets {
-        set found [sta::find_net [string map {\\ {}} [$net getName]]]
-        if {$found eq "NULL" || $found eq ""} {
-            error "gate leaf net [$net getName] not found by the timer"
-        }
-        lappend skip_nets $found
-    }
-}
-if {[llength $skip_nets] > 0} {
-    set_cts_config -skip_nets $skip_nets
-}
-
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
     -macro_clustering_size 4 -macro_clustering_max_diameter 60 \
     -delay_buffer_derate $cts_delay_derate -repair_clock_nets {*}$tree_args
-if {[llength $skip_nets] > 0} {
-    reset_cts_config -skip_nets
-}
 
 # Macros sit on the nearest leaf buffer of the register tree
 set leaves {}
