@@ -78,14 +78,14 @@ proc stage_box {point} {
 }
 
 # Stages, route ends and modules of the settings (route_stages, route_ends,
-# present_stages, south_test_slices and top_regions). Each box holds the
+# south_test_slices and top_regions). Each box holds the
 # instances that match its patterns and stand in no earlier box. Only
 # registers, clock gates and kept cells carry their module's name, so the
 # logic between them follows them in placement.
 proc find_boxes {} {
     global names taken core keepouts boxes
     global slice_instances reproj_instance block_halo stage_box staged_rtl route_stages \
-        route_ends present_stages south_test_slices south_test_west top_regions lane_region
+        route_ends south_test_slices south_test_west top_regions lane_region
     set boxes {}
     set block [ord::get_db_block]
     set names {}
@@ -137,14 +137,6 @@ proc find_boxes {} {
 
     foreach {name pattern point} $route_ends {
         hold_in_box end_$name [stage_box $point] [list $pattern] 1
-    }
-
-    if {!$staged_rtl} {
-        set index 0
-        foreach {pattern point} $present_stages {
-            hold_in_box present_$index [stage_box $point] [list $pattern] 1
-            incr index
-        }
     }
 
     # Test buffers below the span of their slice's test pins and at the

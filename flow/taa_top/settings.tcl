@@ -107,9 +107,13 @@ set south_test_west   208.0
 
 # Modules held to boxes {x1 y1 x2 y2} in um during placement, each by
 # instance name patterns, in this order. A pattern that matches nothing
-# stops placement.
+# stops placement. The AXI box holds the pin registers, their reset
+# synchronizer, the read beat entries and the write parts.
 set top_regions {
-    axi     {0.54 152.448 24.96 259.0}      {^u_fill\\.(g_beat_part|beat_data) ^u_result\\.g_write_part}
+    axi     {0.54 152.448 24.96 259.0}      {^u_fill\\.(g_beat_part|beat_data) ^u_result\\.g_write_part
+                                             ^u_fill\\.(axi_|r_taken|r_slice|ar_slice)
+                                             ^u_result\\.(axi_|b_taken) ^axi_reset_q}
+    apb     {0.54 259.0 24.96 274.0}        {^u_apb\\.u_pins\\.}
     result  {24.96 152.448 140.0 202.176}   {^u_result\\.}
     fill    {140.0 152.448 290.0 202.176}   {^u_fill\\.}
     control {290.0 152.448 400.944 202.176} {^u_frame\\. ^u_config\\. ^u_reset\\. ^u_bist\\.
@@ -124,8 +128,9 @@ set lane_region {2.0 100.0}
 # Each route gives the point of its broadcast source register (stage 0),
 # if it has one, and its stages' points from the end where the forward
 # bits start. A stage without a point stands beside one of its route's
-# ends, unboxed.
-set stage_box 20.0
+# ends, unboxed. A stage pattern that matches nothing stops placement.
+set stage_box  20.0
+set staged_rtl 1
 set route_stages {
     cmd0    {}          {{68 160}}
     cmd1    {}          {{215 160}}
@@ -133,21 +138,21 @@ set route_stages {
     cmd3    {}          {{490 147}}
     fill2   {}          {{400 150}}
     fill3   {}          {{570 147}}
-    result2 {}          {{390 150}}
-    result3 {}          {{679 6} {400 6} {170 6}}
+    result2 {}          {{350 165}}
+    result3 {}          {{620 6} {400 6} {170 6}}
     dm0     {}          {{62 150}}
     dm1     {}          {{230 150}}
     dm2     {}          {{330 150}}
-    dm3     {}          {{400 6} {370 150}}
+    dm3     {}          {{440 6} {370 150}}
     lane0   {300 155}   {{208 100}}
-    lane1   {350 155}   {{}}
-    lane2   {400 155}   {{}}
+    lane1   {350 155}   {{265 12}}
+    lane2   {400 155}   {{462 12}}
     lane3   {400 155}   {{480 6}}
     slice0  {300 155}   {{160 150}}
-    slice1  {350 155}   {{}}
+    slice1  {350 155}   {{264 150}}
     slice2  {400 155}   {{470 147}}
     slice3  {400 155}   {{520 147}}
-    flags3  {400 155}   {{450 6} {740 6}}
+    flags3  {400 155}   {{460 6} {600 6} {740 6}}
     reproj  {350 155}   {{250 298}}
     fill    {300 160}   {{}}
     result  {300 160}   {{}}
@@ -157,29 +162,19 @@ set route_stages {
 # The registers at a route's ends stand in boxes of the same size, so that
 # every hop keeps the length that its route was counted with
 set route_ends {
-    drained       {^u_result\.drained}         {82 177}
-    result_input  {^u_result\.arrived_}        {135 160}
-}
-
-# Until the staged RTL is in, the present link stages and far flag
-# registers take the points of the stages that replace them, and a stage
-# pattern that matches nothing is only reported.
-set staged_rtl 0
-set present_stages {
-    {^u_link0\.}                {68 160}
-    {^u_link1\.}                {215 160}
-    {^u_link2\.}                {370 160}
-    {^u_link3\.}                {490 147}
-    {^u_fill_link2\.}           {400 150}
-    {^u_fill_link3\.}           {570 147}
-    {^u_result_link2\.}         {390 150}
-    {^u_result_link3\.}         {679 6}
-    {^g_dm_link\[2\]\.}         {330 150}
-    {^g_dm_link\[3\]\.}         {400 6}
-    {^g_slice_control\[0\]\.}   {160 150}
-    {^g_slice_control\[2\]\.}   {470 147}
-    {^g_slice_control\[3\]\.}   {520 147}
-    {^(bist_done_far\[3\]|stall_fill_far\[3\]|bist_fail_far\[(2[7-9]|3[0-5])\])} {740 6}
+    drained         {^u_result\.drained}                                             {135 177}
+    drained_arrived {^u_frame\.drained_arrived}                                      {295 177}
+    result_input    {^u_result\.(g_input\[[0-3]\]\.arrived_|g_slice\[[0-3]\]\.credit_sent)} {135 160}
+    fill_send0      {^u_fill\.g_send\[0\]\.(send_|credit_arrived)}                   {150 160}
+    fill_send1      {^u_fill\.g_send\[1\]\.(send_|credit_arrived)}                   {285 160}
+    fill_send2      {^u_fill\.g_send\[2\]\.(send_|credit_arrived)}                   {285 160}
+    fill_send3      {^u_fill\.g_send\[3\]\.(send_|credit_arrived)}                   {287 160}
+    lane2_entry     {^u_lane2\.(g_entry_part\[[0-9]+\]\.entry0_value|dm_valid|dm_sof)} {420 6}
+    lane0_ends      {^u_lane0\.(dm_credit_arrived|start_q|reset_q)}                  {62 6}
+    lane1_ends      {^u_lane1\.(dm_credit_arrived|start_q|reset_q)}                  {261 6}
+    lane2_ends      {^u_lane2\.(dm_credit_arrived|start_q|reset_q)}                  {460 6}
+    lane3_ends      {^u_lane3\.(dm_credit_arrived|start_q|reset_q)}                  {659 6}
+    arrivals        {^(u_frame\.offer_(frame_)?arrived|u_bist\..*_arrived)}          {375 155}
 }
 
 # ---------------------------------------------------------------------------
