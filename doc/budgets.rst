@@ -695,19 +695,20 @@ that no route needs and the far flag registers. The size bar of 1.5 times
 the planned 20,000 cells leaves little room, so the staged RTL is
 synthesized by the same target before any layout run.
 
-The figures of both syntheses are listed below (cells without buffers and
-ties, the partitions' five instances included).
+The figures of these syntheses are listed below (cells without buffers and
+ties, the partitions' five instances included). The last column adds the
+AXI pin registers of section 5.7 (runs, record 8.3).
 
-=============================  ==============  ==============
-Figure                         84b077c         Staged RTL
-=============================  ==============  ==============
-Cells                          30,757          31,429
-Buffers and ties               1,648           1,600
-Cells without buffers, ties    29,109          29,829
-Flops, scanned                 12,003          12,503
-Flops in reset synchronizers   6               6
-Clock gates                    377             379
-=============================  ==============  ==============
+=============================  ==============  ==============  ==============
+Figure                         84b077c         Staged RTL      AXI pins
+=============================  ==============  ==============  ==============
+Cells                          30,757          31,429          31,251
+Buffers and ties               1,648           1,600           1,637
+Cells without buffers, ties    29,109          29,829          29,614
+Flops, scanned                 12,003          12,503          12,489
+Flops in reset synchronizers   6               6               6
+Clock gates                    377             379             379
+=============================  ==============  ==============  ==============
 
 The first staged version held 12,810 flops and 30,461 cells without
 buffers and ties, over the bar. Three changes brought it under: the fill
@@ -715,7 +716,9 @@ engine and the result writer load their configuration from the waiting set
 with their frame start instead of taking a copy and a stage, the copies of
 slices 1 and 2 and the row limits of lanes 1 and 2 take no stage, and the
 copies take their reset value through the waiting set instead of a reset
-term on every bit. The margin to 30,000 is 171 cells.
+term on every bit. The margin to 30,000 was then 171 cells. The AXI pin
+registers take no new data register, and the write flags that they replace
+leave a margin of 386 cells.
 
 The top's own scan chains are sized from the scanned flops of that
 synthesis. Every chain of every level holds at most 700 flops, and all
@@ -724,8 +727,9 @@ reprojection's 678 to 679. At 12,003 flops the 17 chains of the present
 ports would hold 707 each, over the limit already. A chain of the top must
 hold between 617 flops (679 less 10%) and 700, so 19 chains serve from
 11,723 to 13,300 scanned flops. The top therefore gets 19 chains, 658 or
-659 flops each for the staged RTL's 12,503, and its scan ports grow from
-92 to 94 bits, with the top's own chains on bits 75 to 93.
+659 flops each for the staged RTL's 12,503 (657 or 658 for the 12,489 with
+the AXI pin registers), and its scan ports grow from 92 to 94 bits, with the
+top's own chains on bits 75 to 93.
 
 5.7 Changes to the top's RTL
 ----------------------------
@@ -779,8 +783,12 @@ Module                     Change
                            configuration loaded from the waiting set with
                            its frame start. The read
                            beat's valid registered at the pins with the
-                           beat, and ready leaving room for the beat held
-                           there. The read order's push registered from
+                           beat, the order's pop and shift armed a cycle
+                           ahead and taken with that valid, and the entry
+                           writes armed without it. The next ready formed
+                           for both values of the registered valid and
+                           chosen by it beside the pins, with a kept copy
+                           for the engine. The read order's push registered from
                            ``axi_arready``, with ready rising a cycle later
                            (record 7.6). Frame start and configuration from
                            its own route.
@@ -792,7 +800,11 @@ Module                     Change
                            registered select, with a second entry that holds
                            only the beat's pack position and address, since
                            the pack registers keep a beat until its write is
-                           accepted. ``axi_bvalid`` registered at the pin.
+                           accepted. The queue of two beats serves as that
+                           entry: its read pointer moves with the load, and
+                           its count and the written flags follow from a
+                           registered load flag. ``axi_bvalid`` registered
+                           at the pin.
 ``taa_top_bist``           Start through a register for each partition, the
                            done and fail flags registered on arrival, and 13
                            settle cycles in place of 7.

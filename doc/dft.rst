@@ -87,7 +87,7 @@ paths. Chain c is on top bit 52 + c. The chains are listed below.
 3.3 Top level
 -------------
 
-The top's own logic is planned with 19 chains for its 12,503 scanned flops,
+The top's own logic is planned with 19 chains for its 12,489 scanned flops,
 on top bits 75 to 93 (specification, scan section). Each chain starts at the core
 flop nearest its scan-in port and then runs on to its strip of the die.
 The APB-domain flops ride at the head of the first chain of the ``clk``

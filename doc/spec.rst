@@ -537,7 +537,7 @@ Level           Flops   Chains  Bits of ``test_scan_in`` and ``test_scan_out``
 ==============  ======  ======  ==============================================
 slice i         8,531   13      13i to 13i+12 (0 to 51 for the four slices)
 reprojection    15,088  23      52 to 74
-top, own logic  12,503  19      75 to 93
+top, own logic  12,489  19      75 to 93
 ==============  ======  ======  ==============================================
 
 Each partition has scan ports as wide as its chain count, and the top has 94
