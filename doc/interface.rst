@@ -60,12 +60,30 @@ Port                           Dir    Bits  Function
 ``apb_irq``                    out    1     interrupt, pclk domain, high
 ``test_mode``                  in     1     scan test mode
 ``test_scan_en``               in     1     scan shift enable
-``test_scan_in``               in     92    scan chain inputs (spec 7.2)
-``test_scan_out``              out    92    scan chain outputs (spec 7.2)
+``test_scan_in``               in     94    scan chain inputs (spec 7.2)
+``test_scan_out``              out    94    scan chain outputs (spec 7.2)
 =============================  =====  ====  ===========================================
 
 AXI uses one ID, so read data returns in request order. A read burst is one or
 two beats and never crosses a 64-byte boundary. Every write is one beat.
+
+Every AXI and APB input is registered at its pin, and every output leaves
+from a register there. ``axi_rvalid`` is registered with its beat, and the
+beat enters the fill engine a cycle after it is taken. ``axi_rready`` is
+formed in the fill engine for both values of that registered valid and
+chosen beside the pins. ``axi_arready``, ``axi_awready`` and ``axi_wready``
+reach only the registers beside the pins and a registered acceptance flag.
+The write address and data registers are loaded from the pack registers
+through the writer's queue of two beats, which holds each beat's pack
+position and address and serves as their second entry. Read beats and
+writes can still follow in consecutive cycles, and at most 254 writes wait
+for their response. An APB access ends with
+``apb_pready`` one ``pclk`` cycle later than before, for the input
+registers. The response registers stand at the pins, and the register file
+reaches them within the ``pclk`` cycle.
+Reset synchronizers beside the lane and AXI pins hold ``laneN_ready``,
+``axi_rready``, ``axi_bready`` and the AXI valid outputs low from the first
+``clk`` edge of a core reset until the logic behind them has left reset.
 
 2 Partition ports
 =================

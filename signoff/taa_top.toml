@@ -59,6 +59,27 @@ gds  = "build/taa_reproj/final.gds"
 lib  = { slow = "build/taa_reproj/views/taa_reproj_slow.lib", typical = "build/taa_reproj/views/taa_reproj_typical.lib", fast = "build/taa_reproj/views/taa_reproj_fast.lib" }
 
 # ---------------------------------------------------------------------------
+# Benches
+# ---------------------------------------------------------------------------
+
+# The seams case with read data 400 cycles late, so that the slices' issue
+# would outrun the history fill if a slice took a wrong row count. The
+# design's twelve runs all return reads within 200 cycles, and a stuck bit
+# of slice 0's row count survived them (top-src-7).
+[[extra_bench]]
+top      = "taa_top_tb"
+files    = ["tb/taa_tb_apb_master.sv", "tb/taa_tb_axi_memory.sv", "tb/taa_tb_lane_driver.sv", "tb/taa_top_tb.sv"]
+plusargs = ["+test=seams +read_latency=400"]
+
+# The seams case with every AXI channel held for 6 cycles against a waiting
+# transfer, AR, AW and W by their ready and R between a read's two beats.
+# The random gaps of the design's runs last a cycle or two.
+[[extra_bench]]
+top      = "taa_top_tb"
+files    = ["tb/taa_tb_apb_master.sv", "tb/taa_tb_axi_memory.sv", "tb/taa_tb_lane_driver.sv", "tb/taa_top_tb.sv"]
+plusargs = ["+test=seams +axi_hold=6"]
+
+# ---------------------------------------------------------------------------
 # Clock-domain crossings
 # ---------------------------------------------------------------------------
 
@@ -133,7 +154,8 @@ reason = "the top's own flops are swapped for scan flops and stitched after synt
 
 # SoC bumps under 16 um pads at 40 um for each rail, fed at three points
 # on every M9 strap that lies under a pad. Written by
-# flow/scripts/top_bumps.tcl on the 813.888 um die with M9 straps at 6 um.
+# flow/scripts/top_bumps.tcl on the 813.888 x 304.896 um die with M9 straps
+# at 6 um.
 [power]
 sources.VDD = [
     ["M9", 22.540, 16.000],
@@ -637,6 +659,12 @@ sources.VDD = [
     ["M9", 418.540, 96.000],
     ["M9", 418.540, 100.000],
     ["M9", 418.540, 104.000],
+    ["M9", 424.540, 136.000],
+    ["M9", 424.540, 140.000],
+    ["M9", 424.540, 144.000],
+    ["M9", 418.540, 136.000],
+    ["M9", 418.540, 140.000],
+    ["M9", 418.540, 144.000],
     ["M9", 466.540, 16.000],
     ["M9", 466.540, 20.000],
     ["M9", 466.540, 24.000],
@@ -664,6 +692,15 @@ sources.VDD = [
     ["M9", 454.540, 96.000],
     ["M9", 454.540, 100.000],
     ["M9", 454.540, 104.000],
+    ["M9", 466.540, 136.000],
+    ["M9", 466.540, 140.000],
+    ["M9", 466.540, 144.000],
+    ["M9", 460.540, 136.000],
+    ["M9", 460.540, 140.000],
+    ["M9", 460.540, 144.000],
+    ["M9", 454.540, 136.000],
+    ["M9", 454.540, 140.000],
+    ["M9", 454.540, 144.000],
     ["M9", 502.540, 16.000],
     ["M9", 502.540, 20.000],
     ["M9", 502.540, 24.000],
@@ -682,6 +719,12 @@ sources.VDD = [
     ["M9", 496.540, 96.000],
     ["M9", 496.540, 100.000],
     ["M9", 496.540, 104.000],
+    ["M9", 502.540, 136.000],
+    ["M9", 502.540, 140.000],
+    ["M9", 502.540, 144.000],
+    ["M9", 496.540, 136.000],
+    ["M9", 496.540, 140.000],
+    ["M9", 496.540, 144.000],
     ["M9", 544.540, 16.000],
     ["M9", 544.540, 20.000],
     ["M9", 544.540, 24.000],
@@ -700,6 +743,12 @@ sources.VDD = [
     ["M9", 538.540, 96.000],
     ["M9", 538.540, 100.000],
     ["M9", 538.540, 104.000],
+    ["M9", 544.540, 136.000],
+    ["M9", 544.540, 140.000],
+    ["M9", 544.540, 144.000],
+    ["M9", 538.540, 136.000],
+    ["M9", 538.540, 140.000],
+    ["M9", 538.540, 144.000],
     ["M9", 586.540, 16.000],
     ["M9", 586.540, 20.000],
     ["M9", 586.540, 24.000],
@@ -727,6 +776,15 @@ sources.VDD = [
     ["M9", 574.540, 96.000],
     ["M9", 574.540, 100.000],
     ["M9", 574.540, 104.000],
+    ["M9", 586.540, 136.000],
+    ["M9", 586.540, 140.000],
+    ["M9", 586.540, 144.000],
+    ["M9", 580.540, 136.000],
+    ["M9", 580.540, 140.000],
+    ["M9", 580.540, 144.000],
+    ["M9", 574.540, 136.000],
+    ["M9", 574.540, 140.000],
+    ["M9", 574.540, 144.000],
     ["M9", 622.540, 16.000],
     ["M9", 622.540, 20.000],
     ["M9", 622.540, 24.000],
@@ -745,6 +803,12 @@ sources.VDD = [
     ["M9", 616.540, 96.000],
     ["M9", 616.540, 100.000],
     ["M9", 616.540, 104.000],
+    ["M9", 622.540, 136.000],
+    ["M9", 622.540, 140.000],
+    ["M9", 622.540, 144.000],
+    ["M9", 616.540, 136.000],
+    ["M9", 616.540, 140.000],
+    ["M9", 616.540, 144.000],
     ["M9", 664.540, 16.000],
     ["M9", 664.540, 20.000],
     ["M9", 664.540, 24.000],
@@ -763,6 +827,12 @@ sources.VDD = [
     ["M9", 658.540, 96.000],
     ["M9", 658.540, 100.000],
     ["M9", 658.540, 104.000],
+    ["M9", 664.540, 136.000],
+    ["M9", 664.540, 140.000],
+    ["M9", 664.540, 144.000],
+    ["M9", 658.540, 136.000],
+    ["M9", 658.540, 140.000],
+    ["M9", 658.540, 144.000],
     ["M9", 706.540, 16.000],
     ["M9", 706.540, 20.000],
     ["M9", 706.540, 24.000],
@@ -790,6 +860,15 @@ sources.VDD = [
     ["M9", 694.540, 96.000],
     ["M9", 694.540, 100.000],
     ["M9", 694.540, 104.000],
+    ["M9", 706.540, 136.000],
+    ["M9", 706.540, 140.000],
+    ["M9", 706.540, 144.000],
+    ["M9", 700.540, 136.000],
+    ["M9", 700.540, 140.000],
+    ["M9", 700.540, 144.000],
+    ["M9", 694.540, 136.000],
+    ["M9", 694.540, 140.000],
+    ["M9", 694.540, 144.000],
     ["M9", 742.540, 16.000],
     ["M9", 742.540, 20.000],
     ["M9", 742.540, 24.000],
@@ -808,6 +887,12 @@ sources.VDD = [
     ["M9", 736.540, 96.000],
     ["M9", 736.540, 100.000],
     ["M9", 736.540, 104.000],
+    ["M9", 742.540, 136.000],
+    ["M9", 742.540, 140.000],
+    ["M9", 742.540, 144.000],
+    ["M9", 736.540, 136.000],
+    ["M9", 736.540, 140.000],
+    ["M9", 736.540, 144.000],
     ["M9", 784.540, 16.000],
     ["M9", 784.540, 20.000],
     ["M9", 784.540, 24.000],
@@ -825,7 +910,13 @@ sources.VDD = [
     ["M9", 784.540, 104.000],
     ["M9", 778.540, 96.000],
     ["M9", 778.540, 100.000],
-    ["M9", 778.540, 104.000]
+    ["M9", 778.540, 104.000],
+    ["M9", 784.540, 136.000],
+    ["M9", 784.540, 140.000],
+    ["M9", 784.540, 144.000],
+    ["M9", 778.540, 136.000],
+    ["M9", 778.540, 140.000],
+    ["M9", 778.540, 144.000]
 ]
 sources.VSS = [
     ["M9", 43.540, 36.000],
