@@ -19,8 +19,9 @@ and the top's own chains take bits 75 to 91.
 The chain, clock-gate and flag figures below were read from the final
 databases of the partitions by run dft-1 (``make dft-tables``, which runs
 ``scripts/dft_tables.tcl`` and ``scripts/dft_doc_tables.py``). The
-databases are those finished before the present rebuild of both
-partitions: the slice of slice-eco-1 and reprojection of reproj-route-5.
+slice's come from slice-route-7, the layout of slice-signoff-7, by run
+dft-2. Reprojection's come from reproj-route-5, a layout finished before
+the present rebuild, by run dft-1.
 The script traces every chain from its scan-out port back to its scan-in
 port on the database, flop by flop, and stops on any difference from the
 stitch table. The tables will be written again by the same command from the

@@ -9,42 +9,45 @@ memory BIST on all 44 SRAM macros and full scan. The specification is
 
 The design is **not signed off**. The slice is: its layout, built by
 `make` from this repository, passes every check of the sign-off command
-(SIGNOFF PASS, slice-signoff-6). Reprojection passes 26 of its 28 checks
-and the top has not been routed on its present floorplan.
+(SIGNOFF PASS, slice-signoff-7). Reprojection is being rebuilt with the
+same change and the top has not been routed on its present floorplan.
 
-- **Slice**: SIGNOFF PASS on slice-route-6 (setup +8.6 ps, hold +8.0 ps,
-  51.9 mW, 24,040 um2 against a goal of 24,500), with its own checks passing
-  (53.4% utilization, 13 chains of 655 to 656 flops, SLVT 23.6%).
-- **Reprojection**: reproj-route-6 with its ECO stage passes electrical,
-  parasitics, LVS, DRC, IR, gate-level simulation and the RTL comparison
-  (reproj-signoff-2). Two items stay open: setup -37.8 ps at the slow corner
-  on 57 of lane 2's port paths, which carry a port hold chain of ten
-  buffers, with hold -1.3 ps at one macro input, and one port register 49.8
-  ps after the mean against 44.4. The flow's three-corner sessions take a
-  port reference about 70 ps from sign-off's at the slow corner and read
-  +32.6 ps on the failing path (record 6.15). The die is 34,645 um2 against
-  a goal of 34,650. That layout was built at commit f5e0d2c. The top's
-  flow changes merged since touch shared scripts behind top-only settings,
-  so `make` at the present commit rebuilds reprojection from placement.
-- **Top**: it has a 25 um west strip (die 813.9 um wide), a row channel kept
-  free at the compositor corner, lanes 2 and 3's depth and motion through
-  the channel between slices 1 and 2, lane 3's registers held near its
-  pins, and a clock tree built by region on a trunk, with a driver beside
-  each partition's clock pin. No clock gate takes its enable from an input
-  pin. On reprojection's final views it places at -41.5 ps (top-place-13)
-  and global routing ends at 134 overflow at the compositor corner, none
-  across a slice (top-grt-8, against 1,691 at top-grt-7). Setup on the
-  global routes still misses by 303 to 635 ps on long hops to lane 3, the
-  frame gate and the fill engine's read order (records 7.1 to 7.6), so the
-  top was not routed in this pass. Its routed layout and sign-off run
-  are still those of top-route-1 on the earlier outline, which failed
-  slack, electrical, clocks, routing, IR and LVS, with DRC stopped.
+- **Slice**: SIGNOFF PASS on slice-route-7 (setup +5.8 ps, hold +10.2 ps,
+  51.8 mW, 24,040 um2 against a goal of 24,500), with its own checks passing
+  (53.1% utilization, 13 chains of 655 to 656 flops, scan shift 13 of 13,
+  SLVT 23.9%). The partitions' minimum port delays are now 0, so each
+  level pads the boundary's hold for its own skew only (design review D2),
+  and the slice's port hold chains fell from 1,400 to 718 buffers. The
+  flow's finish report and sign-off agree on it to 0.2 ps (record 8.2).
+- **Reprojection**: rebuilt by `make` with the same change, it reached
+  global routing with no overflow, setup +8.3 ps and hold +10.1 ps
+  (reproj-route-7), against -69.6 ps setup on the earlier build, and its
+  port hold chains fell from 3,381 to 1,282 buffers. Its detailed routing,
+  ECO stage, finish and sign-off had not run when this was written. The last
+  sign-off run, reproj-signoff-2 on the earlier layout, passed 26 of 28
+  checks and failed setup (-37.8 ps on lane 2's port paths behind ten-buffer
+  hold chains) and one port register's skew (49.8 ps against 44.4).
+- **Top**: its crossings were planned again by distance (design review D1,
+  and the plan's own reading E1 to E9 in section 6) and the RTL carries
+  them: hop stages named by route, one register a destination for
+  broadcasts, credits registered on arrival, AXI and APB registered at the
+  pins and 19 own scan chains of 657 to 658 flops (record 8.3, 29,614
+  cells against the bar of 30,000). The die is taller, with a wider south
+  strip, so the compositor corner of the row channel carries 74% of its
+  tracks (record 8.4), and the clock runs on a spine along the row channel
+  (record 8.5, which also gives the cause of slice 3's early clock pin).
+  The staged RTL on this floorplan (top-grt-13, record 8.6) is far from
+  closed: overflow 1,750 at lane 2's entry box, setup -344.3 ps and hold
+  -140.1 ps on the global routes, 898 of 1,636 port registers outside 44.4
+  ps, every partition clock pin 31 to 118 ps early. The top has not been
+  routed on this floorplan, and its figures rest partly on reprojection's
+  views from its global routes (estimates).
 
 Flat timing across the hierarchy has not been run on the present layouts;
 its last run, on top-route-1, failed (`runs/flat_timing.txt`). Every open
 item stands in `signoff/pending`, and the run records are in
-`runs/runs.rst` (records 6.7 to 6.15 for the partitions' closure, 7.1
-to 7.6 for the top's).
+`runs/runs.rst` (records 6.7 to 6.15 and 8.2 for the partitions' closure,
+7.1 to 7.6 and 8.3 to 8.6 for the top's).
 
 **RTL freeze** was declared at commit 0c7f389 and moved to 43077de, whose
 one change has a reason from the reports: reprojection's netlist was above
@@ -55,7 +58,8 @@ inverting-output flops. After the freeze an RTL change needs a reason from
 a report, a review finding or a failing test. Those made since, each with its run, are the
 closure findings' boundary stages (C5, commit ad7fbf4), the top's clock
 gates and registered enables (C3), and the top's kept-apart copies of
-merged registers and frame-gate offers (records 7.2 to 7.5).
+merged registers and frame-gate offers (records 7.2 to 7.5), and the top's
+crossings redesigned by distance (design review D1 and E1 to E9, record 8.3).
 
 ![Top level, routed and filled (top-route-1)](runs/taa_top.png)
 
@@ -65,34 +69,34 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Resolve rate, workload | at least 80% | 89% | system testbench in slice-signoff-6, 95dfe5f | closed on RTL |
-| Resolve rate, distant scene | at least 80% | 90% | RTL testbench, ad7fbf4 (record 6.7) | closed on RTL |
+| Resolve rate, workload | at least 80% | 87% (staged top RTL; 89% before) | system testbench in top-src-9 (record 8.3) | closed on RTL |
+| Resolve rate, distant scene | at least 80% | 89% (staged top RTL) | system testbench in top-src-9 (record 8.3) | closed on RTL |
 | BIST cycles, 44 macros | under 30,000 | 5,202 | system testbench in slice-signoff-6, 95dfe5f | closed on RTL |
-| Testbench runs on RTL | all pass | 12 of 12 (bench 15 of 15 items in sign-off) | slice-signoff-6 and reproj-signoff-2 | closed on RTL |
+| Testbench runs on RTL | all pass | 14 of 14 on the staged top RTL (workload 87%, distant 89%) | top-src-9 (record 8.3) | closed on RTL |
 | Coverage, lines and branches | 90% | 99.5% or more on all three levels | CI run, 52428fd | closed on RTL |
 | Mutants caught | bars of the limits | slice 96.7% (control 100%) with the slice testbench, 93% (control 85%) by the system testbench alone; reprojection 87% (control 95%), top 97% (control 95%) | slice-src-1, 6e530bd; others CI run, e062495 | closed on RTL |
 | Slice placed WNS, slow, func | at least -44 ps | 0.0 ps (49.5% placed) | slice-route-3, d25a328 | closed at placement |
 | Reprojection placed WNS | at least -44 ps | -4.5 ps (44.1% placed) | reproj-place-6, b560c34 | closed at placement |
-| Slice after global routing | no violation | setup -26.1 ps, hold +10.3 ps, no overflow (setup met after routing and the ECO stage) | slice-route-6, fa6e07b | closed at sign-off |
-| Reprojection after global routing | no violation | setup -69.6 ps, hold -3.5 ps, no overflow, on the port paths behind hold chains | reproj-route-6, 6d242cc | open (record 6.10) |
+| Slice after global routing | no violation | setup +10.7 ps, hold +10.2 ps, no overflow | slice-route-7, aeca465 | closed |
+| Reprojection after global routing | no violation | setup +8.3 ps, hold +10.1 ps, no overflow | reproj-route-7, aeca465 | closed at global routing |
 | Top placed WNS (own logic), reprojection's new outline | at least -44 ps | -2.5 ps (reprojection's views estimated) | top-place-7, b560c34 | closed at placement |
 | Top after its clock tree and hold repair | no violation | hold -96.7 ps after 738 buffers, partition pins within -15.1 to +39.9 ps of their targets | top-place-6, 5e43ba0 | open |
-| Utilization, partitions | 52% +-3 finished | slice 53.4%, reprojection 54.6% | own check on slice-route-6 (fa6e07b) and reproj-route-6 (18ae74c) | closed |
-| SLVT share | at most 28% of logic cells | slice 23.6%, reprojection 19.3% finished; top 4.3% at placement | own check on slice-route-6 and reproj-route-6; top-place-4 (506d25a) | closed for the partitions |
+| Utilization, partitions | 52% +-3 finished | slice 53.1%, reprojection 54.6% | own check on slice-route-7 (aeca465) and reproj-route-6 (18ae74c) | closed |
+| SLVT share | at most 28% of logic cells | slice 23.9%, reprojection 19.3% finished; top 4.3% at placement | own check on slice-route-7 and reproj-route-6; top-place-4 (506d25a) | closed for the partitions |
 | Top channels | at most 12 um | 11.86 to 11.91 um | top-place-6, 5e43ba0 | closed |
 | Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 53,142 logic cells, 57,020 in all | sign-off size, slice-route-3, d25a328 | closed |
 | Cells, reprojection | 38,000 planned, bar 57,000 | 56,960 logic cells, 62,524 in all | sign-off size, reproj-signoff-2, 7d9ba53 | closed |
-| Cells, top own logic | 20,000 planned, bar 30,000 | 28,665 | synthesis, 506d25a | closed |
-| Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679 | own check on slice-route-6 and reproj-route-6 | closed for the partitions |
-| Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23 | own check on slice-route-6 (fa6e07b) and reproj-route-6 after its second ECO (f5e0d2c) | closed for the partitions |
+| Cells, top own logic | 20,000 planned, bar 30,000 | 29,614 (staged RTL) | synthesis in top-src-9, record 8.3 | closed |
+| Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679, top 19 of 657 to 658 (stitched at top-grt-13) | own check on slice-route-7 and reproj-route-6 | closed for the partitions |
+| Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23 | own check on slice-route-7 (aeca465) and reproj-route-6 after its second ECO (f5e0d2c) | closed for the partitions |
 | Four-state reset simulation | no control output unknown | passes (synthesized netlists, the slice's of slice-route-3) | own check, d25a328 | closed |
-| BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-route-6 and reproj-route-6 | closed for the partitions |
+| BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-route-7 and reproj-route-6 | closed for the partitions |
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +8.6 ps, hold +8.0 ps, 51.9 mW, 24,040 um2 (goal 24,500) | slice-signoff-6 on slice-route-6, 95dfe5f | closed |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.8 mW, 24,040 um2 (goal 24,500) | slice-signoff-7 on slice-route-7, 0133748 | closed |
 | Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; setup -37.8 ps (57 lane 2 port paths, slow), hold -1.3 ps (one macro input, fast), one port register 49.8 ps from the mean; 34,645 um2 (goal 34,650) | reproj-signoff-2 on reproj-route-6, 7d9ba53 | open |
-| Top placed WNS (own logic), reprojection's final views | at least -44 ps | -41.5 ps (slice views of its earlier layout); -177.3 ps at top-place-16 on lane 3's start | top-place-13, 07a5c3c | open |
-| Top global routing | no overflow | 134, all at the compositor corner, none across a slice (1,691 at top-grt-7) | top-grt-8, 07a5c3c | open |
-| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 480 of 1,797 port registers outside (worst +124.2 ps, slow), 11 pins over 60 ps at typical (worst 171.8 ps at slice 2's pin) | top-grt-8, 07a5c3c | open |
+| Top placed WNS (own logic) | at least -44 ps | -80.5 ps on the staged RTL (reprojection's views from its global routes, estimated) | top-place-19, a1c491c (record 8.6) | open |
+| Top global routing | no overflow | 1,750 at lane 2's entry box on the staged RTL; 0 with the earlier RTL on the same floorplan (after 9 of 10 rounds, clock nets left out) | top-grt-13, a1c491c; top-grt-12, 1abeff7 | open |
+| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 898 of 1,636 port registers outside at slow (the mean rose 124 ps after the tree stage), 6 pins over 60 ps at typical (worst 91.4 ps) | top-grt-13, a1c491c | open |
 | Top routed, sign-off timing | no violation | setup -637.6 ps on scan-in paths in func, output setup -24.0 ps, hold -188.7 ps on lane inputs; 1,516 router violations | top-route-1, 7e104be | open |
 | Top clocks | port skew at most 44.4 ps, pin slew at most 60 ps | 208.2 ps on 803 of 3,587 port registers, 303.0 ps on 951 pins | top-route-1, 7e104be | open |
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
