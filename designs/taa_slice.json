@@ -56,15 +56,15 @@
       "rtl/reproj/taa_reproj_threshold.sv",
       "rtl/reproj/taa_reproj_window.sv",
       "rtl/top/taa_top_apb.sv",
+      "rtl/top/taa_top_apb_pins.sv",
       "rtl/top/taa_top_bist.sv",
       "rtl/top/taa_top_config.sv",
       "rtl/top/taa_top_fill.sv",
       "rtl/top/taa_top_frame.sv",
+      "rtl/top/taa_top_hop.sv",
       "rtl/top/taa_top_lane.sv",
-      "rtl/top/taa_top_link.sv",
       "rtl/top/taa_top_reset.sv",
       "rtl/top/taa_top_result.sv",
-      "rtl/top/taa_top_slice_control.sv",
       "rtl/top/taa_top_status.sv",
       "rtl/top/taa_top.sv",
       "tb/taa_tb_apb_master.sv",

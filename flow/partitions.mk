@@ -41,9 +41,14 @@ $(1)_BUILD := build/$(1)
 $(1)_ORFS  := $$(CURDIR)/build/$(1)/orfs
 $(1)_RTL   := $$(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-# Synthesis by ORFS, from a clean folder each time
+# Synthesis by ORFS, from a clean folder each time. Of the design
+# description only the top and the RTL list count, since its bench list
+# follows the top's RTL and would otherwise rerun the partitions.
 $$($(1)_BUILD)/synth.stamp: partition-force
-	$$(call partition_stamp,$$@,,designs/$(1).json $$($(1)_RTL) flow/$(1)/config.mk flow/sdc/$(1).sdc,$(PARTITION_DONT_USE))
+	@mkdir -p $$($(1)_BUILD)
+	@$(PYTHON_EXE) -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"]); print("\n".join(d["files"]))' \
+	    designs/$(1).json > $$($(1)_BUILD)/synth_sources.txt
+	$$(call partition_stamp,$$@,,$$($(1)_BUILD)/synth_sources.txt $$($(1)_RTL) flow/$(1)/config.mk flow/sdc/$(1).sdc,$(PARTITION_DONT_USE))
 
 $$($(1)_BUILD)/orfs/results/1_synth.odb: $$($(1)_BUILD)/synth.stamp
 	rm -rf $$($(1)_ORFS)
