@@ -19,11 +19,17 @@ same change and the top has not been routed on its present floorplan.
   level pads the boundary's hold for its own skew only (design review D2),
   and the slice's port hold chains fell from 1,400 to 718 buffers. The
   flow's finish report and sign-off agree on it to 0.2 ps (record 8.2).
+  That layout was built from the inputs of commit aeca465. Since then the
+  synthesis stamp hashes only the RTL list of the design description, not
+  its bench list, so `make` at the present commit reruns the slice once
+  from synthesis on unchanged RTL, constraints and scripts; that rerun has
+  not been made.
 - **Reprojection**: rebuilt by `make` with the same change, it reached
   global routing with no overflow, setup +8.3 ps and hold +10.1 ps
   (reproj-route-7), against -69.6 ps setup on the earlier build, and its
-  port hold chains fell from 3,381 to 1,282 buffers. Its detailed routing,
-  ECO stage, finish and sign-off had not run when this was written. The last
+  port hold chains fell from 3,381 to 1,282 buffers. Its detailed routing
+  was running and its ECO stage, finish and sign-off had not run when this
+  was written; the synthesis stamp change above reruns it as well. The last
   sign-off run, reproj-signoff-2 on the earlier layout, passed 26 of 28
   checks and failed setup (-37.8 ps on lane 2's port paths behind ten-buffer
   hold chains) and one port register's skew (49.8 ps against 44.4).
