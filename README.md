@@ -80,7 +80,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | BIST cycles, 44 macros | under 30,000 | 5,202 | system testbench in slice-signoff-6, 95dfe5f | closed on RTL |
 | Testbench runs on RTL | all pass | 14 of 14 on the staged top RTL (workload 87%, distant 89%) | top-src-9 (record 8.3) | closed on RTL |
 | Coverage, lines and branches | 90% | 99.5% or more on all three levels | CI run, 52428fd | closed on RTL |
-| Mutants caught | bars of the limits | slice 96.7% (control 100%) with the slice testbench, 93% (control 85%) by the system testbench alone; reprojection 87% (control 95%), top 97% (control 95%) | slice-src-1, 6e530bd; others CI run, e062495 | closed on RTL |
+| Mutants caught | bars of the limits | slice 96.7% (control 100%) with the slice testbench, 93% (control 85%) by the system testbench alone; reprojection 87% (control 95%); top 28 of 30 (control 19 of 20) on the staged RTL | slice-src-1, 6e530bd; top-src-9 (record 8.3); reprojection CI run, e062495 | closed on RTL |
 | Slice placed WNS, slow, func | at least -44 ps | 0.0 ps (49.5% placed) | slice-route-3, d25a328 | closed at placement |
 | Reprojection placed WNS | at least -44 ps | -4.5 ps (44.1% placed) | reproj-place-6, b560c34 | closed at placement |
 | Slice after global routing | no violation | setup +10.7 ps, hold +10.2 ps, no overflow | slice-route-7, aeca465 | closed |
@@ -135,8 +135,9 @@ OpenROAD, OpenSTA, Verilator, Icarus, KLayout and Python 3.
 `make check` runs the model's self-test, checks that the committed cases are
 current, runs `signoff run --only lock,design,bench,coverage,mutants` on all
 three levels, the unit testbenches, the slice's flow through global placement with its constraint
-and floorplan checks, and `signoff run --early` on every level. It took 12.7 minutes
-from a clean clone on 07230f2.
+and floorplan checks, and `signoff run --early` on every level. It took 29
+minutes from a clean clone with an empty home on 956934a, beside a partition's
+detailed routing (12.7 minutes on an idle machine on 07230f2).
 
 The own checks (`make own-checks`) cover what the sign-off command does not
 measure: floorplan and layer targets, the SLVT share, scan chain length
