@@ -151,22 +151,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Partition clock pins
 # ---------------------------------------------------------------------------
 
-# Mean clock tree path of a partition view
-proc view_insertion {level corner} {
-    set file [open build/$level/views/${level}_$corner.lib]
-    set text [read $file]
-    close $file
-    set values {}
-    foreach kind {min max} {
-        set pattern "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\\u007b\\s*values\\(\"(\[0-9.\]+)\"\\)"
-        if {![regexp $pattern $text -> value]} {
-            error "no ${kind}_clock_tree_path in the $corner view of $level"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
-}
-
 # A partition's registers meet the top's mean arrival when its pin arrives
 # early by the insertion delay of its own view at this corner. Each stage
 # from the clock port to the pin is listed with its distance from the one
@@ -176,7 +160,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         continue
     }
     set pin [$inst findITerm clk]
-    set insertion [view_insertion [[$inst getMaster] getName] $corner]
+    set insertion [block_insertion [[$inst getMaster] getName] $corner]
     set arrival [tap_arrival $pin]
     puts [format "partition %-9s clock pin at %.1f ps, view insertion %.1f ps, %+.1f ps from the mean, slew %.1f ps" \
         [$inst getName] $arrival $insertion [expr {$arrival + $insertion - $mean}] \

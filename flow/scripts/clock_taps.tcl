@@ -105,17 +105,17 @@ proc median {values} {
     return [lindex $sorted [expr {[llength $sorted] / 2}]]
 }
 
-# Partitions carry their own tree, whose mean insertion delay their slow
-# views give.
-proc block_insertion {level} {
-    set file [open build/$level/views/${level}_slow.lib]
+# Partitions carry their own tree, whose mean insertion delay their views
+# give, the slow one unless a corner is named
+proc block_insertion {level {corner slow}} {
+    set file [open build/$level/views/${level}_$corner.lib]
     set text [read $file]
     close $file
     set values {}
     foreach kind {min max} {
         set pattern "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\\u007b\\s*values\\(\"(\[0-9.\]+)\"\\)"
         if {![regexp $pattern $text -> value]} {
-            error "no ${kind}_clock_tree_path in the slow view of $level"
+            error "no ${kind}_clock_tree_path in the $corner view of $level"
         }
         lappend values $value
     }

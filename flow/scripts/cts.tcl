@@ -154,9 +154,9 @@ if {$grouped} {
 # ---------------------------------------------------------------------------
 
 # Port budgets count from the tree's mean arrival once it is built, so the
-# SDC is read again. In a two-corner session the partitions' SDCs take that
-# arrival as a number when they are read, so the tree's wires are estimated
-# first, here and wherever the SDC is read again.
+# SDC is read again. The SDC picks its reference register from the
+# arrivals it sees when read, so the tree's wires are estimated first, here
+# and wherever the SDC is read again.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc flow/sdc/$level.sdc

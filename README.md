@@ -22,8 +22,9 @@ same change and the top has not been routed on its present floorplan.
   That layout was built from the inputs of commit aeca465. Since then the
   synthesis stamp hashes only the RTL list of the design description, not
   its bench list, so `make` at the present commit reruns the slice once
-  from synthesis on unchanged RTL, constraints and scripts; that rerun has
-  not been made.
+  from synthesis on unchanged RTL and constraints, with scripts changed
+  only in comments and in a shared reader of the views' insertion delay
+  that the partitions do not call; that rerun has not been made.
 - **Reprojection**: rebuilt by `make` with the same change, it reached
   global routing with no overflow, setup +8.3 ps and hold +10.1 ps
   (reproj-route-7), against -69.6 ps setup on the earlier build, and its
