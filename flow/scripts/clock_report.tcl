@@ -249,22 +249,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts [format "partition %-9s clock pin at %.1f ps, view insertion %.1f ps, %+.1f ps from the mean, slew %.1f ps" \
         [$inst getName] $arrival $insertion [expr {$arrival + $insertion - $mean}] \
         [get_property [tap_pin $pin] slew_max]]
-    set stages [list $pin]
-    set net [$pin getNet]
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver [net_driver $net]
-        if {$driver eq ""} {
-            break
-        }
-        set input [[$driver getInst] findITerm [expr {[is_gate [$driver getInst]] ? "CLK" : "A"}]]
-        if {$input eq "NULL"} {
-            break
-        }
-        set stages [linsert $stages 0 $input]
-        set net [$input getNet]
-    }
     set previous ""
-    foreach input $stages {
+    foreach input [clock_path $pin] {
         set stage [$input getInst]
         lassign [tap_centre $input] x y
         set step [expr {$previous eq "" ? 0.0 : abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]

@@ -6,10 +6,10 @@ set level $::env(TAA_LEVEL)
 set build build/$level
 source flow/$level/settings.tcl
 
-# The session's -threads bounds the settings' counts, so that the stage can
-# run narrower beside other jobs.
-set threads       [expr {min($threads, [thread_count])}]
-set route_threads [expr {min($route_threads, [thread_count])}]
+# The session's -threads bounds the timer's count, so that repair can run
+# narrower beside other jobs. Routing keeps the settings' count, since its
+# result depends on it.
+set threads [expr {min($threads, [thread_count])}]
 set_thread_count $threads
 file mkdir $build/reports
 
@@ -347,6 +347,12 @@ if {$step eq "repair"} {
     read_db $build/5_2_route.odb
     set block [ord::get_db_block]
 
+    # The estimator is set up before the routed parasitics replace its
+    # figures, so that the nets that repair adds or changes get estimates
+    # instead of no wire at all.
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
     load_parasitics $build/5_2_route.odb $build/5_2_route.spef
     read_constraints
 
@@ -416,6 +422,7 @@ if {$step eq "repair"} {
 
     set clock_changes {}
     set clock_twins   0
+    set twin_nets     {}
     dict for {name net} $clock_nets {
         set cell  [get_property [[lindex [net_pins $net output] 0] instance] ref_name]
         set split {}
@@ -450,6 +457,8 @@ if {$step eq "repair"} {
                 $iterm disconnect
                 $iterm connect $output
             }
+            lappend twin_nets $net [get_nets -of_objects [sta::find_pin "${twin_name}/A"]] \
+                [get_nets -of_objects [sta::find_pin "${twin_name}/Y"]]
         } else {
             insert_buffer -load_pins $split -buffer_cell $cell -location [list $x $y] \
                 -buffer_name eco_clock -net_name eco_clock_net
@@ -457,6 +466,17 @@ if {$step eq "repair"} {
         lappend clock_changes [format "%-34s %-20s %d pins up to %.1f ps split off at (%.1f, %.1f) um" \
             $name $cell [llength $split] $worst $x $y]
     }
+
+    # The routed parasitics hold nothing for a twin's nets, so hold repair
+    # timed a split pin as if its twin stood at the driver. Reprojection's
+    # macro u_ram_b3_r was then clocked at 267.8 ps in repair and about
+    # 30 ps later once routed, and a data pin missed hold by 0.3 ps. Each
+    # twin's input, output and old net get placement estimates with the
+    # tree's clock wire.
+    foreach net $twin_nets {
+        est::estimate_parasitic_net $net
+    }
+    sta::delays_invalid
 
     # The ports' delays refer to the register clock pin nearest the mean
     # arrival, which a changed tree can move by a few ps. The constraints are
