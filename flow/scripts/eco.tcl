@@ -347,12 +347,6 @@ if {$step eq "repair"} {
     read_db $build/5_2_route.odb
     set block [ord::get_db_block]
 
-    # The estimator is set up before the routed parasitics replace its
-    # figures, so that the nets that repair adds or changes get estimates
-    # instead of no wire at all.
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
     load_parasitics $build/5_2_route.odb $build/5_2_route.spef
     read_constraints
 
@@ -467,12 +461,25 @@ if {$step eq "repair"} {
             $name $cell [llength $split] $worst $x $y]
     }
 
+    # -----------------------------------------------------------------------
+    # Parasitics of changed nets
+    # -----------------------------------------------------------------------
+
     # The routed parasitics hold nothing for a twin's nets, so hold repair
     # timed a split pin as if its twin stood at the driver. Reprojection's
     # macro u_ram_b3_r was then clocked at 267.8 ps in repair and about
     # 30 ps later once routed, and a data pin missed hold by 0.3 ps. Each
     # twin's input, output and old net get placement estimates with the
-    # tree's clock wire.
+    # tree's clock wire. The estimator is set up only now, since it tracks
+    # every later edit and stops repair (EST-0104) on any it has not seen,
+    # and the routed parasitics are read again over its figures. Nets that
+    # repair adds later get estimates of their own.
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    foreach corner $corners {
+        read_spef -corner $corner $build/5_2_route.spef
+    }
     foreach net $twin_nets {
         est::estimate_parasitic_net $net
     }
