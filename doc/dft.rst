@@ -63,7 +63,7 @@ asynchronous in operation.
 -----------------
 
 Each slice has 13 chains with 8,527 scan flops, of 655 and 656 flops, all
-clocked by ``clk``. They hold no lockup latch, and 1,071 buffers (the scan
+clocked by ``clk``. They hold no lockup latch, and 1,070 buffers (the scan
 ports' buffers and those of hold repair) lie on the scan paths. Chain c of slice i is on top bit 13i + c.
 The chains of one slice are listed below.
 
