@@ -12,8 +12,10 @@ if {[info exists ::env(TAA_THREADS)]} {
 # by sign-off. Ten rounds left one scan return net straight across slice 2,
 # where no layer runs east to west (328 of 361 overflow, top-grt-17), so
 # the router gets thirty to take it round the slice. Repair on the routed
-# wires is left out, since its first pass had not ended after 50 minutes. Detailed routing runs three iterations at
-# most. What both leave is counted by the sign-off run.
+# wires is left out, since its first pass had not ended after 50 minutes.
+# Detailed routing runs until no violation is left, at most eight
+# iterations. Its first left 23,563 after an hour at 12 threads
+# (top-grt-21), and the later ones work only where violations remain.
 # Only the clock trunk's nets carry a non-default rule into routing
 # (top_clock_pins.tcl takes the builder's off).
 set grt_iterations       30
@@ -21,7 +23,7 @@ set grt_allow_congestion 1
 set grt_repair           0
 set grt_clock_ndr        1
 set route_threads 12
-set route_iterations 2
+set route_iterations 8
 
 # ---------------------------------------------------------------------------
 # Outline
