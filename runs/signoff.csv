@@ -2,18 +2,18 @@ name,figure,value
 taa_reproj,bench_bist_cycles,5203
 taa_reproj,bench_fill_stall_cycles,23
 taa_reproj,bench_resolve_rate_pct,87
-taa_reproj,cell_area_um2,11941.4
+taa_reproj,cell_area_um2,11939.5
 taa_reproj,core_area_um2,33628.7
 taa_reproj,die_area_um2,34644.9
 taa_reproj,excepted_endpoints,0
 taa_reproj,exceptions,5
-taa_reproj,hold_slack_ns,-0.000304
+taa_reproj,hold_slack_ns,0.006782
 taa_reproj,period_ns,0.888
-taa_reproj,power_mw,40.4275
-taa_reproj,setup_slack_ns,0.004269
+taa_reproj,power_mw,40.4213
+taa_reproj,setup_slack_ns,-0.014549
 taa_reproj,synth_cells,62524
 taa_reproj,timed_endpoints,98323
-taa_reproj,wire_length_um,497780
+taa_reproj,wire_length_um,498068
 taa_slice,bench_bist_cycles,5203
 taa_slice,bench_fill_stall_cycles,23
 taa_slice,bench_resolve_rate_pct,87
