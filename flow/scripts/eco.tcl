@@ -20,9 +20,17 @@ set dont_use         {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
 
 set repaired    $build/5_3_eco_repaired.odb
 set state       $build/reports/5_3_eco_state.tcl
-set marker_file $build/reports/5_2_route_drc.rpt
 set drc_file    $build/reports/5_3_eco_drc.rpt
 set access_file $build/reports/5_3_eco_no_access.txt
+
+# The first round repairs the routed database, a later one the result of
+# the round before it, with the markers that its routing left
+set input       $build/5_2_route
+set marker_file $build/reports/5_2_route_drc.rpt
+if {[info exists ::env(TAA_ECO_INPUT)]} {
+    set input       $::env(TAA_ECO_INPUT)
+    set marker_file $::env(TAA_ECO_MARKERS)
+}
 
 # ===========================================================================
 # Steps
@@ -42,28 +50,58 @@ proc kept_pins {} {
     return $pins
 }
 
+# A round's repair times the new clock and hold nets without parasitics,
+# so its routed result can miss where those nets are long. Reprojection's
+# twin for macro u_ram_b3_r stood 98 um from its leaf driver, and the macro
+# was clocked 30 ps later once routed than repair had seen, so one data pin
+# missed hold by 0.3 ps (reproj-signoff-3). Placement estimates for the
+# new nets over-corrected, since the estimator then also took over the
+# nets of every resized cell, and setup missed by 14.5 ps (reproj-eco-1).
+# Whatever the routed result still misses (setup or hold below 0, or a
+# clock pin over the limit) is therefore repaired in another round on that
+# result, with every net extracted, at most three rounds.
+set eco_rounds 3
 if {![info exists ::env(TAA_ECO_STEP)]} {
-    file delete -force $repaired $state $access_file
-    foreach step {repair route report} {
-        set attempts [expr {$step eq "route" ? 4 : 1}]
-        for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-            set kept [llength [kept_pins]]
-            if {![catch {exec env TAA_ECO_STEP=$step openroad -threads [thread_count] -exit -no_init \
-                    flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
+    file delete -force $access_file
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+        file delete -force $repaired $state
+        if {$round > 1} {
+            set previous $build/5_3_eco_round[expr {$round - 1}]
+            file rename -force $build/5_3_eco.odb $previous.odb
+            file rename -force $build/reports/5_3_eco.rpt ${previous}.rpt
+            file copy -force $drc_file ${previous}_drc.rpt
+            set ::env(TAA_ECO_INPUT)   $previous
+            set ::env(TAA_ECO_MARKERS) ${previous}_drc.rpt
+        }
+        foreach step {repair route report} {
+            set attempts [expr {$step eq "route" ? 4 : 1}]
+            for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+                set kept [llength [kept_pins]]
+                if {![catch {exec env TAA_ECO_STEP=$step openroad -threads [thread_count] -exit -no_init \
+                        flow/scripts/eco.tcl >@ stdout 2>@ stderr} message]} {
+                    break
+                }
+                if {[llength [kept_pins]] == $kept || $attempt == $attempts} {
+                    error "eco: step $step failed: $message"
+                }
+                puts "eco: route step again with the nets of the pins in $access_file unrouted"
+            }
+
+            # With nothing to repair the first step writes the stage's results
+            if {![file exists $repaired]} {
                 break
             }
-            if {[llength [kept_pins]] == $kept || $attempt == $attempts} {
-                error "eco: step $step failed: $message"
-            }
-            puts "eco: route step again with the nets of the pins in $access_file unrouted"
         }
-
-        # With nothing to repair the first step writes the stage's results
         if {![file exists $repaired]} {
             break
         }
+        file delete -force $repaired
+        source $state
+        if {[llength $open_items] == 0} {
+            break
+        }
+        puts "eco: round $round leaves [join $open_items {, }]"
     }
-    file delete -force $repaired
     exit
 }
 set step $::env(TAA_ECO_STEP)
@@ -344,10 +382,10 @@ proc route_once {} {
 # ===========================================================================
 
 if {$step eq "repair"} {
-    read_db $build/5_2_route.odb
+    read_db $input.odb
     set block [ord::get_db_block]
 
-    load_parasitics $build/5_2_route.odb $build/5_2_route.spef
+    load_parasitics $input.odb $input.spef
     read_constraints
 
     set before [timing_figures]
@@ -366,7 +404,7 @@ if {$step eq "repair"} {
 
     # With nothing to repair the routed database passes on as it is
     if {[llength $hold_ends] + [llength $clock_pins] + [llength $marker_nets] == 0} {
-        file copy -force $build/5_2_route.odb $build/5_3_eco.odb
+        file copy -force $input.odb $build/5_3_eco.odb
         write_report $build/reports/5_3_eco.rpt [list {*}[comparison $before $before] "" \
             "Nothing to repair, so the routed database is written unchanged."]
         exit
@@ -414,9 +452,14 @@ if {$step eq "repair"} {
         dict set clock_nets [get_full_name $net] $net
     }
 
+    # Twins of an earlier round keep their names
     set clock_changes {}
     set clock_twins   0
-    set twin_nets     {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^eco_clock_twin_([0-9]+)$} [$inst getName] -> number]} {
+            set clock_twins [expr {max($clock_twins, $number)}]
+        }
+    }
     dict for {name net} $clock_nets {
         set cell  [get_property [[lindex [net_pins $net output] 0] instance] ref_name]
         set split {}
@@ -451,8 +494,6 @@ if {$step eq "repair"} {
                 $iterm disconnect
                 $iterm connect $output
             }
-            lappend twin_nets $net [get_nets -of_objects [sta::find_pin "${twin_name}/A"]] \
-                [get_nets -of_objects [sta::find_pin "${twin_name}/Y"]]
         } else {
             insert_buffer -load_pins $split -buffer_cell $cell -location [list $x $y] \
                 -buffer_name eco_clock -net_name eco_clock_net
@@ -460,30 +501,6 @@ if {$step eq "repair"} {
         lappend clock_changes [format "%-34s %-20s %d pins up to %.1f ps split off at (%.1f, %.1f) um" \
             $name $cell [llength $split] $worst $x $y]
     }
-
-    # -----------------------------------------------------------------------
-    # Parasitics of changed nets
-    # -----------------------------------------------------------------------
-
-    # The routed parasitics hold nothing for a twin's nets, so hold repair
-    # timed a split pin as if its twin stood at the driver. Reprojection's
-    # macro u_ram_b3_r was then clocked at 267.8 ps in repair and about
-    # 30 ps later once routed, and a data pin missed hold by 0.3 ps. Each
-    # twin's input, output and old net get placement estimates with the
-    # tree's clock wire. The estimator is set up only now, since it tracks
-    # every later edit and stops repair (EST-0104) on any it has not seen,
-    # and the routed parasitics are read again over its figures. Nets that
-    # repair adds later get estimates of their own.
-    source $platform/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
-    foreach corner $corners {
-        read_spef -corner $corner $build/5_2_route.spef
-    }
-    foreach net $twin_nets {
-        est::estimate_parasitic_net $net
-    }
-    sta::delays_invalid
 
     # The ports' delays refer to the register clock pin nearest the mean
     # arrival, which a changed tree can move by a few ps. The constraints are
@@ -774,4 +791,23 @@ if {$step eq "report"} {
 
     write_report $build/reports/5_3_eco.rpt \
         [list {*}[comparison $before $after] "" {*}$repair_lines "" {*}$route_lines]
+
+    # Misses left for another round
+    set open_items {}
+    foreach corner $corners {
+        foreach check {setup hold} {
+            set slack [dict get $after "$check $corner"]
+            if {$slack < 0} {
+                lappend open_items "$check $slack ps at $corner"
+            }
+        }
+    }
+    set over [llength [dict get $after "clock pins"]]
+    if {$over > 0} {
+        lappend open_items "$over clock pins over $clock_slew_limit ps"
+    }
+    if {$route_markers > 0} {
+        lappend open_items "$route_markers router violations"
+    }
+    save_state {open_items}
 }

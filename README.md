@@ -7,32 +7,36 @@ and write the result over 256-bit AXI4, in ASAP7 at 888 ps (1.126 GHz), with
 memory BIST on all 44 SRAM macros and full scan. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-The design is **not signed off**. Both partitions were rebuilt by `make`
-at the present inputs and finished to GDS. The slice passes every check of
-the sign-off command (SIGNOFF PASS, slice-signoff-8), reprojection passes
-all but one hold end point that misses by 0.3 ps, and the top has been
-rebuilt on their final views but not yet routed.
+The design is **not signed off**. Both partitions were finished to GDS by
+`make` at ee2ffe8, whose ECO stage gave the clock-slew twins' nets
+placement estimates. The slice passes every check of the sign-off command
+(SIGNOFF PASS, slice-signoff-9). Reprojection's hold miss is gone, but its
+setup now misses by 14.5 ps and eight clock pins by 1.9 ps. The top has
+been rebuilt by `make` to global routing on the new views but not yet
+routed.
 
-- **Slice**: SIGNOFF PASS on slice-route-8 (setup +5.8 ps, hold +10.2 ps,
+- **Slice**: SIGNOFF PASS on slice-eco-4 (setup +5.8 ps, hold +10.2 ps,
   51.6 mW, 24,040 um2 against a goal of 24,500), with its own checks
   passing (53.1% utilization, 13 chains of 655 to 656 flops, scan shift 13
   of 13, SLVT 23.9%, BIST cells on every macro path). Its placement, tree
   and global-route databases are byte for byte those of slice-route-7
-  (records 9.13 and 10.1).
-- **Reprojection**: reproj-route-8, finished through its ECO stage, passes
-  26 of the 28 checks (reproj-signoff-3, record 10.2). Setup passes at
-  +4.3 ps (-37.8 ps before) and every port register lies within the
-  window. One end point, the write data bit 39 of macro u_ram_b3_r, misses
-  hold by 0.3 ps at the fast corner in func and shift mode. The fix
-  changes the ECO stage that both partitions share and waits for their
-  next rerun. Its own checks pass (53.8% utilization, 23 chains of 678 to
-  679 flops, scan shift 23 of 23, SLVT 19.9%).
+  (records 9.13, 10.1 and 11.1).
+- **Reprojection**: reproj-eco-1, the ECO stage run again on
+  reproj-route-8, passes 26 of the 28 checks (reproj-signoff-4, record
+  11.1). Hold passes at +6.8 ps (-0.3 ps before). Setup misses by 14.5 ps
+  on three end points of band 0's disparity stage, whose cells the stage's
+  setup repair left at RVT, and eight clock pins of one leaf net read
+  61.9 ps against 60. The estimates are withdrawn from the ECO stage, which
+  now repairs its own routed result again in up to three rounds, and both
+  partitions' ECO stages wait to be run again with it. Its own checks
+  pass (53.8% utilization, 23 chains of 678 to 679 flops, scan shift 23 of
+  23, SLVT 19.7%).
 - **Hand-off parts of the partitions**: GDS, netlist, SPEF, LEF, Liberty
   at three corners and SDC in three modes, written from both final
   databases and read back with no warning (`runs/handoff_manifest.tsv`),
   the pin orders (`doc/pins`) and the chain and BIST tables (`doc/dft`).
   The BIST fault runs on both final netlists name only the corrupted
-  macro in 5,237 cycles (bist-gates-3).
+  macro in 5,237 cycles (bist-gates-4, record 11.1).
 - **Top**: its crossings are staged by distance (design review D1, E1 to
   E9), and its clock runs from a root beside its port over a feed to an
   H-tree over the slices' clock pins (F1, F2). The result writer now forms
@@ -81,27 +85,27 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 |---|---|---|---|---|
 | Resolve rate, workload | at least 80% | 87% (staged top RTL; 89% before) | system testbench in top-src-9 (record 8.3) | closed on RTL |
 | Resolve rate, distant scene | at least 80% | 89% (staged top RTL) | system testbench in top-src-9 (record 8.3) | closed on RTL |
-| BIST cycles, 44 macros | under 30,000 | 5,203 on the staged top RTL; fault runs 5,237 on both partitions' final netlists, naming only the corrupted macro | bench-bist-2, f7cc248; bist-gates-3, a64a3dc (record 10.2) | closed for the partitions; the top's final netlist not yet built |
+| BIST cycles, 44 macros | under 30,000 | 5,203 on the staged top RTL; fault runs 5,237 on both partitions' final netlists, naming only the corrupted macro | bench-bist-2, f7cc248; bist-gates-4, ee2ffe8 (record 11.1) | closed for the partitions; the top's final netlist not yet built |
 | Testbench runs on RTL | all pass | 18 of 18 on the staged top RTL (workload 87%, distant 89%), with the reset runs at the minimum lengths of specification 5.1; the reset runs also pass on the top's synthesized netlist, with the partitions from RTL and from their netlists | top-rst-1 to top-rst-3 (record 8.7) | closed on RTL |
 | Coverage, lines and branches | 90% | 99.5% or more on all three levels | CI run, 52428fd | closed on RTL |
 | Mutants caught | bars of the limits | slice 96.7% (control 100%) with the slice testbench, 93% (control 85%) by the system testbench alone; reprojection 87% (control 95%); top 28 of 30 (control 19 of 20) on the staged RTL | slice-src-1, 6e530bd; top-src-9 (record 8.3); reprojection CI run, e062495 | closed on RTL |
 | Slice placed WNS, slow, func | at least -44 ps | 0.0 ps (49.5% placed) | slice-route-3, d25a328 | closed at placement |
 | Reprojection placed WNS | at least -44 ps | -4.5 ps (44.1% placed) | reproj-place-6, b560c34 | closed at placement |
-| Slice routed | no violation | setup +10.7 ps at global routing, +5.8 ps after the ECO; hold +10.0 ps; no router violation | slice-route-8, a64a3dc (record 10.1) | closed |
-| Reprojection routed | no violation | setup +8.3 ps at global routing, +4.3 ps after the ECO; hold -0.3 ps at one macro input (fast); no router violation | reproj-route-8, a64a3dc (record 10.2) | open on one hold end point |
-| Utilization, partitions | 52% +-3 finished | slice 53.1%, reprojection 53.8% | own check on slice-route-8 and reproj-route-8, a64a3dc | closed |
-| SLVT share | at most 28% of logic cells | slice 23.9%, reprojection 19.9% finished; top 5.0% at placement | own check on slice-route-8 and reproj-route-8; top-place-23, ba47f1c (record 10.4) | closed for the partitions |
+| Slice routed | no violation | setup +10.7 ps at global routing, +5.8 ps after the ECO; hold +10.0 ps; no router violation | slice-route-8, a64a3dc; its ECO stage again as slice-eco-4, ee2ffe8 (record 11.1) | closed |
+| Reprojection routed | no violation | setup +8.3 ps at global routing; after the ECO stage run again, setup -14.5 ps on three end points, hold +6.8 ps, 8 clock pins at up to 61.9 ps; no router violation | reproj-route-8, a64a3dc; reproj-eco-1, ee2ffe8 (record 11.1) | open on setup and clock slew |
+| Utilization, partitions | 52% +-3 finished | slice 53.1%, reprojection 53.8% | own check on slice-eco-4 and reproj-eco-1, ee2ffe8 | closed |
+| SLVT share | at most 28% of logic cells | slice 23.9%, reprojection 19.7% finished; top 5.0% at placement | own check on slice-eco-4 and reproj-eco-1, ee2ffe8; top-place-23, ba47f1c (record 10.4) | closed for the partitions |
 | Top channels | at most 12 um | 11.86 to 11.91 um | top-place-6, 5e43ba0 | closed |
 | Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 53,142 logic cells, 57,020 in all | sign-off size, slice-route-3, d25a328 | closed |
 | Cells, reprojection | 38,000 planned, bar 57,000 | 56,960 logic cells, 62,524 in all | sign-off size, reproj-signoff-2, 7d9ba53 | closed |
 | Cells, top own logic | 20,000 planned, bar 30,000 | 29,614 (staged RTL) | synthesis in top-src-9, record 8.3 | closed |
-| Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679, top 19 of 657 to 658 (stitched at top-grt-13) | own check on slice-route-8 and reproj-route-8 | closed for the partitions |
-| Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23; the top's not run, as it has no final netlist | own check on slice-route-8 and reproj-route-8, a64a3dc | closed for the partitions |
+| Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679, top 19 of 657 to 658 (stitched at top-grt-13) | own check on slice-eco-4 and reproj-eco-1, ee2ffe8 | closed for the partitions |
+| Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23; the top's not run, as it has no final netlist | own check on slice-eco-4 and reproj-eco-1, ee2ffe8 | closed for the partitions |
 | Four-state reset simulation | no control output unknown | passes on the staged top RTL's synthesized netlist, with the slice's final netlist (slice-route-7) and reprojection's synthesized netlist | own check, top-rst-2 (record 8.7) | closed on netlists before routing |
-| BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-route-8 and reproj-route-8 | closed for the partitions |
+| BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-eco-4 and reproj-eco-1, ee2ffe8 | closed for the partitions |
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-8 on slice-route-8, a64a3dc (record 10.1) | closed |
-| Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; hold -0.3 ps at u_ram_b3_r wd_in[39] (fast, func and shift); setup +4.3 ps; 40.4 mW; 34,645 um2 (goal 34,650) | reproj-signoff-3 on reproj-route-8, a64a3dc (record 10.2) | open |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-9 on slice-eco-4, ee2ffe8 (record 11.1) | closed |
+| Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; setup -14.5 ps on 3 of 32,542 end points (slow, func and bist); 8 clock pins at up to 61.9 ps (typical); hold +6.8 ps; 40.4 mW; 34,645 um2 (goal 34,650) | reproj-signoff-4 on reproj-eco-1, ee2ffe8 (record 11.1) | open |
 | Top placed WNS (own logic) | at least -44 ps | -41.6 ps with ideal clocks, made by `make` on the final partition views | top-place-23, ba47f1c (record 10.4) | closed at placement |
 | Top global routing | no overflow | 0, made by `make` with pin access (1,750 at top-grt-13) | top-grt-21, ba47f1c (record 10.4) | closed at global routing |
 | Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 120 of 1,663 port registers outside at slow (325 at top-grt-20), 39 pins over 60 ps at typical (worst 166.8 ps); partition pins -88.3 to -34.2 ps from their targets at slow | top-grt-21, ba47f1c (record 10.4) | open |
@@ -111,8 +115,8 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
 | Top LVS | no short or open | 20 shorts, one VDD to VSS | top-route-1, 7e104be | open |
 | Flat timing, both levels' parasitics | no violation | func slow setup -667.3 ps, hold -182.3 ps; func fast -303.0 and -184.9 ps | top-route-1, 7e104be | open |
-| Static IR drop | 2.2% top, 0.8% partitions | slice and reprojection pass; top 2.66% VDD and 2.76% VSS | slice-signoff-8, reproj-signoff-3; top-route-1 (7e104be) | open at the top |
-| Routing, DRC, LVS, partitions | clean | pass on both partitions, no router violation | slice-signoff-8, reproj-signoff-3 | closed for the partitions |
+| Static IR drop | 2.2% top, 0.8% partitions | slice and reprojection pass; top 2.66% VDD and 2.76% VSS | slice-signoff-9, reproj-signoff-4; top-route-1 (7e104be) | open at the top |
+| Routing, DRC, LVS, partitions | clean | pass on both partitions, no router violation | slice-signoff-9, reproj-signoff-4 | closed for the partitions |
 
 Open items are listed in `signoff/pending`.
 
