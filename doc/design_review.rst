@@ -629,7 +629,10 @@ the run that answers it.
      - Bench 18 of 18 and the top's source checks pass. Not yet passing:
        on top-grt-21 the ready paths miss by 322.7 ps, with a load of two
        gates, four buffers and a two-gate select, and a 120 ps hold cell
-       that the write group's late clock calls for (record 10.4).
+       that the write group's late clock calls for (record 10.4). On
+       the partitions' new views (top-grt-22, record 11.2) they miss by
+       522.6 ps, with their register clocked 126 ps early, two hold cells
+       that serve other loads and a select placed away from its gate.
    * - G2
      - Port-register groups are reached through unequal parts of the
        tree. The AXI write group hangs on the feed beside the clock port,
@@ -669,8 +672,8 @@ the run that answers it.
        threads under the partitions' route lock. The top's layout merge
        takes each partition's layout with its standard cells emptied and
        its vias renamed, so the library's cells are streamed once.
-     - Wall time and peak memory of every stage of this pass are in
-       records 10.1, 10.2 and 10.4. The partitions' detailed routings ran
+     - Wall time and peak memory of every stage are in records 10.1,
+       10.2, 10.4, 11.1 and 11.2. The partitions' detailed routings ran
        one at a time. The merged top layout has not yet been streamed.
    * - G4
      - Top-place-22 to top-grt-20 ran the stage scripts by hand with global
@@ -682,6 +685,7 @@ the run that answers it.
        judged. Global routing keeps its pin access step. The top's
        global routing is a stage of its own (``make grt-taa_top``), so
        that it is judged before detailed routing starts.
-     - Top-place-23 and top-grt-21 were built by ``make`` at ba47f1c on
-       the partitions' final views (record 10.4). Its detailed routing
-       had not ended when the pass was recorded.
+     - Top-place-23 and top-grt-21 were built by ``make`` at ba47f1c
+       (record 10.4), and top-place-24 and top-grt-22 at fde5b86 on the
+       partitions' new views (record 11.2). Neither has been detail-routed
+       to its end.

@@ -19,9 +19,9 @@ and the top's own chains take bits 75 to 93.
 The chain, clock-gate and flag figures below were read from the final
 databases of the partitions by run dft-1 (``make dft-tables``, which runs
 ``scripts/dft_tables.tcl`` and ``scripts/dft_doc_tables.py``). The
-slice's come from slice-route-7, the layout of slice-signoff-7, by run
-dft-2. Reprojection's come from reproj-route-5, a layout finished before
-the present rebuild, by run dft-1.
+slice's come from slice-eco-4, the layout of slice-signoff-9, and
+reprojection's from reproj-eco-1, the layout of reproj-signoff-4, both by
+run dft-3 (Batiste-TAA runs, record 11.1).
 The script traces every chain from its scan-out port back to its scan-in
 port on the database, flop by flop, and stops on any difference from the
 stitch table. The tables will be written again by the same command from the
@@ -321,6 +321,11 @@ bench-bist-2  staged top RTL, system testbench runs       run length
 bist-gates-2  every level's RTL (``BIST_PARTS=rtl``,      run length, failing macro, both
               ``BIST_TOP=rtl``), both fault runs and the  negative runs failing
               two negative runs
+dft-3         final databases of slice-eco-4 and          chains, buffers, clock gates,
+              reproj-eco-1                                synchronizers, flag of each macro
+bist-gates-4  final netlists of slice-eco-4 and           run length, failing macro, both
+              reproj-eco-1 under the top's RTL, both      negative runs failing
+              fault runs and the two negative runs
 ============  ==========================================  ===================================
 
 The top's chains, its lockup latch and the numbering of the flags at the top

@@ -456,5 +456,5 @@ routed top. The last measurement, on top-route-1 with the earlier straps
 (M7 at 10.8 um, M8 and M9 at 8.0 um), read 2.66% on VDD and 2.76% on VSS,
 worst inside reprojection and slice 2 (Batiste-TAA runs, record 4.3).
 Each partition's own drop is held to its 0.8% by its sign-off run, which
-the slice passed on slice-route-7 (slice-signoff-7, Batiste-TAA runs,
-record 8.2). Reprojection's rebuild has not reached sign-off.
+both partitions pass on their present layouts (slice-signoff-9 and
+reproj-signoff-4, Batiste-TAA runs, record 11.1).

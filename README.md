@@ -44,17 +44,17 @@ routed.
   copies of its flags, so that no net behind a ready pin is shared between
   groups (G1), and the placement step builds
   buffered routes for `rst_n` to the lanes' and the core's synchronizers
-  (E7). Rebuilt by `make` on the partitions' final views (top-grt-21,
-  record 10.4), global routing ends with no overflow and the reset routes
-  pass at +216.5 ps (-4.2 before), and 120 of 1,663 port registers lie
-  outside 44.4 ps at slow (325 before). The top is still far from closed:
-  setup -322.7 ps on the AXI write ready paths, which carry a 120 ps hold
-  cell because the write group is clocked late behind trim pads; hold
-  -77.4 ps; partition pins 34 to 88 ps early on the final views; 39 clock
-  pins over 60 ps at typical. Two passes at the clock groups (top-g2-2
-  and top-g2-3, records 9.14 and 10.3) fixed parts of this but failed the
-  gate and were withdrawn. Its detailed routing had started, but no routed
-  top exists on this floorplan yet.
+  (E7). Rebuilt by `make` on the partitions' new views (top-grt-22,
+  record 11.2), global routing ends with no overflow, the reset routes
+  pass, and only 2 of 1,663 port registers lie outside 44.4 ps at slow
+  (120 on top-grt-21). The top is still far from closed: setup
+  -522.6 ps on the AXI write ready paths, whose registers are clocked
+  126 ps before the port reference and whose paths carry hold cells of
+  other loads and a select placed away from its gate; hold -44.7 ps;
+  partition pins 30 to 88 ps early; 33 clock pins over 60 ps at typical.
+  Two passes at the clock groups (top-g2-2 and top-g2-3, records 9.14 and
+  10.3) fixed parts of this but failed the gate and were withdrawn. No
+  routed top exists on this floorplan yet.
 
 Flat timing across the hierarchy has not been run on the present layouts;
 its last run, on top-route-1, failed (`runs/flat_timing.txt`). Every open
@@ -75,7 +75,7 @@ merged registers and frame-gate offers (records 7.2 to 7.5), and the top's
 crossings redesigned by distance (design review D1 and E1 to E9, record 8.3), and the result writer's load copies for the AXI ready inputs (design
 review G1, record 10.4), whose reason is the setup miss of top-grt-20.
 
-![Top level placed by make on the partitions' final views (top-place-23, record 10.4); runs/taa_top.png is the routed top-route-1 on the earlier outline](runs/taa_top_place.png)
+![Top level placed by make on the partitions' new views (top-place-24, record 11.2); runs/taa_top.png is the routed top-route-1 on the earlier outline](runs/taa_top_place.png)
 
 ## Targets and results
 
@@ -106,10 +106,10 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-9 on slice-eco-4, ee2ffe8 (record 11.1) | closed |
 | Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; setup -14.5 ps on 3 of 32,542 end points (slow, func and bist); 8 clock pins at up to 61.9 ps (typical); hold +6.8 ps; 40.4 mW; 34,645 um2 (goal 34,650) | reproj-signoff-4 on reproj-eco-1, ee2ffe8 (record 11.1) | open |
-| Top placed WNS (own logic) | at least -44 ps | -41.6 ps with ideal clocks, made by `make` on the final partition views | top-place-23, ba47f1c (record 10.4) | closed at placement |
-| Top global routing | no overflow | 0, made by `make` with pin access (1,750 at top-grt-13) | top-grt-21, ba47f1c (record 10.4) | closed at global routing |
-| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 120 of 1,663 port registers outside at slow (325 at top-grt-20), 39 pins over 60 ps at typical (worst 166.8 ps); partition pins -88.3 to -34.2 ps from their targets at slow | top-grt-21, ba47f1c (record 10.4) | open |
-| Top timing on the global routes | no violation | setup -322.7 ps (AXI write ready to the write registers, behind a 120 ps hold cell), hold -77.4 ps, 4,985 hold buffers; rst_n to lane 3 +216.5 ps | top-grt-21, ba47f1c (record 10.4) | open |
+| Top placed WNS (own logic) | at least -44 ps | -61.7 ps with ideal clocks, made by `make` on the partitions' new views (-41.6 ps on their earlier views, top-place-23) | top-place-24, fde5b86 (record 11.2) | open |
+| Top global routing | no overflow | 0, made by `make` with pin access (1,750 at top-grt-13) | top-grt-22, fde5b86 (record 11.2) | closed at global routing |
+| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 2 of 1,663 port registers outside at slow (120 at top-grt-21), 33 pins over 60 ps at typical (worst 86.2 ps); partition pins -88.0 to -29.9 ps from their targets at slow | top-grt-22, fde5b86 (record 11.2) | open |
+| Top timing on the global routes | no violation | setup -522.6 ps (AXI write ready to the write registers, clocked 126 ps early, behind two hold cells), hold -44.7 ps, 4,774 hold buffers; rst_n to lane 3 passes | top-grt-22, fde5b86 (record 11.2) | open |
 | Top routed, sign-off timing | no violation | setup -637.6 ps on scan-in paths in func, output setup -24.0 ps, hold -188.7 ps on lane inputs; 1,516 router violations | top-route-1, 7e104be | open |
 | Top clocks | port skew at most 44.4 ps, pin slew at most 60 ps | 208.2 ps on 803 of 3,587 port registers, 303.0 ps on 951 pins | top-route-1, 7e104be | open |
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
