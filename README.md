@@ -143,9 +143,9 @@ OpenROAD, OpenSTA, Verilator, Icarus, KLayout, Python 3 and GNU time
 `make check` runs the model's self-test, checks that the committed cases are
 current, runs `signoff run --only lock,design,bench,coverage,mutants` on all
 three levels, the unit testbenches, the slice's flow through global placement with its constraint
-and floorplan checks, and `signoff run --early` on every level. It took 23
-minutes from a clean clone with an empty home on 77834dd, beside a partition's
-detailed routing and a top run (12.7 minutes on an idle machine on 07230f2).
+and floorplan checks, and `signoff run --early` on every level. It took 22
+minutes from a clean clone with an empty home on 6921d09, beside a partition's
+ECO routing (12.7 minutes on an idle machine on 07230f2).
 
 The own checks (`make own-checks`) cover what the sign-off command does not
 measure: floorplan and layer targets, the SLVT share, scan chain length
