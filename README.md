@@ -144,8 +144,8 @@ OpenROAD, OpenSTA, Verilator, Icarus, KLayout, Python 3 and GNU time
 current, runs `signoff run --only lock,design,bench,coverage,mutants` on all
 three levels, the unit testbenches, the slice's flow through global placement with its constraint
 and floorplan checks, and `signoff run --early` on every level. It took 22
-minutes from a clean clone with an empty home on 6921d09, beside a partition's
-ECO routing (12.7 minutes on an idle machine on 07230f2).
+minutes from a clean clone with an empty home on 6921d09, with no flow run
+beside it.
 
 The own checks (`make own-checks`) cover what the sign-off command does not
 measure: floorplan and layer targets, the SLVT share, scan chain length
