@@ -68,6 +68,7 @@ if {![info exists ::env(TAA_ECO_STEP)]} {
         if {$round > 1} {
             set previous $build/5_3_eco_round[expr {$round - 1}]
             file rename -force $build/5_3_eco.odb $previous.odb
+            file rename -force $build/5_3_eco.spef $previous.spef
             file rename -force $build/reports/5_3_eco.rpt ${previous}.rpt
             file copy -force $drc_file ${previous}_drc.rpt
             set ::env(TAA_ECO_INPUT)   $previous
@@ -122,13 +123,16 @@ if {$step ne "route"} {
 # Extraction re-encodes the wires of the session's database, which the
 # detailed router then reads as broken (35,105 markers against 43 in a
 # 30 x 20 um window of the slice). Each database is therefore extracted in
-# a session of its own.
-proc load_parasitics {odb spef} {
-    set commands [join [list \
-        "read_db $odb" \
-        "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules" \
-        "write_spef $spef"] \n]
-    exec openroad -threads [thread_count] -exit -no_init << $commands >@ stdout 2>@ stderr
+# a session of its own. A later round reads the SPEF that the round before
+# it extracted from the same database for its report.
+proc load_parasitics {odb spef {extract 1}} {
+    if {$extract} {
+        set commands [join [list \
+            "read_db $odb" \
+            "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules" \
+            "write_spef $spef"] \n]
+        exec openroad -threads [thread_count] -exit -no_init << $commands >@ stdout 2>@ stderr
+    }
     foreach corner $::corners {
         read_spef -corner $corner $spef
     }
@@ -385,7 +389,7 @@ if {$step eq "repair"} {
     read_db $input.odb
     set block [ord::get_db_block]
 
-    load_parasitics $input.odb $input.spef
+    load_parasitics $input.odb $input.spef [expr {![info exists ::env(TAA_ECO_INPUT)]}]
     read_constraints
 
     set before [timing_figures]
