@@ -59,72 +59,57 @@ setup uncertainty.
 
 The top's AXI inputs arrive 450 ps after the mean clock arrival, so a ready
 input has 413 ps from its pin to the clock edge of the register that takes
-it, about 390 ps before the 5% late derate. ``axi_awready`` and
-``axi_wready`` decide in that cycle whether the write registers take the
-next beat, so they reach every address and data bit through its load
-select.
+it, about 390 ps before the 5% late derate. The input delay is referenced to
+a register at the mean, whose clock path shares only the trunk with that of
+the register taking the input, so the derates on the two branches take a
+further 60 to 80 ps at the slow corner.
 
-The write registers are therefore split into groups, and each group forms
-its own load from the two ready pins and its own copies of
-``write_armed``, ``axi_awvalid`` and ``axi_wvalid``. The copies are kept
-apart in synthesis, and assertions in the RTL, checked in every
-testbench run, hold them equal to the control flags. Past the pin net,
-which feeds the ten load gates, no net is shared by two groups, so a hold
-buffer for one group's registers delays no other group. The groups are
-listed below. Each ready input reaches these 315 registers
-and no other, and all of them stand in the W and AW pin boxes (section
-3.2).
+``axi_awready`` and ``axi_wready`` therefore decide only whether the write
+on the pins is taken. Two output slots of address and data stand between
+the writer's queue and the pins, which show one slot through a select. A
+slot is filled from registered state alone, the cycle after the other slot
+was taken at the latest, so a write can still leave in every cycle. The
+ready inputs reach the 21 registers below and no address or data register.
+All of them stand in the W and AW pin boxes (section 3.2).
 
-==============================  ====================================  ==========
-Group                           Registers behind its load             Registers
-==============================  ====================================  ==========
-Data, 8 groups of 32 bits       ``g_write_part`` values, two parts    8 x 35
-                                a group, and the group's copies
-                                (``g_write_load[N]``)
-Address                         ``axi_awaddr[31:5]`` and its copies   30
-                                (``address_*``)
-Control                         ``write_armed``, ``axi_awvalid``,     5
-                                ``axi_wvalid``, ``queue_read``,
-                                ``loaded``
-==============================  ====================================  ==========
+==============================  ==================================  ==========
+Group                           Registers                           Registers
+==============================  ==================================  ==========
+Valid flags                     ``axi_awvalid``, ``axi_wvalid``     2
+Slot count                      ``slot_count``                      2
+Shown slot, one copy a part     ``address_show``,                   17
+                                ``g_write_part[N].show``
+==============================  ==================================  ==========
 
-The longest path runs from a ready pin to an address or data register. Its
-stages are estimated below at the slow corner with the late derate, from
-the cells that synthesis chose for it (timed without wires on the
-synthesized netlist) and a wire allowance for the pin net, which spans
-both pin boxes (about 50 um). The estimate is to be replaced by the path
-measured on the global routes.
+The longest path runs from a ready pin to a copy of the shown slot at the
+far end of the W box. Its stages are estimated below at the slow corner with
+the late derate, and are to be replaced by the path measured on the global
+routes.
 
 ======================================================  ===============  ==========
 Stage                                                   Cell             ps (est.)
 ======================================================  ===============  ==========
 Port and pin wire                                       \-               3
 Input buffer                                            BUFx4f           20
-Pin net to 10 load gates and the copies, about 50 um    BUFx4f           55
-Group load gate                                         OA21x2           46
-Load net to 32 selects and 3 copies, two buffers        BUFx2            90
-Select, new value                                       OA211x2          58
-Select, held value                                      AO21x1           35
+Taken flag, two gates                                   AO/OA21          50
+Taken net to 21 registers over the boxes, about 55 um   BUFx4f, two      70
+Next state                                              XOR2 or AO21     30
 Setup                                                   SDFHx1           25
-Total                                                                    332
-Available                                                                413
+Total                                                                    198
+Available, less the derates of the unshared branches                     330
 ======================================================  ===============  ==========
 
-The earlier writer drove the 283 address and data selects and the five
-control flags from one load gate through a shared buffer tree. On the
-global routes of top-grt-20 its worst path took 530 ps from pin to D
-(-269.7 ps), 122 ps of it in a hold buffer on a net that it shared with a
-late-clocked register.
+The address and data leave from a slot register through the select, whose
+copy of the shown slot drives the 16 selects of its part. That path starts
+at the clock edge and has the same 413 ps less the output delay's reference
+derates.
 
-The first layout of the load groups (top-grt-21, record 10.4 of the runs)
-did not meet the estimate. Read at the tree stage, the path from
-``axi_wready`` to a data register took about 530 ps again, of which
-120 ps is a hold cell ahead of the load copies, the load two gates and
-four buffers, and the select two gates with a 41 ps wire between them.
-The hold cell follows from the write group's clock, which arrives late
-against the port reference behind three trim pads, so the ready inputs'
-zero minimum delay needs padding. On the global routes the path misses by
-322.7 ps.
+The earlier writers selected the held or the new value at every address and
+data register from a load formed from the ready pins, first through one
+shared tree and then through ten load copies. On the global routes their
+worst paths missed by 269.7 ps (top-grt-20) and 522.6 ps (top-grt-22,
+record 11.2 of the runs), both through hold cells that the ready inputs'
+zero minimum delay needed for late-clocked registers on the same nets.
 
 2 Outlines
 ==========
@@ -326,13 +311,13 @@ Region, box in um                         Contents
                                           beat entries
 (0.54, 195.0) to (24.96, 206.0)           AXI AR registers and the read
                                           order's push flag
-(0.54, 203.0) to (24.96, 252.0)           AXI W and B registers, the write
-                                          parts with their load copies and the
-                                          AXI reset synchronizer
-(0.54, 246.0) to (24.96, 259.0)           AXI AW registers with their load
-                                          copies, and the write load's flags
-                                          (``loaded``, ``queue_read``,
-                                          ``write_armed``)
+(0.54, 203.0) to (24.96, 252.0)           AXI W and B registers, the data
+                                          slots with their copies of the shown
+                                          slot and the AXI reset synchronizer
+(0.54, 246.0) to (24.96, 259.0)           AXI AW registers, the address slots,
+                                          the slot count and the fill flags
+                                          (``fill_slot``, ``loaded``,
+                                          ``queue_read``, ``write_armed``)
 (0.54, 259.0) to (24.96, 274.0)           APB pin registers and the interrupt
 (x0 + 2, 0.54) to (x0 + 100, 12.096)      lane N, under slice N's colour pins
                                           (x0 the slice's origin)
@@ -477,11 +462,11 @@ roots, are marked as signal nets from the tree until the taps are done, so
 that no gate or leaf is tapped from them. A load hung on a group's drop
 delays every register below it.
 
-The fill engine's beat entries, the result writer's write registers and the
+The fill engine's beat entries, the result writer's output slots and the
 lanes' entries are gated in parts of 16 registers, and no gate takes its
 enable from an input pin. A read beat is registered at the pins and enters
-its entry a cycle later, and the write registers are clocked while a write
-is armed, with the ready pins selecting the new or the held value. A gate of
+its entry a cycle later, and an output slot is clocked when it is filled
+from the writer's queue. A gate of
 at most 20 registers drives them through one BUFx4 for each part of at most
 24 um, placed at the part's centre, instead of the builder's tree, whose root
 buffer and clusters stood about 190 ps below a gate of 16 registers. The

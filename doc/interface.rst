@@ -68,16 +68,18 @@ AXI uses one ID, so read data returns in request order. A read burst is one or
 two beats and never crosses a 64-byte boundary. Every write is one beat.
 
 Every AXI and APB input is registered at its pin, and every output leaves
-from a register there. ``axi_rvalid`` is registered with its beat, and the
-beat enters the fill engine a cycle after it is taken. ``axi_rready`` is
-formed in the fill engine for both values of that registered valid and
-chosen beside the pins. ``axi_arready``, ``axi_awready`` and ``axi_wready``
-reach only the registers beside the pins and a registered acceptance flag.
-The write address and data registers are loaded from the pack registers
-through the writer's queue of two beats, which holds each beat's pack
-position and address and serves as their second entry. Read beats and
-writes can still follow in consecutive cycles, and at most 254 writes wait
-for their response. An APB access ends with
+from a register there, except ``axi_awaddr`` and ``axi_wdata``, which leave
+from one of two output slots through a 2:1 select beside the pins.
+``axi_rvalid`` is registered with its beat, and the beat enters the fill
+engine a cycle after it is taken. ``axi_rready`` is formed in the fill
+engine for both values of that registered valid and chosen beside the pins.
+``axi_arready``, ``axi_awready`` and ``axi_wready`` reach only the registers
+beside the pins and a registered acceptance flag, and no write address or
+data register. A write is copied from the pack registers into a free slot
+through the writer's queue of two beats, and the pins show the older full
+slot. Read beats and writes can still follow in consecutive cycles, and at
+most 254 writes, counted from their copy into a slot, wait for their
+response. An APB access ends with
 ``apb_pready`` one ``pclk`` cycle later than before, for the input
 registers. The response registers stand at the pins, and the register file
 reaches them within the ``pclk`` cycle.
@@ -165,29 +167,29 @@ Registers are 32 bits wide at word addresses, in the ``pclk`` domain. Writes
 to undefined addresses are ignored and reads return 0; both complete without
 error.
 
-=======  ================  ======  ==================================================
-Offset   Name              Access  Contents
-=======  ================  ======  ==================================================
-0x000    ``ID``            RO      0x7AA0_0100
-0x004    ``CTRL``          RW      0 enable, 1 commit (write 1), 2 bist_start (write 1)
-0x008    ``STATUS``        RO      see below
-0x00C    ``IRQ``           RW1C    0 frame done, 1 BIST done
-0x010    ``IRQ_MASK``      RW      0 frame done, 1 BIST done (1 enables)
-0x014    ``FRAMES``        RO      frames completed since the core reset, 16 bits
-0x018    ``FILL_STALLS``   RO      fill stall cycles of the last frame, all slices
-0x020    ``GEOMETRY``      set     3:0 stripes, 27:16 height
-0x024    ``HIST_BASE_L``   set     left-eye history base
-0x028    ``HIST_BASE_R``   set     right-eye history base
-0x02C    ``RESULT_BASE_L`` set     left-eye result base
-0x030    ``RESULT_BASE_R`` set     right-eye result base
-0x034    ``PITCH``         set     15:0 row pitch in bytes
-0x038    ``DISPARITY``     set     15:0 disp_scale, 31:16 depth_tol
-0x03C    ``RESOLVE``       set     7:0 alpha, 8 history_en
-0x040    ``BIST_DONE0``    RO      done flags of macros 0 to 31
-0x044    ``BIST_DONE1``    RO      done flags of macros 32 to 43
-0x048    ``BIST_FAIL0``    RO      fail flags of macros 0 to 31
-0x04C    ``BIST_FAIL1``    RO      fail flags of macros 32 to 43
-=======  ================  ======  ==================================================
+=======  =================  ======  ==================================================
+Offset   Name               Access  Contents
+=======  =================  ======  ==================================================
+0x000    ``ID``             RO      0x7AA0_0100
+0x004    ``CTRL``           RW      0 enable, 1 commit (write 1), 2 bist_start (write 1)
+0x008    ``STATUS``         RO      see below
+0x00C    ``IRQ``            RW1C    0 frame done, 1 BIST done
+0x010    ``IRQ_MASK``       RW      0 frame done, 1 BIST done (1 enables)
+0x014    ``FRAMES``         RO      frames completed since the core reset, 16 bits
+0x018    ``FILL_STALLS``    RO      fill stall cycles of the last frame, all slices
+0x020    ``GEOMETRY``       set     3:0 stripes, 27:16 height
+0x024    ``HIST_BASE_L``    set     left-eye history base
+0x028    ``HIST_BASE_R``    set     right-eye history base
+0x02C    ``RESULT_BASE_L``  set     left-eye result base
+0x030    ``RESULT_BASE_R``  set     right-eye result base
+0x034    ``PITCH``          set     15:0 row pitch in bytes
+0x038    ``DISPARITY``      set     15:0 disp_scale, 31:16 depth_tol
+0x03C    ``RESOLVE``        set     7:0 alpha, 8 history_en
+0x040    ``BIST_DONE0``     RO      done flags of macros 0 to 31
+0x044    ``BIST_DONE1``     RO      done flags of macros 32 to 43
+0x048    ``BIST_FAIL0``     RO      fail flags of macros 0 to 31
+0x04C    ``BIST_FAIL1``     RO      fail flags of macros 32 to 43
+=======  =================  ======  ==================================================
 
 ``STATUS`` holds: 0 commit pending, 1 frame active, 2 BIST active, 3 BIST done,
 4 BIST failed, 5 core in reset.

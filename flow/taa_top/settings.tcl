@@ -128,16 +128,17 @@ set reset_route_core    {345.0 177.0}
 # Modules held to boxes {x1 y1 x2 y2} in um during placement, each by
 # instance name patterns, in this order. A pattern that matches nothing
 # stops placement. The AXI registers stand beside their channel's pins
-# (R, AR, W with B, AW from south to north), the write load's own flags
-# with AW, since the AW ready reaches them through the most logic. The
-# APB interrupt leaves from its own register at the pins.
+# (R, AR, W with B, AW from south to north), the write slots' count and
+# fill flags with AW. The APB interrupt leaves from its own register at
+# the pins.
 set top_regions {
     axi_rpin {0.54 152.448 24.96 160.0}     {^u_fill\\.(axi_rready|r_taken)}
     axi_r   {0.54 152.448 24.96 197.0}      {^u_fill\\.(g_beat_part|beat_data|r_slice)}
     axi_ar  {0.54 195.0 24.96 206.0}        {^u_fill\\.(axi_ar|ar_slice|order_push)}
-    axi_w   {0.54 203.0 24.96 252.0}        {^u_result\\.g_write_(part|load) ^u_result\\.(axi_w|axi_b|b_taken)
+    axi_w   {0.54 203.0 24.96 252.0}        {^u_result\\.g_write_part ^u_result\\.(axi_w|axi_b|b_taken)
                                              ^axi_reset_q}
-    axi_aw  {0.54 246.0 24.96 259.0}        {^u_result\\.(axi_aw|address_|loaded|queue_read|write_armed)}
+    axi_aw  {0.54 246.0 24.96 259.0}        {^u_result\\.(axi_aw|address_|g_address_slot)
+                                             ^u_result\\.(slot_count|fill_slot|loaded|queue_read|write_armed)}
     apb     {0.54 259.0 24.96 274.0}        {^u_apb\\.u_pins\\. ^u_apb\\.apb_irq}
     result  {24.96 152.448 140.0 202.176}   {^u_result\\.}
     fill    {140.0 152.448 290.0 202.176}   {^u_fill\\.}

@@ -28,7 +28,6 @@ module taa_top_result (
   localparam logic [3:0] GROUPS_PER_ROW  = 4'd12;
   localparam logic [7:0] MAX_OUTSTANDING = 8'd254;
   localparam int         GATE_PART       = 16;
-  localparam int         LOAD_PART       = 32;
 
   // Results arrive L0, R0, L1, R1 and so on. Sixteen of them, a group, fill
   // one left and one right write beat. Each slice has pack registers for two
@@ -43,7 +42,7 @@ module taa_top_result (
   logic [SLICES-1:0] next_half;
   logic [SLICES-1:0] next_eye;
   logic [15:0]       written_beat;
-  logic              load;
+  logic              fill;
   logic [255:0]      beat_data  [SLICES][4];
   logic [26:0]       row_column [SLICES];
   logic [SLICES-1:0] slice_done;
@@ -178,8 +177,8 @@ module taa_top_result (
     end
 
     // pending marks a complete beat that has not yet been written out. It
-    // clears from the registered written flags, a cycle after the load, so
-    // the AXI ready inputs stay off the pack logic.
+    // clears from the registered written flags, a cycle after the beat has
+    // been filled into an output slot.
     always_ff @(posedge clk) begin
       if (rst) begin
         position    <= 5'd0;
@@ -258,7 +257,7 @@ module taa_top_result (
     end
 
     // Write position of the current group, advanced the cycle after its
-    // right beat has been loaded
+    // right beat has been filled
     assign load_r = written_beat[4*s + 1] || written_beat[4*s + 3];
 
     always_ff @(posedge clk) begin
@@ -313,7 +312,7 @@ module taa_top_result (
 
   // Three stages: take picks a slice's next beat into chosen, the operand
   // stage selects the base of its eye and its row and column offset, and
-  // the address stage adds them into a queue of two. load then sends the
+  // the address stage adds them into a queue of two. fill then sends the
   // beat at the head of the queue to the write channels, at most one a
   // cycle.
   logic        chosen_valid;
@@ -340,7 +339,7 @@ module taa_top_result (
   logic [7:0]  outstanding_next;
   logic        write_armed;
   logic        armed_hold;
-  logic        armed_load;
+  logic        armed_fill;
   logic        outstanding_room;
   logic        b_taken;
 
@@ -361,16 +360,11 @@ module taa_top_result (
     end
   end
 
-  // The AXI ready inputs arrive late, so they reach only the write
-  // registers beside the pins. load here serves the control flags alone
-  // (the valid flags, the queue's read pointer, write_armed and the
-  // registered load flag), and the address and data registers form their
-  // own copies of it further down. The queue entries stand in as the pins' second
-  // entry, holding a beat's pack position and address while its data stays
-  // in the pack registers. The read pointer moves with the load itself, and
-  // the count follows a cycle later from the load flag, which also marks
-  // the loaded entry as free.
-  assign load         = write_armed && (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready);
+  // The queue entries hold a beat's pack position and address while its
+  // data stays in the pack registers. fill copies the head into an output
+  // slot (see the write channels). The read pointer moves with the fill
+  // itself, and the count follows a cycle later from the registered flag,
+  // which also marks the beat's pack registers as free.
   assign queue_room   = (queue_count != 2'd2) || loaded;
   assign address_move = operand_valid && queue_room;
   assign operand_move = chosen_valid && (!operand_valid || address_move);
@@ -385,15 +379,14 @@ module taa_top_result (
 
   assign queue_count_next = queue_count + {1'b0, address_move} - {1'b0, loaded};
 
-  // A write may be loaded when the queue holds a beat that is not yet
-  // loaded and the write limit allows it. outstanding counts a write a cycle
-  // after its load flag, so the limit leaves room for two loads that it
-  // does not count yet. The next write_armed is formed for both values of
-  // load, so the ready inputs only select between them.
+  // A write may be filled when the queue holds a beat that is not yet
+  // filled and the write limit allows it. outstanding counts a write a
+  // cycle after its fill, so the limit leaves room for two fills that it
+  // does not count yet.
   assign outstanding_next = outstanding + {7'd0, loaded} - {7'd0, b_taken};
   assign outstanding_room = outstanding_next < MAX_OUTSTANDING - 8'd1;
   assign armed_hold       = (queue_count_next != 2'd0) && outstanding_room;
-  assign armed_load       = (queue_count_next == 2'd2) && outstanding_room;
+  assign armed_fill       = (queue_count_next == 2'd2) && outstanding_room;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -423,9 +416,9 @@ module taa_top_result (
       end
       queue_count  <= queue_count_next;
       queue_write  <= queue_write ^ address_move;
-      queue_read   <= queue_read ^ load;
-      write_armed  <= load ? armed_load : armed_hold;
-      loaded       <= load;
+      queue_read   <= queue_read ^ fill;
+      write_armed  <= fill ? armed_fill : armed_hold;
+      loaded       <= fill;
     end
   end
 
@@ -485,7 +478,6 @@ module taa_top_result (
   // Write channels
   // ---------------------------------------------------------------------------
 
-  logic         write_clk;
   logic [255:0] beat_out;
 
   always_comb begin
@@ -495,139 +487,120 @@ module taa_top_result (
     end
   end
 
-  // The write registers are clocked while a write is armed, and a load
-  // select, which follows the AXI ready pins late in the cycle, picks the
-  // new or the held value. Their gates take their enable from a register,
-  // since a gate tapped ahead of its registers leaves the ready pins no
-  // time (design review, C3). Each gate clocks one part of the registers,
-  // so its branch stays short.
-  //
-  // The address and every 32 data bits keep their own copies of
-  // write_armed, axi_awvalid and axi_wvalid and form their own load from
-  // them, so a ready pin reaches each write register through one gate and
-  // one select, and past the pin's own net no group shares a net with
-  // another. The copies are kept apart in synthesis. They equal the control
-  // flags in every cycle from the first that resets both, which the
-  // assertions below check.
-  logic       address_armed;
-  logic       address_aw_valid;
-  logic       address_w_valid;
-  logic       address_load;
-  logic [2:0] address_flags;
+  // Two output slots stand between the queue and the pins, which show one
+  // slot through a select. A slot is filled from registered state alone, so
+  // the AXI ready inputs reach only the select copies, the slot count and
+  // the valid flags beside the pins. The slot shown on the pins is the
+  // oldest full one, and the valid flags are up exactly while it holds a
+  // write that has not been taken.
+  logic       fill_slot;
+  logic [1:0] slot_count;
+  logic       pin_busy;
+  logic       pin_done;
+  logic       pin_advance;
+  logic       next_pending;
+  logic       address_show;
+  logic [1:0] slot_fill;
 
-  assign address_load = address_armed && (!address_aw_valid || axi_awready)
-                        && (!address_w_valid || axi_wready);
+  assign fill         = write_armed && (slot_count != 2'd2);
+  assign pin_busy     = axi_awvalid || axi_wvalid;
+  assign pin_done     = (!axi_awvalid || axi_awready) && (!axi_wvalid || axi_wready);
+  assign pin_advance  = pin_busy && pin_done;
+  assign next_pending = (slot_count == 2'd2) || fill;
+  assign slot_fill    = {fill && fill_slot, fill && !fill_slot};
 
-  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) begin
-      address_armed <= 1'b0;
+      fill_slot <= 1'b0;
     end else begin
-      address_armed <= address_load ? armed_load : armed_hold;
+      fill_slot <= fill_slot ^ fill;
+    end
+  end
+
+  // The pin registers are held by the AXI pins' own reset, which asserts
+  // at the first edge of a core reset and releases with the core's.
+  always_ff @(posedge clk) begin
+    if (pin_rst) begin
+      slot_count  <= 2'd0;
+      axi_awvalid <= 1'b0;
+      axi_wvalid  <= 1'b0;
+      axi_bready  <= 1'b0;
+    end else begin
+      slot_count  <= slot_count + {1'b0, fill} - {1'b0, pin_advance};
+      axi_awvalid <= pin_done ? next_pending : (axi_awvalid && !axi_awready);
+      axi_wvalid  <= pin_done ? next_pending : (axi_wvalid && !axi_wready);
+      axi_bready  <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!$past(pin_rst || (pin_busy == (slot_count != 2'd0))) || (pin_busy == (slot_count != 2'd0)));
+  end
+
+  // Address slots
+  for (genvar slot = 0; slot < 2; slot++) begin : g_address_slot
+    logic        slot_clk;
+    logic [26:0] address;
+
+    taa_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (slot_fill[slot]),
+      .test_enable (test_scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      address <= head_address;
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (pin_rst) begin
-      address_aw_valid <= 1'b0;
-      address_w_valid  <= 1'b0;
+      address_show <= 1'b0;
     end else begin
-      address_aw_valid <= address_load || (address_aw_valid && !axi_awready);
-      address_w_valid  <= address_load || (address_w_valid && !axi_wready);
+      address_show <= address_show ^ pin_advance;
     end
   end
 
-  assign address_flags = {address_armed, address_aw_valid, address_w_valid};
+  assign axi_awaddr = {address_show ? g_address_slot[1].address : g_address_slot[0].address, 5'd0};
 
-  always_ff @(posedge clk) begin
-    assert (!$past((rst && pin_rst) || (address_flags == {write_armed, axi_awvalid, axi_wvalid}))
-            || (address_flags == {write_armed, axi_awvalid, axi_wvalid}));
-  end
+  // Data slots, each part with its own gates and its own copy of the shown
+  // slot. The copies are kept apart in synthesis and equal address_show in
+  // every cycle from the first reset, which the assertion checks.
+  for (genvar part = 0; part < 256 / GATE_PART; part++) begin : g_write_part
+    logic show;
 
-  taa_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (address_armed),
-    .test_enable (test_scan_en),
-    .gclk        (write_clk)
-  );
+    for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+      logic                 slot_clk;
+      logic [GATE_PART-1:0] value;
 
-  always_ff @(posedge write_clk) begin
-    if (address_load) begin
-      axi_awaddr <= {head_address, 5'd0};
-    end
-  end
+      taa_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_fill[slot]),
+        .test_enable (test_scan_en),
+        .gclk        (slot_clk)
+      );
 
-  // Data load copies, one set for two parts
-  for (genvar group = 0; group < 256 / LOAD_PART; group++) begin : g_write_load
-    logic       armed;
-    logic       aw_valid;
-    logic       w_valid;
-    logic       load;
-    logic [2:0] flags;
-
-    assign load = armed && (!aw_valid || axi_awready) && (!w_valid || axi_wready);
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        armed <= 1'b0;
-      end else begin
-        armed <= load ? armed_load : armed_hold;
+      always_ff @(posedge slot_clk) begin
+        value <= beat_out[GATE_PART*part +: GATE_PART];
       end
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (pin_rst) begin
-        aw_valid <= 1'b0;
-        w_valid  <= 1'b0;
+        show <= 1'b0;
       end else begin
-        aw_valid <= load || (aw_valid && !axi_awready);
-        w_valid  <= load || (w_valid && !axi_wready);
+        show <= show ^ pin_advance;
       end
     end
-
-    assign flags = {armed, aw_valid, w_valid};
 
     always_ff @(posedge clk) begin
-      assert (!$past((rst && pin_rst) || (flags == {write_armed, axi_awvalid, axi_wvalid}))
-              || (flags == {write_armed, axi_awvalid, axi_wvalid}));
-    end
-  end
-
-  for (genvar part = 0; part < 256 / GATE_PART; part++) begin : g_write_part
-    logic                 part_clk;
-    logic [GATE_PART-1:0] value;
-
-    taa_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (g_write_load[part * GATE_PART / LOAD_PART].armed),
-      .test_enable (test_scan_en),
-      .gclk        (part_clk)
-    );
-
-    always_ff @(posedge part_clk) begin
-      if (g_write_load[part * GATE_PART / LOAD_PART].load) begin
-        value <= beat_out[GATE_PART*part +: GATE_PART];
-      end
+      assert (!$past(pin_rst || (show == address_show)) || (show == address_show));
     end
 
-    assign axi_wdata[GATE_PART*part +: GATE_PART] = value;
-  end
-
-  // The pin registers are held by the AXI pins' own reset, which asserts
-  // at the first edge of a core reset.
-  always_ff @(posedge clk) begin
-    if (pin_rst) begin
-      axi_awvalid <= 1'b0;
-      axi_wvalid  <= 1'b0;
-      axi_bready  <= 1'b0;
-    end else begin
-      axi_awvalid <= load || (axi_awvalid && !axi_awready);
-      axi_wvalid  <= load || (axi_wvalid && !axi_wready);
-      axi_bready  <= 1'b1;
-    end
+    assign axi_wdata[GATE_PART*part +: GATE_PART] = show ? g_slot[1].value : g_slot[0].value;
   end
 
   always_ff @(posedge clk) begin
