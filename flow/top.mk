@@ -111,12 +111,14 @@ cts-taa_top: place-taa_top
 	    $(call top_stage_run,4_cts) flow/scripts/hold.tcl > $(TOP_BUILD)/4_cts.log 2>&1)
 
 # The tree is judged on the global routes, each corner in a session of its
-# own, before detailed routing. Global routing includes pin access.
+# own, before detailed routing. Global routing includes pin access, and the
+# partitions' clock pins are trimmed on its routes.
 grt-taa_top: cts-taa_top
 	$(call top_stage,$(TOP_BUILD)/grt.stamp,$(TOP_BUILD)/cts.stamp flow/scripts/grt.tcl \
 	    flow/scripts/grt_layers.tcl flow/scripts/clock_report.tcl flow/scripts/clock_taps.tcl \
-	    flow/scripts/clock_trunk.tcl, \
+	    flow/scripts/clock_trunk.tcl flow/scripts/top_pin_trim.tcl, \
 	    $(call top_stage_run,5_1_grt) flow/scripts/grt.tcl > $(TOP_BUILD)/5_1_grt.log 2>&1 && \
+	    $(call top_stage_run,5_1_pin_trim) flow/scripts/top_pin_trim.tcl > $(TOP_BUILD)/5_1_pin_trim.log 2>&1 && \
 	    for corner in slow typical fast; do \
 	        TAA_STAGE=5_1_grt TAA_CORNER=$$corner $(call top_stage_run,5_1_clocks_$$corner) \
 	            flow/scripts/clock_report.tcl > $(TOP_BUILD)/5_1_clocks_$$corner.log 2>&1 || exit 1; \

@@ -378,7 +378,13 @@ set ::branch_cells 0
 proc build_branch {point extra driver} {
     lassign $point net x y
     lassign [tap_centre $driver] to_x to_y
-    lassign [branch_points $x $y $to_x $to_y $extra] state positions
+    set positions {}
+    if {abs($to_x - $x) + abs($to_y - $y) > $::pin_reach} {
+        lassign [branch_points $x $y $to_x $to_y $extra] state positions
+        if {$state ne "ok"} {
+            error "branch from [$net getName] to [$driver getName] crosses a partition"
+        }
+    }
     set cells {}
     foreach position $positions {
         set name "clock_pin_branch_$::branch_cells"
@@ -443,19 +449,18 @@ foreach entry $drivers {
     foreach point $points {
         lassign $point net point_x point_y arrival
         set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
-        set repeaters 0
-        if {$distance > $pin_reach} {
-            lassign [branch_points $point_x $point_y $x $y] state positions
-            if {$state ne "ok"} {
-                continue
-            }
-            set repeaters [llength $positions]
-        }
         for {set extra 0} {$extra <= $pin_extra_repeaters} {incr extra} {
-            if {$distance <= $pin_reach && $extra > 0} {
+            set repeaters 0
+            if {$distance > $pin_reach} {
+                lassign [branch_points $point_x $point_y $x $y $extra] state positions
+                if {$state ne "ok"} {
+                    continue
+                }
+                set repeaters [llength $positions]
+            } elseif {$extra > 0} {
                 break
             }
-            set predicted [expr {$arrival + $tap_delay_per_um * $distance + 35.0 * ($repeaters + $extra + 1)}]
+            set predicted [expr {$arrival + $tap_delay_per_um * $distance + 35.0 * ($repeaters + 1)}]
             lappend ranked [list [expr {abs($want - $predicted)}] $point $extra]
         }
     }
