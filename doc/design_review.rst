@@ -617,22 +617,18 @@ the run that answers it.
        shared with a late-clocked end point, and its group clocked 125 ps
        before the port reference.
      - blocks sign-off
-     - The address and every 32 data bits keep their own copies of
-       ``write_armed``, ``axi_awvalid`` and ``axi_wvalid``, kept apart in
-       synthesis, and form their own load from them and the two ready
-       pins. A ready input then reaches each of its 315 registers through
-       one gate and one select, all inside the AXI pin boxes, and no net
-       past the pin's own is shared between groups. Assertions hold every
-       copy equal to the control flags. The stages are estimated at 332 of
-       413 ps (Budgets, section 1.1), and the worst ready path of the
-       synthesized netlist without wires is 261 ps against 282 ps before.
-     - Bench 18 of 18 and the top's source checks pass. Not yet passing:
-       on top-grt-21 the ready paths miss by 322.7 ps, with a load of two
-       gates, four buffers and a two-gate select, and a 120 ps hold cell
-       that the write group's late clock calls for (record 10.4). On
-       the partitions' new views (top-grt-22, record 11.2) they miss by
-       522.6 ps, with their register clocked 126 ps early, two hold cells
-       that serve other loads and a select placed away from its gate.
+     - Two output slots of address and data stand between the writer's
+       queue and the pins, which show the older full slot through a 2:1
+       select. A slot is filled from registered state alone, so a ready
+       input reaches only the two valid flags, the slot count and the 17
+       copies of the shown slot, 21 registers inside the AXI pin boxes,
+       and no address or data register. The stages are estimated at 198
+       of about 330 ps (Budgets, section 1.1). The load copies that came
+       first (top-grt-21 and top-grt-22) left the select at every address
+       and data register and missed by 322.7 and 522.6 ps, behind hold
+       cells that late-clocked registers on the same nets called for.
+     - Bench 18 of 18 on the RTL, workload 87% and distant 89% as
+       before. Not yet measured on a layout.
    * - G2
      - Port-register groups are reached through unequal parts of the
        tree. The AXI write group hangs on the feed beside the clock port,

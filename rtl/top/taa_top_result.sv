@@ -499,6 +499,7 @@ module taa_top_result (
   logic       pin_done;
   logic       pin_advance;
   logic       next_pending;
+  (* fsm_encoding = "none" *)
   logic       address_show;
   logic [1:0] slot_fill;
 
@@ -569,6 +570,8 @@ module taa_top_result (
   // slot. The copies are kept apart in synthesis and equal address_show in
   // every cycle from the first reset, which the assertion checks.
   for (genvar part = 0; part < 256 / GATE_PART; part++) begin : g_write_part
+    // Synthesis would take each copy for a state machine and merge them
+    (* fsm_encoding = "none" *)
     logic show;
 
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
