@@ -370,9 +370,6 @@ module taa_top_result (
   assign operand_move = chosen_valid && (!operand_valid || address_move);
   assign take         = (!chosen_valid || !operand_valid || queue_room) && (|ready_slice);
 
-  assign head_beat    = queue_read ? g_queue[1].beat : g_queue[0].beat;
-  assign head_address = queue_read ? g_queue[1].address : g_queue[0].address;
-
   // The loaded entry is the one before the read pointer, and it is only
   // written again from the next cycle.
   assign written_beat = loaded ? (queue_read ? g_queue[0].beat : g_queue[1].beat) : 16'd0;
@@ -456,6 +453,12 @@ module taa_top_result (
     end
   end
 
+  logic [26:0] queue_address;
+  logic [15:0] beat_next    [2];
+  logic [26:0] address_next [2];
+
+  assign queue_address = {operand_base, 1'b0} + operand_offset;
+
   for (genvar entry = 0; entry < 2; entry++) begin : g_queue
     logic        entry_clk;
     logic [15:0] beat;
@@ -470,8 +473,19 @@ module taa_top_result (
 
     always_ff @(posedge entry_clk) begin
       beat    <= operand_beat;
-      address <= {operand_base, 1'b0} + operand_offset;
+      address <= queue_address;
     end
+
+    assign beat_next[entry]    = (address_move && (queue_write == 1'(entry))) ? operand_beat : beat;
+    assign address_next[entry] = (address_move && (queue_write == 1'(entry))) ? queue_address : address;
+  end
+
+  // The head of the queue selects a beat for every bit of the output
+  // slots, so it is registered, formed from the read pointer and the
+  // entries as they stand after the edge.
+  always_ff @(posedge clk) begin
+    head_beat    <= (queue_read ^ fill) ? beat_next[1] : beat_next[0];
+    head_address <= (queue_read ^ fill) ? address_next[1] : address_next[0];
   end
 
   // ---------------------------------------------------------------------------
