@@ -19,9 +19,9 @@ and the top's own chains take bits 75 to 93.
 The chain, clock-gate and flag figures below were read from the final
 databases of the partitions by run dft-1 (``make dft-tables``, which runs
 ``scripts/dft_tables.tcl`` and ``scripts/dft_doc_tables.py``). The
-slice's come from slice-eco-4, the layout of slice-signoff-9, and
-reprojection's from reproj-eco-1, the layout of reproj-signoff-4, both by
-run dft-3 (Batiste-TAA runs, record 11.1).
+slice's come from slice-eco-5, the layout of slice-signoff-10, by run dft-4
+(Batiste-TAA runs, record 12.1), and reprojection's from reproj-eco-1, the
+layout of reproj-signoff-4, by run dft-3 (record 11.1).
 The script traces every chain from its scan-out port back to its scan-in
 port on the database, flop by flop, and stops on any difference from the
 stitch table. The tables will be written again by the same command from the
@@ -63,7 +63,7 @@ asynchronous in operation.
 -----------------
 
 Each slice has 13 chains with 8,527 scan flops, of 655 and 656 flops, all
-clocked by ``clk``. They hold no lockup latch, and 1,070 buffers (the scan
+clocked by ``clk``. They hold no lockup latch, and 1,071 buffers (the scan
 ports' buffers and those of hold repair) lie on the scan paths. Chain c of slice i is on top bit 13i + c.
 The chains of one slice are listed below.
 
@@ -326,6 +326,8 @@ dft-3         final databases of slice-eco-4 and          chains, buffers, clock
 bist-gates-4  final netlists of slice-eco-4 and           run length, failing macro, both
               reproj-eco-1 under the top's RTL, both      negative runs failing
               fault runs and the two negative runs
+dft-4         final database of slice-eco-5               chains, buffers, clock gates,
+                                                          synchronizers, flag of each macro
 ============  ==========================================  ===================================
 
 The top's chains, its lockup latch and the numbering of the flags at the top

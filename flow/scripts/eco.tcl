@@ -433,6 +433,16 @@ if {$step eq "repair"} {
     # so congestion is allowed and only nets on changed cells lose their
     # wires.
     source flow/scripts/grt_layers.tcl
+
+    # A later round's database keeps guides that miss pins of its cells, and
+    # the resizer stops on such a net when it changes a cell on it (RSZ-0074
+    # on reprojection's second round, a net of band 3's dilation whose guide
+    # reached one of its two loads). The later rounds therefore route the
+    # block globally afresh before the incremental route, which leaves the
+    # detailed wires as they are.
+    if {[info exists ::env(TAA_ECO_INPUT)]} {
+        global_route -allow_congestion
+    }
     global_route -start_incremental -allow_congestion
 
     set_dont_use [get_lib_cells $dont_use]
