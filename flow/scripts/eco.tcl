@@ -433,16 +433,6 @@ if {$step eq "repair"} {
     # so congestion is allowed and only nets on changed cells lose their
     # wires.
     source flow/scripts/grt_layers.tcl
-
-    # A later round's database keeps guides that miss pins of its cells, and
-    # the resizer stops on such a net when it changes a cell on it (RSZ-0074
-    # on reprojection's second round, a net of band 3's dilation whose guide
-    # reached one of its two loads). The later rounds therefore route the
-    # block globally afresh before the incremental route, which leaves the
-    # detailed wires as they are.
-    if {[info exists ::env(TAA_ECO_INPUT)]} {
-        global_route -allow_congestion
-    }
     global_route -start_incremental -allow_congestion
 
     set_dont_use [get_lib_cells $dont_use]
@@ -564,9 +554,19 @@ if {$step eq "repair"} {
     # nets are constant in the functional constraints, so the test modes are
     # freed for the electrical repair (reprojection's ECO had left 42 scan
     # enable pins at 346 ps).
+    #
+    # The electrical repair builds every net's tree from its guides, and a
+    # guide that misses one of its net's loads stops it (RSZ-0074 in
+    # reprojection's second round, a net of band 3's dilation whose guide
+    # reached one of its two loads). The round then goes on without it, and
+    # the report says so.
     source $platform/setRC.tcl
     free_test_modes
-    repair_design -slew_margin 5
+    set electrical_stop ""
+    if {[catch {repair_design -slew_margin 5} message]} {
+        set electrical_stop $message
+        puts "eco: electrical repair stopped: $message"
+    }
     read_constraints
     if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
         repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning \
@@ -675,6 +675,9 @@ if {$step eq "repair"} {
     lappend repair_lines "" "Clock nets with pins above $clock_slew_limit ps (goal $clock_slew_goal ps at typical):"
     foreach line $clock_changes {
         lappend repair_lines "    $line"
+    }
+    if {$electrical_stop ne ""} {
+        lappend repair_lines "" "Electrical repair stopped: $electrical_stop"
     }
     lappend repair_lines "" "Hold end points left by repair below $hold_margin ps: [llength $hold_left], delay cells added: [llength $delay_cells]"
     lappend repair_lines "" "Nets in the markers of $marker_file: [llength $marker_nets]"
