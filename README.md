@@ -7,54 +7,51 @@ and write the result over 256-bit AXI4, in ASAP7 at 888 ps (1.126 GHz), with
 memory BIST on all 44 SRAM macros and full scan. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
-The design is **not signed off**. Both partitions were finished to GDS by
-`make` at ee2ffe8, whose ECO stage gave the clock-slew twins' nets
-placement estimates. The slice passes every check of the sign-off command
-(SIGNOFF PASS, slice-signoff-9). Reprojection's hold miss is gone, but its
-setup now misses by 14.5 ps and eight clock pins by 1.9 ps. The top has
-been rebuilt by `make` to global routing on the new views but not yet
-routed.
+The design is **not signed off**. The slice was finished to GDS by `make`
+at f8d45e6 with the ECO stage's repair rounds and passes every check of the
+sign-off command (SIGNOFF PASS, slice-signoff-10). Reprojection's ECO stage
+with the rounds stopped in its second round at that commit, so its last
+sign-off is still reproj-signoff-4 (26 of 28). The top has not been routed.
 
-- **Slice**: SIGNOFF PASS on slice-eco-4 (setup +5.8 ps, hold +10.2 ps,
-  51.6 mW, 24,040 um2 against a goal of 24,500), with its own checks
-  passing (53.1% utilization, 13 chains of 655 to 656 flops, scan shift 13
-  of 13, SLVT 23.9%, BIST cells on every macro path). Its placement, tree
-  and global-route databases are byte for byte those of slice-route-7
-  (records 9.13, 10.1 and 11.1).
-- **Reprojection**: reproj-eco-1, the ECO stage run again on
-  reproj-route-8, passes 26 of the 28 checks (reproj-signoff-4, record
-  11.1). Hold passes at +6.8 ps (-0.3 ps before). Setup misses by 14.5 ps
-  on three end points of band 0's disparity stage, whose cells the stage's
-  setup repair left at RVT, and eight clock pins of one leaf net read
-  61.9 ps against 60. The estimates are withdrawn from the ECO stage, which
-  now repairs its own routed result again in up to three rounds, and both
-  partitions' ECO stages wait to be run again with it. Its own checks
-  pass (53.8% utilization, 23 chains of 678 to 679 flops, scan shift 23 of
-  23, SLVT 19.7%).
+- **Slice**: SIGNOFF PASS on slice-eco-5 (setup +5.8 ps, hold +10.2 ps,
+  51.6 mW, 24,040 um2 against a goal of 24,500), which repeats slice-eco-4
+  within the last digit, with its own checks passing (53.1% utilization,
+  13 chains of 655 to 656 flops, scan shift 13 of 13, SLVT 23.9%, BIST
+  cells on every macro path) and its hand-off views read back with no
+  warning (record 12.1). The ECO stage was changed after f8d45e6 only for
+  its later rounds, which the slice does not reach.
+- **Reprojection**: the ECO stage with repair rounds (reproj-eco-2, record
+  12.2) closed setup (+4.3 ps) and the clock pins in its first round but
+  left hold 0.3 ps short at the fast corner, and its second round stopped
+  on RSZ-0074, a net whose global-route guide misses one of its loads. A
+  round now goes on past that stop and reports it (10891fc). Run so by hand
+  on the first round's database, the second round closes hold at +10.1 ps
+  with setup +4.3 ps and no clock pin over 60 ps (reproj-eco-2r, not built
+  by `make`). Its last sign-off, reproj-signoff-4 on reproj-eco-1, passes
+  26 of 28 checks (setup -14.5 ps on three end points, eight clock pins at
+  61.9 ps). Both partitions' ECO stages must run again by `make`.
 - **Hand-off parts of the partitions**: GDS, netlist, SPEF, LEF, Liberty
-  at three corners and SDC in three modes, written from both final
-  databases and read back with no warning (`runs/handoff_manifest.tsv`),
+  at three corners and SDC in three modes, written from the final
+  databases (slice-eco-5 and reproj-eco-1) and read back with no warning,
   the pin orders (`doc/pins`) and the chain and BIST tables (`doc/dft`).
-  The BIST fault runs on both final netlists name only the corrupted
-  macro in 5,237 cycles (bist-gates-4, record 11.1).
+  The BIST fault runs on both final netlists under the top's present RTL
+  name only the corrupted macro in 5,237 cycles (bist-gates-5).
 - **Top**: its crossings are staged by distance (design review D1, E1 to
-  E9), and its clock runs from a root beside its port over a feed to an
-  H-tree over the slices' clock pins (F1, F2). The result writer now forms
-  the AXI write load per 32 data bits and for the address from kept
-  copies of its flags, so that no net behind a ready pin is shared between
-  groups (G1), and the placement step builds
+  E9), its clock runs from a root beside its port over a feed to an H-tree
+  over the slices' clock pins (F1, F2), and the placement step builds
   buffered routes for `rst_n` to the lanes' and the core's synchronizers
-  (E7). Rebuilt by `make` on the partitions' new views (top-grt-22,
-  record 11.2), global routing ends with no overflow, the reset routes
-  pass, and only 2 of 1,663 port registers lie outside 44.4 ps at slow
-  (120 on top-grt-21). The top is still far from closed: setup
-  -522.6 ps on the AXI write ready paths, whose registers are clocked
-  126 ps before the port reference and whose paths carry hold cells of
-  other loads and a select placed away from its gate; hold -44.7 ps;
-  partition pins 30 to 88 ps early; 33 clock pins over 60 ps at typical.
-  Two passes at the clock groups (top-g2-2 and top-g2-3, records 9.14 and
-  10.3) fixed parts of this but failed the gate and were withdrawn. No
-  routed top exists on this floorplan yet.
+  (E7). The result writer now holds two output slots between its queue and
+  the AXI write pins, so `axi_awready` and `axi_wready` reach 21 registers
+  beside the pins and no address or data register (G1), and a step after
+  global routing trims the partitions' clock pins on the routes. On the
+  trial top-grt-23 (record 12.3, partitions' earlier views) no ready path
+  fails, the partition pins stand within 11 ps of their targets (30 to
+  88 ps early on top-grt-22) and hold buffers fell from 4,774 to 1,591. The
+  top is still far from closed: setup -234.6 ps from the queue's head
+  select to the output slots (now registered) and -216.8 ps in the fill
+  engine behind a capture clock 203 ps early, hold -124.0 ps, 200 port
+  registers outside 44.4 ps and 68 clock pins over 60 ps (G2, not yet
+  fixed). No routed top exists on this floorplan.
 
 Flat timing across the hierarchy has not been run on the present layouts;
 its last run, on top-route-1, failed (`runs/flat_timing.txt`). Every open
@@ -72,8 +69,10 @@ a report, a review finding or a failing test. Those made since, each with its ru
 closure findings' boundary stages (C5, commit ad7fbf4), the top's clock
 gates and registered enables (C3), and the top's kept-apart copies of
 merged registers and frame-gate offers (records 7.2 to 7.5), and the top's
-crossings redesigned by distance (design review D1 and E1 to E9, record 8.3), and the result writer's load copies for the AXI ready inputs (design
-review G1, record 10.4), whose reason is the setup miss of top-grt-20.
+crossings redesigned by distance (design review D1 and E1 to E9, record 8.3), the result writer's load copies for the AXI ready inputs (design
+review G1, record 10.4), whose reason is the setup miss of top-grt-20, and
+its output slots and registered queue head (G1, record 12.3), whose reasons
+are the misses of top-grt-22 and top-grt-23.
 
 ![Top level placed by make on the partitions' new views (top-place-24, record 11.2); runs/taa_top.png is the routed top-route-1 on the earlier outline](runs/taa_top_place.png)
 
@@ -85,38 +84,38 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 |---|---|---|---|---|
 | Resolve rate, workload | at least 80% | 87% (staged top RTL; 89% before) | system testbench in top-src-9 (record 8.3) | closed on RTL |
 | Resolve rate, distant scene | at least 80% | 89% (staged top RTL) | system testbench in top-src-9 (record 8.3) | closed on RTL |
-| BIST cycles, 44 macros | under 30,000 | 5,203 on the staged top RTL; fault runs 5,237 on both partitions' final netlists, naming only the corrupted macro | bench-bist-2, f7cc248; bist-gates-4, ee2ffe8 (record 11.1) | closed for the partitions; the top's final netlist not yet built |
-| Testbench runs on RTL | all pass | 18 of 18 on the staged top RTL (workload 87%, distant 89%), with the reset runs at the minimum lengths of specification 5.1; the reset runs also pass on the top's synthesized netlist, with the partitions from RTL and from their netlists | top-rst-1 to top-rst-3 (record 8.7) | closed on RTL |
+| BIST cycles, 44 macros | under 30,000 | 5,203 on the top RTL; fault runs 5,237 on both partitions' final netlists under the top's present RTL, naming only the corrupted macro | system testbench at 610eb35; bist-gates-5, 610eb35 (record 12.2) | closed for the partitions; the top's final netlist not yet built |
+| Testbench runs on RTL | all pass | 18 of 18 on the top RTL with the output slots (workload 87%, distant 89%), with the reset runs at the minimum lengths of specification 5.1; the reset runs also passed on the earlier top's synthesized netlist, with the partitions from RTL and from their netlists | system testbench at 610eb35 (record 12.3); top-rst-1 to top-rst-3 (record 8.7) | closed on RTL |
 | Coverage, lines and branches | 90% | 99.5% or more on all three levels | CI run, 52428fd | closed on RTL |
 | Mutants caught | bars of the limits | slice 96.7% (control 100%) with the slice testbench, 93% (control 85%) by the system testbench alone; reprojection 87% (control 95%); top 28 of 30 (control 19 of 20) on the staged RTL | slice-src-1, 6e530bd; top-src-9 (record 8.3); reprojection CI run, e062495 | closed on RTL |
 | Slice placed WNS, slow, func | at least -44 ps | 0.0 ps (49.5% placed) | slice-route-3, d25a328 | closed at placement |
 | Reprojection placed WNS | at least -44 ps | -4.5 ps (44.1% placed) | reproj-place-6, b560c34 | closed at placement |
-| Slice routed | no violation | setup +10.7 ps at global routing, +5.8 ps after the ECO; hold +10.0 ps; no router violation | slice-route-8, a64a3dc; its ECO stage again as slice-eco-4, ee2ffe8 (record 11.1) | closed |
-| Reprojection routed | no violation | setup +8.3 ps at global routing; after the ECO stage run again, setup -14.5 ps on three end points, hold +6.8 ps, 8 clock pins at up to 61.9 ps; no router violation | reproj-route-8, a64a3dc; reproj-eco-1, ee2ffe8 (record 11.1) | open on setup and clock slew |
-| Utilization, partitions | 52% +-3 finished | slice 53.1%, reprojection 53.8% | own check on slice-eco-4 and reproj-eco-1, ee2ffe8 | closed |
-| SLVT share | at most 28% of logic cells | slice 23.9%, reprojection 19.7% finished; top 5.0% at placement | own check on slice-eco-4 and reproj-eco-1, ee2ffe8; top-place-23, ba47f1c (record 10.4) | closed for the partitions |
+| Slice routed | no violation | setup +10.7 ps at global routing, +5.8 ps after the ECO; hold +10.0 ps; no router violation | slice-route-8, a64a3dc; its ECO stage with repair rounds as slice-eco-5, f8d45e6 (record 12.1) | closed |
+| Reprojection routed | no violation | setup +8.3 ps at global routing; ECO with repair rounds: first round setup +4.3 ps, hold -0.3 ps, no clock pin over 60 ps, no router violation, second round stopped (RSZ-0074); second round by hand after the fix: hold +10.1 ps | reproj-route-8, a64a3dc; reproj-eco-2, f8d45e6; reproj-eco-2r, 10891fc, not make (record 12.2) | open until make finishes the stage |
+| Utilization, partitions | 52% +-3 finished | slice 53.1%, reprojection 53.8% | own check on slice-eco-5 (f8d45e6) and reproj-eco-1 (ee2ffe8) | closed |
+| SLVT share | at most 28% of logic cells | slice 23.9%, reprojection 19.7% finished; top 5.0% at placement | own check on slice-eco-5 (f8d45e6) and reproj-eco-1 (ee2ffe8); top-place-23, ba47f1c (record 10.4) | closed for the partitions |
 | Top channels | at most 12 um | 11.86 to 11.91 um | top-place-6, 5e43ba0 | closed |
 | Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 53,142 logic cells, 57,020 in all | sign-off size, slice-route-3, d25a328 | closed |
 | Cells, reprojection | 38,000 planned, bar 57,000 | 56,960 logic cells, 62,524 in all | sign-off size, reproj-signoff-2, 7d9ba53 | closed |
 | Cells, top own logic | 20,000 planned, bar 30,000 | 29,614 (staged RTL) | synthesis in top-src-9, record 8.3 | closed |
-| Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679, top 19 of 657 to 658 (stitched at top-grt-13) | own check on slice-eco-4 and reproj-eco-1, ee2ffe8 | closed for the partitions |
-| Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23; the top's not run, as it has no final netlist | own check on slice-eco-4 and reproj-eco-1, ee2ffe8 | closed for the partitions |
+| Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679, top 19 of 657 to 658 (stitched at top-grt-13) | own check on slice-eco-5 (f8d45e6) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
+| Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23; the top's not run, as it has no final netlist | own check on slice-eco-5 (f8d45e6) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Four-state reset simulation | no control output unknown | passes on the staged top RTL's synthesized netlist, with the slice's final netlist (slice-route-7) and reprojection's synthesized netlist | own check, top-rst-2 (record 8.7) | closed on netlists before routing |
-| BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-eco-4 and reproj-eco-1, ee2ffe8 | closed for the partitions |
+| BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-eco-5 (f8d45e6) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-9 on slice-eco-4, ee2ffe8 (record 11.1) | closed |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-10 on slice-eco-5, f8d45e6 (record 12.1) | closed |
 | Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; setup -14.5 ps on 3 of 32,542 end points (slow, func and bist); 8 clock pins at up to 61.9 ps (typical); hold +6.8 ps; 40.4 mW; 34,645 um2 (goal 34,650) | reproj-signoff-4 on reproj-eco-1, ee2ffe8 (record 11.1) | open |
-| Top placed WNS (own logic) | at least -44 ps | -61.7 ps with ideal clocks, made by `make` on the partitions' new views (-41.6 ps on their earlier views, top-place-23) | top-place-24, fde5b86 (record 11.2) | open |
-| Top global routing | no overflow | 0, made by `make` with pin access (1,750 at top-grt-13) | top-grt-22, fde5b86 (record 11.2) | closed at global routing |
-| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | 2 of 1,663 port registers outside at slow (120 at top-grt-21), 33 pins over 60 ps at typical (worst 86.2 ps); partition pins -88.0 to -29.9 ps from their targets at slow | top-grt-22, fde5b86 (record 11.2) | open |
-| Top timing on the global routes | no violation | setup -522.6 ps (AXI write ready to the write registers, clocked 126 ps early, behind two hold cells), hold -44.7 ps, 4,774 hold buffers; rst_n to lane 3 passes | top-grt-22, fde5b86 (record 11.2) | open |
+| Top placed WNS (own logic) | at least -44 ps | -1.0 ps with ideal clocks on the output slots (-61.7 ps on top-place-24) | trial top-grt-23, d086580 (record 12.3) | closed at placement on a trial |
+| Top global routing | no overflow | 0 with pin access (1,750 at top-grt-13) | top-grt-22, fde5b86 (record 11.2); trial top-grt-23, d086580 (record 12.3) | closed at global routing |
+| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | partition pins -11.0 to +7.6 ps from their targets at slow after the trim step; 200 of 1,388 port registers outside at slow (2 of 1,663 on top-grt-22), 68 pins over 60 ps at typical (worst 176.7 ps) | trial top-grt-23, d086580 (record 12.3) | open |
+| Top timing on the global routes | no violation | no AXI ready path fails; setup -234.6 ps (queue head select to the output slots, now registered) and -216.8 ps (fill engine), hold -124.0 ps, 1,591 hold buffers (4,774 on top-grt-22); rst_n to lane 3 passes | trial top-grt-23, d086580 (record 12.3) | open |
 | Top routed, sign-off timing | no violation | setup -637.6 ps on scan-in paths in func, output setup -24.0 ps, hold -188.7 ps on lane inputs; 1,516 router violations | top-route-1, 7e104be | open |
 | Top clocks | port skew at most 44.4 ps, pin slew at most 60 ps | 208.2 ps on 803 of 3,587 port registers, 303.0 ps on 951 pins | top-route-1, 7e104be | open |
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
 | Top LVS | no short or open | 20 shorts, one VDD to VSS | top-route-1, 7e104be | open |
 | Flat timing, both levels' parasitics | no violation | func slow setup -667.3 ps, hold -182.3 ps; func fast -303.0 and -184.9 ps | top-route-1, 7e104be | open |
-| Static IR drop | 2.2% top, 0.8% partitions | slice and reprojection pass; top 2.66% VDD and 2.76% VSS | slice-signoff-9, reproj-signoff-4; top-route-1 (7e104be) | open at the top |
-| Routing, DRC, LVS, partitions | clean | pass on both partitions, no router violation | slice-signoff-9, reproj-signoff-4 | closed for the partitions |
+| Static IR drop | 2.2% top, 0.8% partitions | slice and reprojection pass; top 2.66% VDD and 2.76% VSS | slice-signoff-10, reproj-signoff-4; top-route-1 (7e104be) | open at the top |
+| Routing, DRC, LVS, partitions | clean | pass on both partitions, no router violation | slice-signoff-10, reproj-signoff-4 | closed for the partitions |
 
 Open items are listed in `signoff/pending`.
 
@@ -143,9 +142,9 @@ OpenROAD, OpenSTA, Verilator, Icarus, KLayout, Python 3 and GNU time
 `make check` runs the model's self-test, checks that the committed cases are
 current, runs `signoff run --only lock,design,bench,coverage,mutants` on all
 three levels, the unit testbenches, the slice's flow through global placement with its constraint
-and floorplan checks, and `signoff run --early` on every level. It took 22
-minutes from a clean clone with an empty home on 6921d09, with no flow run
-beside it.
+and floorplan checks, and `signoff run --early` on every level. It took 23
+minutes from a clean clone with an empty home on 10891fc, beside two trial
+flow runs.
 
 The own checks (`make own-checks`) cover what the sign-off command does not
 measure: floorplan and layer targets, the SLVT share, scan chain length
