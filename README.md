@@ -40,18 +40,18 @@ sign-off is still reproj-signoff-4 (26 of 28). The top has not been routed.
   E9), its clock runs from a root beside its port over a feed to an H-tree
   over the slices' clock pins (F1, F2), and the placement step builds
   buffered routes for `rst_n` to the lanes' and the core's synchronizers
-  (E7). The result writer now holds two output slots between its queue and
-  the AXI write pins, so `axi_awready` and `axi_wready` reach 21 registers
-  beside the pins and no address or data register (G1), and a step after
-  global routing trims the partitions' clock pins on the routes. On the
-  trial top-grt-23 (record 12.3, partitions' earlier views) no ready path
-  fails, the partition pins stand within 11 ps of their targets (30 to
-  88 ps early on top-grt-22) and hold buffers fell from 4,774 to 1,591. The
-  top is still far from closed: setup -234.6 ps from the queue's head
-  select to the output slots (now registered) and -216.8 ps in the fill
-  engine behind a capture clock 203 ps early, hold -124.0 ps, 200 port
-  registers outside 44.4 ps and 68 clock pins over 60 ps (G2, not yet
-  fixed). No routed top exists on this floorplan.
+  (E7). The result writer now holds two output slots between its registered
+  queue head and the AXI write pins, so `axi_awready` and `axi_wready` reach
+  21 registers beside the pins and no address or data register (G1), and a
+  step after global routing trims the partitions' clock pins on the routes.
+  On the trial top-grt-24 (record 12.4, built by `make` on copies of the
+  partitions' earlier views) placement meets timing, no AXI or lane input
+  path fails, the partition pins stand within 9.3 ps of their targets (30
+  to 88 ps early on top-grt-22) and global routing ends with no overflow.
+  The top is still far from closed: setup -141.0 ps in the fill engine,
+  hold -66.3 ps, 64 port registers outside 44.4 ps at slow and 94 clock
+  pins over 60 ps at typical (design review G2, not yet fixed). No routed
+  top exists on this floorplan.
 
 Flat timing across the hierarchy has not been run on the present layouts;
 its last run, on top-route-1, failed (`runs/flat_timing.txt`). Every open
@@ -74,7 +74,7 @@ review G1, record 10.4), whose reason is the setup miss of top-grt-20, and
 its output slots and registered queue head (G1, record 12.3), whose reasons
 are the misses of top-grt-22 and top-grt-23.
 
-![Top level placed by make on the partitions' new views (top-place-24, record 11.2); runs/taa_top.png is the routed top-route-1 on the earlier outline](runs/taa_top_place.png)
+![Top level placed by make on the output slots (trial top-grt-24, record 12.4, on copies of the partitions' earlier views); runs/taa_top.png is the routed top-route-1 on the earlier outline](runs/taa_top_place.png)
 
 ## Targets and results
 
@@ -105,10 +105,10 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-10 on slice-eco-5, f8d45e6 (record 12.1) | closed |
 | Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; setup -14.5 ps on 3 of 32,542 end points (slow, func and bist); 8 clock pins at up to 61.9 ps (typical); hold +6.8 ps; 40.4 mW; 34,645 um2 (goal 34,650) | reproj-signoff-4 on reproj-eco-1, ee2ffe8 (record 11.1) | open |
-| Top placed WNS (own logic) | at least -44 ps | -1.0 ps with ideal clocks on the output slots (-61.7 ps on top-place-24) | trial top-grt-23, d086580 (record 12.3) | closed at placement on a trial |
-| Top global routing | no overflow | 0 with pin access (1,750 at top-grt-13) | top-grt-22, fde5b86 (record 11.2); trial top-grt-23, d086580 (record 12.3) | closed at global routing |
-| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | partition pins -11.0 to +7.6 ps from their targets at slow after the trim step; 200 of 1,388 port registers outside at slow (2 of 1,663 on top-grt-22), 68 pins over 60 ps at typical (worst 176.7 ps) | trial top-grt-23, d086580 (record 12.3) | open |
-| Top timing on the global routes | no violation | no AXI ready path fails; setup -234.6 ps (queue head select to the output slots, now registered) and -216.8 ps (fill engine), hold -124.0 ps, 1,591 hold buffers (4,774 on top-grt-22); rst_n to lane 3 passes | trial top-grt-23, d086580 (record 12.3) | open |
+| Top placed WNS (own logic) | at least -44 ps | 0.0 ps with ideal clocks on the output slots and registered queue head (-61.7 ps on top-place-24) | trial top-grt-24, 610eb35 (record 12.4) | closed at placement on a trial |
+| Top global routing | no overflow | 0 with pin access (1,750 at top-grt-13) | top-grt-22, fde5b86 (record 11.2); trial top-grt-24, 610eb35 (record 12.4) | closed at global routing |
+| Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | partition pins -4.3 to +9.3 ps from their targets at slow after the trim step (-88.0 to -29.9 ps on top-grt-22); 64 of 1,387 port registers outside at slow, 17 typical, 29 fast; 94 pins over 60 ps at typical (worst 215.9 ps, APB pin registers) | trial top-grt-24, 610eb35 (record 12.4) | open |
+| Top timing on the global routes | no violation | no AXI or lane input path fails (AXI write ready -522.6 ps on top-grt-22); setup -141.0 ps in the fill engine, TNS -27.5 ns, hold -66.3 ps, 4,753 hold buffers | trial top-grt-24, 610eb35 (record 12.4) | open |
 | Top routed, sign-off timing | no violation | setup -637.6 ps on scan-in paths in func, output setup -24.0 ps, hold -188.7 ps on lane inputs; 1,516 router violations | top-route-1, 7e104be | open |
 | Top clocks | port skew at most 44.4 ps, pin slew at most 60 ps | 208.2 ps on 803 of 3,587 port registers, 303.0 ps on 951 pins | top-route-1, 7e104be | open |
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
