@@ -628,7 +628,13 @@ the run that answers it.
        and data register and missed by 322.7 and 522.6 ps, behind hold
        cells that late-clocked registers on the same nets called for.
      - Bench 18 of 18 on the RTL, workload 87% and distant 89% as
-       before. Not yet measured on a layout.
+       before, and the top's source checks pass. On the global routes of
+       the trial tops (top-grt-23 and top-grt-24, records 12.3 and 12.4,
+       on the partitions' earlier views) no AXI or lane input path fails.
+       Synthesis had merged the 17 copies of the shown slot until they
+       were kept out of state-machine extraction, and the queue's head
+       select, which failed by 234.6 ps on top-grt-23, is now a register.
+       Not yet measured after detailed routing.
    * - G2
      - Port-register groups are reached through unequal parts of the
        tree. The AXI write group hangs on the feed beside the clock port,
@@ -655,7 +661,11 @@ the run that answers it.
        overflow in lane 2's strip, 28 more hold buffers and setup at
        -354.5 ps, and was withdrawn too.
      - Clock report on the global routes at three corners, and a table
-       per group in Budgets, section 4.1.
+       per group in Budgets, section 4.1. A step after global routing now
+       trims the partitions' clock pins on the routes, and on top-grt-24
+       (record 12.4) they stand -4.3 to +9.3 ps from their targets; the
+       port registers (64 outside at slow) and the clock pins over 60 ps
+       (94 at typical) still fail.
    * - G3
      - A whole build does not fit a session. Reprojection's detailed
        routing took 5 h 51 min beside the top's runs against 2 h 28 min
