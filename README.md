@@ -100,7 +100,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Cells, top own logic | 20,000 planned, bar 30,000 | 29,614 (staged RTL) | synthesis in top-src-9, record 8.3 | closed |
 | Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679, top 19 of 657 to 658 (stitched at top-grt-13) | own check on slice-eco-5 (f8d45e6) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23; the top's not run, as it has no final netlist | own check on slice-eco-5 (f8d45e6) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
-| Four-state reset simulation | no control output unknown | passes on the staged top RTL's synthesized netlist, with the slice's final netlist (slice-route-7) and reprojection's synthesized netlist | own check, top-rst-2 (record 8.7) | closed on netlists before routing |
+| Four-state reset simulation | no control output unknown | passes on the synthesized netlist of the top with the output slots, with the partitions' synthesized netlists | own check on the trial top-grt-24's netlist, 610eb35 (record 12.4) | closed on netlists before routing |
 | BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-eco-5 (f8d45e6) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-10 on slice-eco-5, f8d45e6 (record 12.1) | closed |
