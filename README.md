@@ -27,9 +27,11 @@ sign-off is still reproj-signoff-4 (26 of 28). The top has not been routed.
   round now goes on past that stop and reports it (10891fc). Run so by hand
   on the first round's database, the second round closes hold at +10.1 ps
   with setup +4.3 ps and no clock pin over 60 ps (reproj-eco-2r, not built
-  by `make`). Its last sign-off, reproj-signoff-4 on reproj-eco-1, passes
-  26 of 28 checks (setup -14.5 ps on three end points, eight clock pins at
-  61.9 ps). Both partitions' ECO stages must run again by `make`.
+  by `make`), and the sign-off command passes that layout on every check
+  of its own figures (reproj-signoff-5r, record 12.5). Its last sign-off
+  of a `make`-built layout, reproj-signoff-4 on reproj-eco-1, passes 26 of
+  28 checks (setup -14.5 ps on three end points, eight clock pins at
+  61.9 ps). Reprojection's ECO stage must run again by `make`.
 - **Hand-off parts of the partitions**: GDS, netlist, SPEF, LEF, Liberty
   at three corners and SDC in three modes, written from the final
   databases (slice-eco-5 and reproj-eco-1) and read back with no warning,
@@ -104,7 +106,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-eco-5 (f8d45e6) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-10 on slice-eco-5, f8d45e6 (record 12.1) | closed |
-| Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; setup -14.5 ps on 3 of 32,542 end points (slow, func and bist); 8 clock pins at up to 61.9 ps (typical); hold +6.8 ps; 40.4 mW; 34,645 um2 (goal 34,650) | reproj-signoff-4 on reproj-eco-1, ee2ffe8 (record 11.1) | open |
+| Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; setup -14.5 ps on 3 of 32,542 end points (slow, func and bist); 8 clock pins at up to 61.9 ps (typical); hold +6.8 ps; 40.4 mW; 34,645 um2 (goal 34,650). The layout of the ECO's second round by hand passes slack (+4.3, +10.1 ps) and clocks, and fails only on the pending rows and recorded figures | reproj-signoff-4 on reproj-eco-1, ee2ffe8 (record 11.1); reproj-signoff-5r on reproj-eco-2r, 10891fc, not make (record 12.5) | open |
 | Top placed WNS (own logic) | at least -44 ps | 0.0 ps with ideal clocks on the output slots and registered queue head (-61.7 ps on top-place-24) | trial top-grt-24, 610eb35 (record 12.4) | closed at placement on a trial |
 | Top global routing | no overflow | 0 with pin access (1,750 at top-grt-13) | top-grt-22, fde5b86 (record 11.2); trial top-grt-24, 610eb35 (record 12.4) | closed at global routing |
 | Top clocks on the global routes | port skew at most 44.4 ps, pin slew at most 60 ps | partition pins -4.3 to +9.3 ps from their targets at slow after the trim step (-88.0 to -29.9 ps on top-grt-22); 64 of 1,387 port registers outside at slow, 17 typical, 29 fast; 94 pins over 60 ps at typical (worst 215.9 ps, APB pin registers) | trial top-grt-24, 610eb35 (record 12.4) | open |
