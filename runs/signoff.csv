@@ -15,7 +15,7 @@ taa_reproj,synth_cells,62524
 taa_reproj,timed_endpoints,98323
 taa_reproj,wire_length_um,498068
 taa_slice,bench_bist_cycles,5203
-taa_slice,bench_fill_stall_cycles,23
+taa_slice,bench_fill_stall_cycles,15
 taa_slice,bench_resolve_rate_pct,87
 taa_slice,cell_area_um2,8587.85
 taa_slice,core_area_um2,23363.5
