@@ -10,9 +10,10 @@ memory BIST on all 44 SRAM macros and full scan. The specification is
 The design is **not signed off**. The slice was finished to GDS by `make`
 with the ECO stage's repair rounds, at f8d45e6 and again at b7696ad after
 the stage's last change, and passes every check of the sign-off command
-(SIGNOFF PASS, slice-signoff-10 and slice-signoff-11). Reprojection's ECO stage
-with the rounds stopped in its second round at that commit, so its last
-sign-off is still reproj-signoff-4 (26 of 28). The top has not been routed.
+(SIGNOFF PASS, slice-signoff-10 and slice-signoff-11). Reprojection's ECO
+stage with the rounds stopped in its second round at f8d45e6, so its last
+sign-off of a `make`-built layout is still reproj-signoff-4 (26 of 28). The
+top has not been routed.
 
 - **Slice**: SIGNOFF PASS on slice-eco-6 (setup +5.8 ps, hold +10.2 ps,
   51.6 mW, 24,040 um2 against a goal of 24,500), the same layout as
@@ -34,7 +35,7 @@ sign-off is still reproj-signoff-4 (26 of 28). The top has not been routed.
   61.9 ps). Reprojection's ECO stage must run again by `make`.
 - **Hand-off parts of the partitions**: GDS, netlist, SPEF, LEF, Liberty
   at three corners and SDC in three modes, written from the final
-  databases (slice-eco-5 and reproj-eco-1) and read back with no warning,
+  databases (slice-eco-6 and reproj-eco-1) and read back with no warning,
   the pin orders (`doc/pins`) and the chain and BIST tables (`doc/dft`).
   The BIST fault runs on both final netlists under the top's present RTL
   name only the corrupted macro in 5,237 cycles (bist-gates-5).
