@@ -207,7 +207,9 @@ once with ``apb_pslverr`` and changes nothing. A commit written while the core i
 in reset completes with ``apb_pslverr`` and is not taken. A later commit before
 the frame start replaces the waiting set.
 
-``CTRL.enable`` and ``CTRL.bist_start`` lie outside the set and act at once.
-``enable`` clears on either reset. A BIST start waits until the engine is
-between frames, holds frame start while the test runs, and is ignored while a
-test runs.
+``CTRL.enable`` and ``CTRL.bist_start`` lie outside the set and act at once,
+except that an enable written while a commit is pending, or in the same write
+as the commit, takes effect once the core has taken the set. The first frame
+after such a write therefore runs on the committed set. ``enable`` clears on
+either reset. A BIST start waits until the engine is between frames, holds
+frame start while the test runs, and is ignored while a test runs.

@@ -156,6 +156,7 @@ module taa_top_apb (
   logic [1:0]  bist_wait;
   logic        bist_busy;
   logic        status_capture;
+  logic        enable_written;
 
   // The access is seen here a cycle after the pins, and the response is
   // registered at the pins. psel still shows the access for a cycle after
@@ -181,7 +182,7 @@ module taa_top_apb (
     read_value = 32'd0;
     case (word)
       ADDR_ID:            read_value = ID_VALUE;
-      ADDR_CTRL:          read_value = {31'd0, enable};
+      ADDR_CTRL:          read_value = {31'd0, enable_written};
       ADDR_STATUS:        read_value = {26'd0, core_rst_pclk, status_flags[3] && !bist_busy,
                                         status_flags[2] && !bist_busy, bist_busy,
                                         status_flags[0], commit_pending};
@@ -279,12 +280,12 @@ module taa_top_apb (
 
   always_ff @(posedge pclk) begin
     if (apb_rst || core_rst_pclk) begin
-      enable     <= 1'b0;
-      commit_req <= 1'b0;
-      bist_req   <= 1'b0;
+      enable_written <= 1'b0;
+      commit_req     <= 1'b0;
+      bist_req       <= 1'b0;
     end else begin
       if (write_taken && (word == ADDR_CTRL)) begin
-        enable <= pwdata[0];
+        enable_written <= pwdata[0];
       end
 
       if (write_taken && commit_write) begin
@@ -299,6 +300,17 @@ module taa_top_apb (
       end else if (bist_ack_seen) begin
         bist_req <= 1'b0;
       end
+    end
+  end
+
+  // Enable and commit cross on separate synchronizers, so the core could see
+  // an enable before the commit written with it. The enable sent to the core
+  // rises only once no commit is pending and falls at once.
+  always_ff @(posedge pclk) begin
+    if (apb_rst || core_rst_pclk) begin
+      enable <= 1'b0;
+    end else begin
+      enable <= enable_written && (enable || !commit_pending);
     end
   end
 
