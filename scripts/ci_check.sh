@@ -49,12 +49,13 @@ done
 step unit_tests make --no-print-directory unit
 
 # -----------------------------------------------------------------------------
-# Slice flow through global placement, then early checks and floorplan
+# Slice flow through legalization, then floorplan and early checks
 # -----------------------------------------------------------------------------
 
 step flow_taa_slice env CI_THREADS=4 bash scripts/ci_flow.sh
-step floorplan_taa_slice env TAA_LEVEL=taa_slice TAA_ODB=build/ci_flow/3_1_global_place.odb \
+step floorplan_taa_slice env TAA_LEVEL=taa_slice TAA_ODB=build/ci_flow/3_3_legal.odb \
     openroad -exit -no_init scripts/check_floorplan.tcl
+step keepout_negative_taa_slice bash scripts/keepout_negative.sh build/ci_flow/3_3_legal.odb
 step early_taa_slice signoff run signoff/taa_slice.toml --early build/ci_flow/3_1_global_place.odb \
     --out build/signoff/taa_slice-early
 step synth_taa_reproj make --no-print-directory synth-taa_reproj

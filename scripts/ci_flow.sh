@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # =============================================================================
-# ci_flow.sh : resolve slice flow through global placement, with checks
+# ci_flow.sh : resolve slice flow through legalization, with checks
 # =============================================================================
 
 set -euo pipefail
@@ -20,7 +20,7 @@ mkdir -p "$work"
 make --no-print-directory synth-$level floorplan-$level
 
 # -----------------------------------------------------------------------------
-# Global placement and checks
+# Global placement, legalization and checks
 # -----------------------------------------------------------------------------
 
 cat > "$work/place.tcl" <<'EOF'
@@ -161,6 +161,12 @@ source $platform/setRC.tcl
 global_placement -density $place_density
 write_db $::env(CI_WORK)/3_1_global_place.odb
 
+# Legalized copy for the floorplan checks. Global placement spreads cells
+# over the halo blockages, and only legalization moves them out.
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
+write_db $::env(CI_WORK)/3_3_legal.odb
+
 if {$failed} {
     puts "CI flow checks failed"
     exit 1
@@ -168,8 +174,9 @@ if {$failed} {
 puts "CI flow checks passed"
 EOF
 
-# Constraints of the test modes alone, then func with the layout checks
-# and global placement. OpenSTA only warns of a name that matches nothing.
+# Constraints of the test modes alone, then func with the layout checks,
+# global placement and legalization. OpenSTA only warns of a name that
+# matches nothing.
 status=0
 for mode in shift bist func; do
     step=constraints
@@ -191,4 +198,4 @@ if [ $status -ne 0 ]; then
     exit 1
 fi
 
-echo "ci_flow: $level through global placement passed"
+echo "ci_flow: $level through legalization passed"
