@@ -30,8 +30,10 @@ depends on the top's final layout is stated as planned.
 
 The SoC drives two clocks, which are asynchronous to each other in
 operation. Every crossing between them is synchronized inside the engine,
-so no timing relation between them is required. The periods of each mode
-are listed below.
+so their phases need no relation. In func mode ``clk`` may run at any
+period from 888 ps to 24 ns and ``pclk`` at any period from 10 ns to 40 ns,
+in any ratio, but the minimum reset lengths of section 3 depend on both
+periods. The periods of each mode are listed below.
 
 =======  ==========  ==========  ===============================================
 Mode     ``clk``     ``pclk``    Use
@@ -67,6 +69,15 @@ Pin            Domain       Asserted  Minimum length         Synchronized
 ``presetn``    ``pclk``     low       4 ``pclk`` cycles      inside
 =============  ===========  ========  =====================  ============
 
+A core reset must also last one ``pclk`` period plus 4 ``clk`` cycles, and
+an APB reset 2 ``pclk`` periods plus 4 ``clk`` cycles. These are longer than
+the minimums of the table with a ``pclk`` slower than 10 ns, and with a
+``clk`` period over half the ``pclk`` period, respectively. With ``clk`` at
+20 ns and ``pclk`` at 10 ns, for example, the APB reset must last 10
+``pclk`` cycles. A shorter reset can leave a handshake between the clocks
+in flight, so that the first access finds a commit pending or reads status
+from before the reset (Batiste-TAA specification, section 5.1).
+
 Both resets may be asserted and released at any time, independent of their
 clock, since each reaches only the engine's reset synchronizers. Their
 paths from the pins to the synchronizers are bounded at 888 ps and have no
@@ -83,12 +94,15 @@ specification, section 5).
 - A core reset (``rst_n``) returns all core logic to its reset state.
   Frames in progress are abandoned, the lanes discard transfers until a
   sof, the AXI outputs go idle, and the active and waiting configuration
-  sets return to their reset values. In the APB domain ``CTRL.enable``
-  clears and a commit in progress is cancelled.
+  sets return to zero. In the APB domain ``CTRL.enable`` clears, and a
+  commit in progress and a BIST start that has not begun its run are
+  cancelled. A BIST start written while ``STATUS`` shows the core in reset
+  is ignored.
 - An APB reset (``presetn``) returns the APB registers to their reset
   values, except the configuration set, which keeps its contents. The
   active set in the core is unchanged and a frame in progress completes,
-  but ``CTRL.enable`` clears, so no new frame starts.
+  but ``CTRL.enable`` clears, so no new frame starts. A frame or BIST run
+  that ends during the reset sets its ``IRQ`` bit once the reset ends.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``laneN_ready``, ``axi_rready`` and ``axi_bready`` are low, and the AXI
@@ -339,13 +353,23 @@ The renderer must keep the rules below.
 - All four lanes offer the sof of the same frame. A frame starts on all
   lanes together once every lane holds a sof with the same frame number.
   A lane whose frame number is one or two behind another lane's (modulo 4)
-  discards its sof and the rest of that frame.
+  discards its sof and the rest of that frame. Of two lanes two apart, each
+  is two behind the other, and the lane that holds frame number 0 or 1
+  discards.
+- Each lane must be able to offer the next frame's sof while the other
+  lanes are held at the sof of the frame before. A core reset that falls
+  between two lanes' sofs leaves the lanes that take their sof after it
+  held, with ``laneN_ready`` low, until the lane that lost its sof offers
+  the next frame, which then makes them discard. A renderer that finishes a
+  frame on every lane before it starts the next on any lane would wait
+  there indefinitely.
 - After the last transfer of a frame (``stripes * height * 128``) a lane
   expects the next sof. After a core reset, and after any transfer that is
   not the sof it expects, a lane discards transfers until a sof arrives.
 
 Lanes that run ahead are held with ``laneN_ready`` low, never dropped. A
-lane that reaches the next frame's sof early waits there, and within a
+lane that reaches the next frame's sof early takes exactly one more
+transfer and then waits there, and within a
 frame the slice's colour store lets a lane lead the resolve by up to two
 rows (Batiste-TAA specification, section 4.4). The lanes need no fixed skew
 between them beyond these rules.

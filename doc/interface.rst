@@ -79,10 +79,10 @@ data register. A write is copied from the pack registers into a free slot
 through the writer's queue of two beats, and the pins show the older full
 slot. Read beats and writes can still follow in consecutive cycles, and at
 most 254 writes, counted from their copy into a slot, wait for their
-response. An APB access ends with
-``apb_pready`` one ``pclk`` cycle later than before, for the input
-registers. The response registers stand at the pins, and the register file
-reaches them within the ``pclk`` cycle.
+response. Every APB access has exactly one wait state, because the input
+and response registers stand at the pins. An access that begins before the
+register file leaves reset, on the second ``pclk`` edge after ``presetn``
+rises, is held with ``apb_pready`` low until then.
 Reset synchronizers beside the lane and AXI pins hold ``laneN_ready``,
 ``axi_rready``, ``axi_bready`` and the AXI valid outputs low from the first
 ``clk`` edge of a core reset until the logic behind them has left reset.
@@ -163,9 +163,11 @@ Port                       Dir    Bits  Function
 3 Registers
 ===========
 
-Registers are 32 bits wide at word addresses, in the ``pclk`` domain. Writes
-to undefined addresses are ignored and reads return 0; both complete without
-error.
+Registers are 32 bits wide at word addresses, in the ``pclk`` domain, and
+``apb_paddr`` bits 1:0 are ignored. Writes to undefined addresses are
+ignored and reads return 0; both complete without error. Bits outside a
+register's fields read 0 and are ignored on write, and ``CTRL`` bits 1 and 2
+read 0.
 
 =======  =================  ======  ==================================================
 Offset   Name               Access  Contents
@@ -176,7 +178,7 @@ Offset   Name               Access  Contents
 0x00C    ``IRQ``            RW1C    0 frame done, 1 BIST done
 0x010    ``IRQ_MASK``       RW      0 frame done, 1 BIST done (1 enables)
 0x014    ``FRAMES``         RO      frames completed since the core reset, 16 bits
-0x018    ``FILL_STALLS``    RO      fill stall cycles of the last frame, all slices
+0x018    ``FILL_STALLS``    RO      fill stall cycles of the last completed frame
 0x020    ``GEOMETRY``       set     3:0 stripes, 27:16 height
 0x024    ``HIST_BASE_L``    set     left-eye history base
 0x028    ``HIST_BASE_R``    set     right-eye history base
@@ -192,7 +194,19 @@ Offset   Name               Access  Contents
 =======  =================  ======  ==================================================
 
 ``STATUS`` holds: 0 commit pending, 1 frame active, 2 BIST active, 3 BIST done,
-4 BIST failed, 5 core in reset.
+4 BIST failed, 5 core in reset. ``FILL_STALLS`` counts the stall cycles of all
+four slices and is held until the next frame completes.
+
+The register file copies the core's status over a request and acknowledge
+loop between the clocks, so ``FRAMES``, ``FILL_STALLS``, ``STATUS`` bits 1
+to 4, the BIST flags and the ``IRQ`` bits follow the core with a delay. A
+frame shows in ``FRAMES`` and ``IRQ.frame_done`` at most 11 ``clk`` cycles
+plus 10 ``pclk`` cycles after the write response (``axi_bvalid`` with
+``axi_bready``) of its last result. The end of a BIST run shows in its
+flags and ``IRQ.bist_done`` at most 6 ``clk`` cycles plus 10 ``pclk``
+cycles after the run ends. ``apb_irq`` follows the ``IRQ`` bit one ``pclk``
+cycle later. At 888 ps and 10 ns both bounds come to about 11 ``pclk``
+cycles, and 3 to 10 are seen in simulation.
 
 Macro numbers count slice i's history banks 0 to 7 as ``9i`` to ``9i+7`` and
 its colour macro as ``9i+8``; reprojection's macro for band b and eye e is
@@ -211,5 +225,12 @@ the frame start replaces the waiting set.
 except that an enable written while a commit is pending, or in the same write
 as the commit, takes effect once the core has taken the set. The first frame
 after such a write therefore runs on the committed set. ``enable`` clears on
-either reset. A BIST start waits until the engine is between frames, holds
-frame start while the test runs, and is ignored while a test runs.
+either reset. The waiting and active sets in the core reset to zero, so after
+a core reset a set must be committed before or with the enable. A frame
+enabled without one runs with zero bases, 0 stripes and height 0 and reads
+near address 0.
+
+A BIST start waits until the engine is between frames, holds frame start while
+the test runs, and is ignored while a test runs. When a start and a frame's
+sofs both wait for the previous frame to drain, either may go first, and the
+test and the frame never overlap.

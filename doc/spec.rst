@@ -198,7 +198,7 @@ H by row H-1). Columns -1 and 96 come from the halo.
 4. Disparity. d = (D(x, y) * disp_scale) >> 16, an integer number of pixels.
 5. Cross check. The partner column is xp = x - d for the left eye and x + d
    for the right eye. The check passes when d <= 16, the frame column
-   ``bx + xp`` lies in 0..W-1, and |D'(xp, y) - D(x, y)| <= depth_tol.
+   ``bx + xp`` lies in 0..W-1, and ``|D'(xp, y) - D(x, y)| <= depth_tol``.
 6. Cross footprint. cross_x0 = own_x0 - d for the left eye and own_x0 + d for
    the right eye, with the same dy, fx and fy. It is valid when the cross check
    passes and cross_x0 meets the own-validity rules of step 3 (a negative
@@ -240,14 +240,16 @@ A frame is ``stripes`` stripes of ``height`` rows, so its width W is 384 times
 history of eye e for frame row y and column X is read at
 ``hist_base[e] + y * pitch + 4 X`` and the result is written at
 ``result_base[e] + y * pitch + 4 X``. Bases and pitch are multiples of 64
-bytes.
+bytes, and a frame's result images must not overlap its history images.
 
 Frames start together on all lanes. Each lane splitter offers a sof transfer
 to the frame gate and holds it. A frame starts when ``enable`` is set, all four
 lanes hold a sof with the same frame number, no BIST run is active, and the
 previous frame has drained: every result has been written and its AXI write
 response received. A lane whose frame number is one or two behind another
-lane's (modulo 4) discards its sof and the rest of that frame. At frame start
+lane's (modulo 4) discards its sof and the rest of that frame. Of two lanes
+whose frame numbers are two apart, each is two behind the other, so the lane
+that holds frame number 0 or 1 discards. At frame start
 a committed configuration set, if one is waiting, becomes the active set, and
 the four lanes are released in the same cycle. After the last transfer of a
 frame (``stripes * height * 128``) a lane expects the next sof.
@@ -349,20 +351,24 @@ Port         Domain   Function
 ===========  =======  ============================================================
 ``clk``      core     888 ps in func and bist, 5 ns in shift
 ``pclk``     APB      10 ns, asynchronous to ``clk``; 5 ns in shift
-``rst_n``    core     asserted low, at least 16 ``clk`` cycles (5.1); also the AXI reset
-``presetn``  APB      asserted low, at least 4 ``pclk`` cycles (5.1)
+``rst_n``    core     asserted low, at least 16 ``clk`` cycles and one ``pclk`` period plus 4 ``clk`` cycles (5.1); also the AXI reset
+``presetn``  APB      asserted low, at least 4 ``pclk`` cycles and 2 ``pclk`` plus 4 ``clk`` cycles (5.1)
 ===========  =======  ============================================================
 
 A core reset alone returns all core logic to its reset state: frames in
 progress are abandoned, the lanes discard transfers until a sof, AXI outputs
-go idle, the active and waiting configuration sets return to their reset
-values, and in the APB domain ``enable`` clears and a commit in progress is
-cancelled. An APB reset alone returns the APB registers to their reset values
+go idle, and the active and waiting configuration sets return to zero. In
+the APB domain ``enable`` clears, a commit in progress is cancelled, and so
+is a BIST start that has not begun its run. A BIST start written while
+``STATUS`` shows the core in reset is ignored. An APB reset alone returns the
+APB registers to their reset values
 except the configuration set, which keeps its contents; the active set in the
 core is unchanged, and ``enable`` clears, so no new frame starts. A frame in
 progress completes. A commit in progress is either taken with the set as
 written before the reset reaches the register file, or cancelled, and the
-first access after the reset finds no commit pending.
+first access after the reset finds no commit pending. A frame or BIST run
+that ends while the APB domain is in reset sets its ``IRQ`` bit once the
+reset ends.
 
 No port accepts a transfer while the logic behind it is in reset: ``laneN_ready``,
 ``axi_rready`` and ``axi_bready`` are low during a core reset and
@@ -417,20 +423,28 @@ Reset        Path that must clear before the release     Needed               Mi
              register file leaves the core reset on the  15 ``clk``
              second ``pclk`` edge after ``rst_n``
              rises.
-``presetn``  Pin registers and ``apb_pready``, the       two ``pclk`` edges   4 ``pclk``
-             commit and BIST requests and the status     for the answer and
-             acknowledge, cleared on the first edge.     its synchronizer:
-             The core answers within three ``clk``       2 ``pclk``
-             edges, and the answer passes the register
-             file's synchronizers before the reset
-             ends.
+``presetn``  Pin registers and ``apb_pready``, the       two ``pclk``         4 ``pclk``,
+             commit and BIST requests, ``enable`` and    periods and four     or 2 ``pclk``
+             the status acknowledge, cleared on the      ``clk`` cycles:      and 4 ``clk``
+             first edge. The core answers each cleared   3 ``pclk`` at        if longer
+             level on the third ``clk`` edge after it    888 ps, 10 ``pclk``
+             arrives, and the answer passes the          with ``clk`` at
+             register file's synchronizers before the    20 ns
+             reset ends. The status request is the
+             longest, since the first read after the
+             reset must find the status copied again.
 ===========  ==========================================  ===================  ==========
 
 The core reset is therefore set by the clock crossings, not by the stages.
-It must last one ``pclk`` period and four ``clk`` cycles, 15 cycles at
-888 ps, and the minimum of 16 leaves one cycle to spare. A slower ``pclk``
-needs a longer core reset in the same proportion. Both resets may be
-asserted and released in either order.
+It must last one ``pclk`` period and four ``clk`` cycles, 13.6 ns at 888 ps
+and 10 ns, which takes 16 whole cycles. A slower ``pclk`` needs a longer
+core reset by the same rule. The APB reset must last two ``pclk`` periods
+and four ``clk`` cycles, which its minimum of 4 ``pclk`` cycles covers while
+the ``clk`` period is at most half the ``pclk`` period. With a slower
+``clk`` the APB reset must be longer, 10 ``pclk`` cycles with ``clk`` at
+20 ns. Both rules hold over the clock periods that the integration notes
+allow (section 2). Both resets may be asserted and released in either
+order.
 
 6 Pipeline and latency
 ======================
@@ -469,7 +483,8 @@ inside the partition.
 ---------------------
 
 The fill engine keeps, for each slice, the rows that it may fill (4.1) and
-issues two-beat AXI reads for them, taking the slices in turn. Each returning
+issues two-beat AXI reads for them, taking the slices in turn. It reads the
+history whether or not ``history_en`` is set. Each returning
 beat goes to a buffer of two beats for its slice and is sent as four fill words
 in the order of 4.2. ``axi_rready`` is low while the buffer of the slice that the
 next beat belongs to is full, so clumped read data is never lost. The rate is

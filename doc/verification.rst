@@ -536,6 +536,21 @@ The gaps below are known and not yet covered by a run.
 - The BIST start handshake is swept with the core reset only, and no run
   sweeps the status handshake, which runs all the time and so meets every
   reset at some phase of its own.
+- ``reset_bist`` reads ``STATUS`` while the register file's status copy can
+  still hold its reset value, so a BIST start that survives a short core
+  reset and starts a run is not seen. A probe outside the testbench found
+  such starts surviving core resets of 6 and 7 cycles with ``pclk`` at
+  10 ns, below the 16 of specification 5.1, so the pass down to 6 cycles
+  in 6.2 does not show that 6 cycles clear the BIST start.
+- An APB reset that cuts a BIST start clears the register file's count of
+  snapshots still due, so for up to one status loop ``STATUS`` can show the
+  previous run's done flag while the new run is held. A probe saw this
+  with ``clk`` at 16 and 24 ns. No run of the testbench checks it, and the
+  RTL is unchanged.
+- The APB reset minimum with a slow ``clk`` (specification 5.1) rests on
+  runs of a probe bench outside the repository, at ``clk`` periods of
+  888 ps, 8, 16, 20 and 24 ns with an 888 ps delay on every crossing. No
+  run of the testbench uses a ``clk`` slower than 888 ps.
 - Up to the netlists of record 8.7 the top's synthesis merged the core
   reset synchronizer and the pins' own synchronizers of the four lanes and
   of AXI into one pair of flops (``u_lane3.u_pin_sync``), since all six
