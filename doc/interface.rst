@@ -206,7 +206,8 @@ plus 10 ``pclk`` cycles after the write response (``axi_bvalid`` with
 flags and ``IRQ.bist_done`` at most 6 ``clk`` cycles plus 10 ``pclk``
 cycles after the run ends. ``apb_irq`` follows the ``IRQ`` bit one ``pclk``
 cycle later. At 888 ps and 10 ns both bounds come to about 11 ``pclk``
-cycles, and 3 to 10 are seen in simulation.
+cycles, and 3 to 10 were seen in simulation (Batiste-TAA runs, record
+13.3).
 
 Macro numbers count slice i's history banks 0 to 7 as ``9i`` to ``9i+7`` and
 its colour macro as ``9i+8``; reprojection's macro for band b and eye e is

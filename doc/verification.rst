@@ -210,8 +210,11 @@ plusargs.
        It is an extra bench of the sign-off.
      - Specification 6.1, interface 1
 
-3 Slice testbench
-=================
+3 Unit testbenches
+==================
+
+3.1 Slice
+---------
 
 The slice testbench ``taa_slice_ports_tb`` drives one ``taa_slice`` at its
 ports and never looks inside it. It reaches rules that the system testbench
@@ -266,6 +269,30 @@ cycles, and every stall of slice-src-1 came after 9.
        sends a full row between two rows' commands, so the system testbench
        never reaches this order.
      - Specification 4.1
+
+3.2 Commit and enable at the top
+--------------------------------
+
+The testbench ``taa_top_commit_tb`` connects the top's reset block,
+register file, configuration block and frame gate as ``taa_top`` does and
+checks the rule of interface section 3 for a ``CTRL`` write of commit and
+enable together. The enable and the commit request reach the configuration
+block through transport delays of 0 to 800 ps each, in eleven pairs with
+the commit up to 800 ps later or earlier than the enable. Each pair runs at
+eight phases of ``pclk`` against ``clk``, 111 ps apart, so every gap of
+111 ps or more between the two arrivals holds a ``clk`` edge in at least
+one of them.
+
+Each case resets both domains, writes a set of 3 stripes of 100 rows with
+distinct bases, pitch, disparity and resolve fields, offers the sof of
+frame 0 on all four lanes and writes ``CTRL = 0x3`` once. The active
+copies after the first frame start must hold that set. A second set
+committed while enabled must reach frame 1 and leave frame 0's copies
+alone, and the run must count exactly two frame starts. Twelve further
+cases write the enable alone after an acknowledged commit.
+``tests/unit/run_top.sh`` builds it into ``build/unit_top`` and runs its
+100 cases in well under a second. A synchronizer flop that resolves late
+is not modelled; the later arrival stands in for it.
 
 4 Figures
 =========
@@ -541,7 +568,8 @@ The gaps below are known and not yet covered by a run.
   reset and starts a run is not seen. A probe outside the testbench found
   such starts surviving core resets of 6 and 7 cycles with ``pclk`` at
   10 ns, below the 16 of specification 5.1, so the pass down to 6 cycles
-  in 6.2 does not show that 6 cycles clear the BIST start.
+  in 6.2 does not show that 6 cycles clear the BIST start (Batiste-TAA
+  runs, record 13.3).
 - An APB reset that cuts a BIST start clears the register file's count of
   snapshots still due, so for up to one status loop ``STATUS`` can show the
   previous run's done flag while the new run is held. A probe saw this
