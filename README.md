@@ -51,6 +51,8 @@ top has not been routed.
   partitions' earlier views) placement meets timing, no AXI or lane input
   path fails, the partition pins stand within 9.3 ps of their targets (30
   to 88 ps early on top-grt-22) and global routing ends with no overflow.
+  The trial ran on the register file before its enable change (record
+  13.1), which adds one flop.
   The top is still far from closed: setup -141.0 ps in the fill engine,
   hold -66.3 ps, 64 port registers outside 44.4 ps at slow and 94 clock
   pins over 60 ps at typical (design review G2, not yet fixed). No routed
@@ -75,7 +77,10 @@ merged registers and frame-gate offers (records 7.2 to 7.5), and the top's
 crossings redesigned by distance (design review D1 and E1 to E9, record 8.3), the result writer's load copies for the AXI ready inputs (design
 review G1, record 10.4), whose reason is the setup miss of top-grt-20, and
 its output slots and registered queue head (G1, record 12.3), whose reasons
-are the misses of top-grt-22 and top-grt-23.
+are the misses of top-grt-22 and top-grt-23, and the register file's enable
+to the core, which rises only once no commit is pending (record 13.1),
+whose reason is the failing unit test of a commit and an enable written
+together.
 
 ![Top level placed by make on the output slots (trial top-grt-24, record 12.4, on copies of the partitions' earlier views); runs/taa_top.png is the routed top-route-1 on the earlier outline](runs/taa_top_place.png)
 
@@ -85,12 +90,12 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 
 | Target | Specification | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Resolve rate, workload | at least 80% | 87% (staged top RTL; 89% before) | system testbench in top-src-9 (record 8.3) | closed on RTL |
-| Resolve rate, distant scene | at least 80% | 89% (staged top RTL) | system testbench in top-src-9 (record 8.3) | closed on RTL |
+| Resolve rate, workload | at least 80% | 88% | system testbench in top-src-10, 0db5acb (record 13.1) | closed on RTL |
+| Resolve rate, distant scene | at least 80% | 89% | system testbench in top-src-10, 0db5acb (record 13.1) | closed on RTL |
 | BIST cycles, 44 macros | under 30,000 | 5,203 on the top RTL; fault runs 5,237 on both partitions' final netlists under the top's present RTL, naming only the corrupted macro | system testbench at 610eb35; bist-gates-5, 610eb35 (record 12.2) | closed for the partitions; the top's final netlist not yet built |
-| Testbench runs on RTL | all pass | 18 of 18 on the top RTL with the output slots (workload 87%, distant 89%), with the reset runs at the minimum lengths of specification 5.1; the reset runs also passed on the earlier top's synthesized netlist, with the partitions from RTL and from their netlists | system testbench at 610eb35 (record 12.3); top-rst-1 to top-rst-3 (record 8.7) | closed on RTL |
+| Testbench runs on RTL | all pass | 16 of 16 items of the sign-off bench check on the top RTL with the enable held behind a pending commit; 18 of 18 on the output slots, with the reset runs at the minimum lengths of specification 5.1 at 888 ps; the reset runs also passed on the earlier top's synthesized netlist; the top unit testbenches pass, the commit bench 100 of 100 cases | top-src-10, 0db5acb (record 13.1); system testbench at 610eb35 (record 12.3); top-rst-1 to top-rst-3 (record 8.7) | closed on RTL |
 | Coverage, lines and branches | 90% | 99.5% or more on all three levels | CI run, 52428fd | closed on RTL |
-| Mutants caught | bars of the limits | slice 96.7% (control 100%) with the slice testbench, 93% (control 85%) by the system testbench alone; reprojection 87% (control 95%); top 28 of 30 (control 19 of 20) on the staged RTL | slice-src-1, 6e530bd; top-src-9 (record 8.3); reprojection CI run, e062495 | closed on RTL |
+| Mutants caught | bars of the limits | slice 96.7% (control 100%) with the slice testbench, 93% (control 85%) by the system testbench alone; reprojection 87% (control 95%); top 28 of 30 (control 19 of 20) | slice-src-1, 6e530bd; top-src-10, 0db5acb (record 13.1); reprojection CI run, e062495 | closed on RTL |
 | Slice placed WNS, slow, func | at least -44 ps | 0.0 ps (49.5% placed) | slice-route-3, d25a328 | closed at placement |
 | Reprojection placed WNS | at least -44 ps | -4.5 ps (44.1% placed) | reproj-place-6, b560c34 | closed at placement |
 | Slice routed | no violation | setup +10.7 ps at global routing, +5.8 ps after the ECO; hold +10.0 ps; no router violation | slice-route-8, a64a3dc; its ECO stage with repair rounds as slice-eco-5, f8d45e6, and slice-eco-6, b7696ad (record 12.1) | closed |
@@ -103,7 +108,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Cells, top own logic | 20,000 planned, bar 30,000 | 29,614 (staged RTL) | synthesis in top-src-9, record 8.3 | closed |
 | Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679, top 19 of 657 to 658 (stitched at top-grt-13) | own check on slice-eco-6 (b7696ad) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23; the top's not run, as it has no final netlist | own check on slice-eco-6 (b7696ad) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
-| Four-state reset simulation | no control output unknown | passes on the synthesized netlist of the top with the output slots, with the partitions' synthesized netlists | own check on the trial top-grt-24's netlist, 610eb35 (record 12.4) | closed on netlists before routing |
+| Four-state reset simulation | no control output unknown | passes on the top's synthesized netlist, with the partitions' synthesized netlists | own check on the synthesized netlists of 0db5acb (record 13.1) | closed on netlists before routing |
 | BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-eco-6 (b7696ad) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-11 on slice-eco-6, b7696ad; slice-signoff-10 on slice-eco-5, f8d45e6 (record 12.1) | closed |
@@ -145,7 +150,9 @@ OpenROAD, OpenSTA, Verilator, Icarus, KLayout, Python 3 and GNU time
 `make check` runs the model's self-test, checks that the committed cases are
 current, runs `signoff run --only lock,design,bench,coverage,mutants` on all
 three levels, the unit testbenches, the slice's flow through global placement with its constraint
-and floorplan checks, and `signoff run --early` on every level. It took 23
+checks, the floorplan checks on a legalized copy of that placement and on a
+copy with one cell moved into a macro halo, which must fail, and
+`signoff run --early` on every level. It took 23
 minutes from a clean clone with an empty home on 10891fc, beside two trial
 flow runs.
 
