@@ -71,8 +71,10 @@ followed and the test or run that covers it. Test names are testbench runs
        An APB reset alone makes the next frame write to address 0.
      - serious
      - Configuration is committed as one set and applied at frame start. An
-       enable bit that resets to 0 gates frame start after either reset.
-     - ``config``, ``reset_apb``
+       enable bit that resets to 0 gates frame start after either reset,
+       and the enable reaches the core only once a commit written with it
+       or before it has been taken.
+     - ``config``, ``reset_apb``, ``taa_top_commit_tb``
    * - R7
      - A slice cannot hold eight banks and the colour macro in 120 x 120 um
        with every pin edge facing logic, and the first outline gave 45%
