@@ -8,19 +8,19 @@ memory BIST on all 44 SRAM macros and full scan. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`.
 
 The design is **not signed off**. The slice was finished to GDS by `make`
-with the ECO stage's repair rounds, at f8d45e6 and again at b7696ad after
-the stage's last change, and passes every check of the sign-off command
-(SIGNOFF PASS, slice-signoff-10 and slice-signoff-11). Reprojection's ECO
+from synthesis in an empty build on its present inputs (slice-eco-7, at
+8e0bf85, the same layout as slice-eco-6 at b7696ad) and passes every check
+of the sign-off command (SIGNOFF PASS, slice-signoff-12). Reprojection's ECO
 stage with the rounds stopped in its second round at f8d45e6, so its last
 sign-off of a `make`-built layout is still reproj-signoff-4 (26 of 28). The
 top has not been routed.
 
-- **Slice**: SIGNOFF PASS on slice-eco-6 (setup +5.8 ps, hold +10.2 ps,
+- **Slice**: SIGNOFF PASS on slice-eco-7 (setup +5.8 ps, hold +10.2 ps,
   51.6 mW, 24,040 um2 against a goal of 24,500), the same layout as
-  slice-eco-5 and within the last digit of slice-eco-4, with its own checks
-  passing (53.1% utilization, 13 chains of 655 to 656 flops, scan shift 13
-  of 13, SLVT 23.9%, BIST cells on every macro path) and its hand-off views
-  read back with no warning (record 12.1).
+  slice-eco-5 and slice-eco-6, with its own checks passing (53.1%
+  utilization, keep-out clean, 13 chains of 655 to 656 flops, scan shift 13
+  of 13, SLVT 23.9%, BIST cells on every macro path) and its views read back
+  with no warning (record 13.4).
 - **Reprojection**: the ECO stage with repair rounds (reproj-eco-2, record
   12.2) closed setup (+4.3 ps) and the clock pins in its first round but
   left hold 0.3 ps short at the fast corner, and its second round stopped
@@ -98,20 +98,20 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Mutants caught | bars of the limits | slice 96.7% (control 100%) with the slice testbench, 93% (control 85%) by the system testbench alone; reprojection 87% (control 95%); top 28 of 30 (control 19 of 20) | slice-src-1, 6e530bd; top-src-10, 0db5acb (record 13.1); reprojection CI run, e062495 | closed on RTL |
 | Slice placed WNS, slow, func | at least -44 ps | 0.0 ps (49.5% placed) | slice-route-3, d25a328 | closed at placement |
 | Reprojection placed WNS | at least -44 ps | -4.5 ps (44.1% placed) | reproj-place-6, b560c34 | closed at placement |
-| Slice routed | no violation | setup +10.7 ps at global routing, +5.8 ps after the ECO; hold +10.0 ps; no router violation | slice-route-8, a64a3dc; its ECO stage with repair rounds as slice-eco-5, f8d45e6, and slice-eco-6, b7696ad (record 12.1) | closed |
+| Slice routed | no violation | setup +10.7 ps at global routing, +5.8 ps after the ECO; hold +10.0 ps; no router violation | slice-route-8, a64a3dc; its ECO stage with repair rounds as slice-eco-5, f8d45e6, and slice-eco-6, b7696ad (record 12.1); the same figures rebuilt from synthesis as slice-eco-7, 8e0bf85 (record 13.4) | closed |
 | Reprojection routed | no violation | setup +8.3 ps at global routing; ECO with repair rounds: first round setup +4.3 ps, hold -0.3 ps, no clock pin over 60 ps, no router violation, second round stopped (RSZ-0074); second round by hand after the fix: hold +10.1 ps | reproj-route-8, a64a3dc; reproj-eco-2, f8d45e6; reproj-eco-2r, 10891fc, not make (record 12.2) | open until make finishes the stage |
-| Utilization, partitions | 52% +-3 finished | slice 53.1%, reprojection 53.8% | own check on slice-eco-6 (b7696ad) and reproj-eco-1 (ee2ffe8) | closed |
-| SLVT share | at most 28% of logic cells | slice 23.9%, reprojection 19.7% finished; top 5.0% at placement | own check on slice-eco-6 (b7696ad) and reproj-eco-1 (ee2ffe8); top-place-23, ba47f1c (record 10.4) | closed for the partitions |
+| Utilization, partitions | 52% +-3 finished | slice 53.1%, reprojection 53.8% | own check on slice-eco-7 (8e0bf85) and reproj-eco-1 (ee2ffe8) | closed |
+| SLVT share | at most 28% of logic cells | slice 23.9%, reprojection 19.7% finished; top 5.0% at placement | own check on slice-eco-7 (8e0bf85) and reproj-eco-1 (ee2ffe8); top-place-23, ba47f1c (record 10.4) | closed for the partitions |
 | Top channels | at most 12 um | 11.86 to 11.91 um | top-place-6, 5e43ba0 | closed |
 | Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 53,142 logic cells, 57,020 in all | sign-off size, slice-route-3, d25a328 | closed |
 | Cells, reprojection | 38,000 planned, bar 57,000 | 56,960 logic cells, 62,524 in all | sign-off size, reproj-signoff-2, 7d9ba53 | closed |
 | Cells, top own logic | 20,000 planned, bar 30,000 | 29,614 (staged RTL) | synthesis in top-src-9, record 8.3 | closed |
-| Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679, top 19 of 657 to 658 (stitched at top-grt-13) | own check on slice-eco-6 (b7696ad) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
-| Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23; the top's not run, as it has no final netlist | own check on slice-eco-6 (b7696ad) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
+| Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679, top 19 of 657 to 658 (stitched at top-grt-13) | own check on slice-eco-7 (8e0bf85) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
+| Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23; the top's not run, as it has no final netlist | own check on slice-eco-7 (8e0bf85) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Four-state reset simulation | no control output unknown | passes on the top's synthesized netlist, with the partitions' synthesized netlists | own check on the synthesized netlists of 0db5acb (record 13.1) | closed on netlists before routing |
-| BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-eco-6 (b7696ad) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
+| BIST cells on macro paths | one mux in, none out | every macro input pin through exactly one multiplexer, none out, on both partitions | own check on slice-eco-7 (8e0bf85) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Latency, command to blend | at most 11 cycles without conflicts | 11 on all four slices (12 at full rate, with queued commands) | own check, ab76ef8 | closed on RTL |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-11 on slice-eco-6, b7696ad; slice-signoff-10 on slice-eco-5, f8d45e6 (record 12.1) | closed |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks: setup +5.8 ps, hold +10.2 ps, 51.6 mW, 24,040 um2 (goal 24,500) | slice-signoff-12 on slice-eco-7, 8e0bf85 (record 13.4); slice-signoff-11 on slice-eco-6, b7696ad (record 12.1) | closed |
 | Reprojection sign-off | SIGNOFF PASS | 26 of 28 checks pass; setup -14.5 ps on 3 of 32,542 end points (slow, func and bist); 8 clock pins at up to 61.9 ps (typical); hold +6.8 ps; 40.4 mW; 34,645 um2 (goal 34,650). The layout of the ECO's second round by hand passes slack (+4.3, +10.1 ps) and clocks, and fails only on the pending rows and recorded figures | reproj-signoff-4 on reproj-eco-1, ee2ffe8 (record 11.1); reproj-signoff-5r on reproj-eco-2r, 10891fc, not make (record 12.5) | open |
 | Top placed WNS (own logic) | at least -44 ps | 0.0 ps with ideal clocks on the output slots and registered queue head (-61.7 ps on top-place-24) | trial top-grt-24, 610eb35 (record 12.4) | closed at placement on a trial |
 | Top global routing | no overflow | 0 with pin access (1,750 at top-grt-13) | top-grt-22, fde5b86 (record 11.2); trial top-grt-24, 610eb35 (record 12.4) | closed at global routing |
@@ -122,8 +122,8 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Top DRC | clean | not run to its end (480 windows, about 4.5 hours) | top-route-1, 7e104be | open |
 | Top LVS | no short or open | 20 shorts, one VDD to VSS | top-route-1, 7e104be | open |
 | Flat timing, both levels' parasitics | no violation | func slow setup -667.3 ps, hold -182.3 ps; func fast -303.0 and -184.9 ps | top-route-1, 7e104be | open |
-| Static IR drop | 2.2% top, 0.8% partitions | slice and reprojection pass; top 2.66% VDD and 2.76% VSS | slice-signoff-11, reproj-signoff-4; top-route-1 (7e104be) | open at the top |
-| Routing, DRC, LVS, partitions | clean | pass on both partitions, no router violation | slice-signoff-11, reproj-signoff-4 | closed for the partitions |
+| Static IR drop | 2.2% top, 0.8% partitions | slice and reprojection pass; top 2.66% VDD and 2.76% VSS | slice-signoff-12, reproj-signoff-4; top-route-1 (7e104be) | open at the top |
+| Routing, DRC, LVS, partitions | clean | pass on both partitions, no router violation | slice-signoff-12, reproj-signoff-4 | closed for the partitions |
 
 Open items are listed in `signoff/pending`.
 
