@@ -37,7 +37,7 @@ top has not been routed.
   at three corners and SDC in three modes, written from the final
   databases (slice-eco-6 and reproj-eco-1) and read back with no warning,
   the pin orders (`doc/pins`) and the chain and BIST tables (`doc/dft`).
-  The BIST fault runs on both final netlists under the top's present RTL
+  The BIST fault runs on both final netlists under the top's RTL of 610eb35
   name only the corrupted macro in 5,237 cycles (bist-gates-5).
 - **Top**: its crossings are staged by distance (design review D1, E1 to
   E9), its clock runs from a root beside its port over a feed to an H-tree
@@ -92,7 +92,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 |---|---|---|---|---|
 | Resolve rate, workload | at least 80% | 88% | system testbench in top-src-10, 0db5acb (record 13.1) | closed on RTL |
 | Resolve rate, distant scene | at least 80% | 89% | system testbench in top-src-10, 0db5acb (record 13.1) | closed on RTL |
-| BIST cycles, 44 macros | under 30,000 | 5,203 on the top RTL; fault runs 5,237 on both partitions' final netlists under the top's present RTL, naming only the corrupted macro | system testbench at 610eb35; bist-gates-5, 610eb35 (record 12.2) | closed for the partitions; the top's final netlist not yet built |
+| BIST cycles, 44 macros | under 30,000 | 5,203 on the top RTL; fault runs 5,237 on both partitions' final netlists under the top's RTL of 610eb35, naming only the corrupted macro | `make bench` at e488b74 (record 13.1); bist-gates-5, 610eb35 (record 12.2) | closed for the partitions; the top's final netlist not yet built |
 | Testbench runs on RTL | all pass | 18 of 18 on the top RTL with the enable held behind a pending commit (workload 88%, distant 89%), with the reset runs at the minimum lengths of specification 5.1 at 888 ps; the reset runs also passed on an earlier top's synthesized netlist; the top unit testbenches pass, the commit bench 100 of 100 cases | `make bench` at e488b74 and top-src-10, 0db5acb (record 13.1); top-rst-1 to top-rst-3 (record 8.7) | closed on RTL |
 | Coverage, lines and branches | 90% | 99.5% or more on all three levels | CI run, 52428fd | closed on RTL |
 | Mutants caught | bars of the limits | slice 96.7% (control 100%) with the slice testbench, 93% (control 85%) by the system testbench alone; reprojection 87% (control 95%); top 28 of 30 (control 19 of 20) | slice-src-1, 6e530bd; top-src-10, 0db5acb (record 13.1); reprojection CI run, e062495 | closed on RTL |
