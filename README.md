@@ -105,7 +105,7 @@ Figures come from the runs named in `runs/runs.rst` (run, commit).
 | Top channels | at most 12 um | 11.86 to 11.91 um | top-place-6, 5e43ba0 | closed |
 | Cells, slice (synthesis) | 48,000 planned, bar 72,000 | 53,142 logic cells, 57,020 in all | sign-off size, slice-route-3, d25a328 | closed |
 | Cells, reprojection | 38,000 planned, bar 57,000 | 56,960 logic cells, 62,524 in all | sign-off size, reproj-signoff-2, 7d9ba53 | closed |
-| Cells, top own logic | 20,000 planned, bar 30,000 | 29,614 (staged RTL) | synthesis in top-src-9, record 8.3 | closed |
+| Cells, top own logic | 20,000 planned, bar 30,000 | 30,553 with buffers and ties aside (32,221 in all) by the synthesis report on the present RTL, over the bar; 29,614 on the staged RTL before the output slots; the sign-off size check not run on the present RTL | synthesis at 0db5acb (record 13.1); top-src-9 (record 8.3) | open |
 | Scan chains | at most 700 flops, within 10% | slice 13 chains of 655 to 656 flops, reprojection 23 of 678 to 679, top 19 of 657 to 658 (stitched at top-grt-13) | own check on slice-eco-7 (8e0bf85) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Scan shift simulation | every chain shifts | slice 13 of 13, reprojection 23 of 23; the top's not run, as it has no final netlist | own check on slice-eco-7 (8e0bf85) and reproj-eco-1 (ee2ffe8) | closed for the partitions |
 | Four-state reset simulation | no control output unknown | passes on the top's synthesized netlist, with the partitions' synthesized netlists | own check on the synthesized netlists of 0db5acb (record 13.1) | closed on netlists before routing |
