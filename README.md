@@ -152,9 +152,9 @@ current, runs `signoff run --only lock,design,bench,coverage,mutants` on all
 three levels, the unit testbenches, the slice's flow through global placement with its constraint
 checks, the floorplan checks on a legalized copy of that placement and on a
 copy with one cell moved into a macro halo, which must fail, and
-`signoff run --early` on every level. It took 18
-minutes from a clean clone with an empty home on 8d96093, beside the
-slice's detailed routing and reprojection's global routing.
+`signoff run --early` on every level. It took 17
+minutes from a clean clone with an empty home on ebc5e21, beside
+reprojection's detailed routing.
 
 The own checks (`make own-checks`) cover what the sign-off command does not
 measure: floorplan and layer targets, the SLVT share, scan chain length
