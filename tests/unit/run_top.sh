@@ -41,7 +41,7 @@ run_bench taa_top_fill_tb "$root/rtl/top/taa_top_fill.sv"
 
 run_bench taa_top_commit_tb \
   "$root/rtl/top/taa_top_reset.sv" "$root/rtl/top/taa_top_apb.sv" "$root/rtl/top/taa_top_apb_pins.sv" "$root/rtl/top/taa_top_config.sv" \
-  "$root/rtl/top/taa_top_frame.sv"
+  "$root/rtl/top/taa_top_frame.sv" "$root/tb/taa_tb_apb_master.sv"
 
 if [ "$failed" -eq 0 ]; then
   echo "UNIT PASS"

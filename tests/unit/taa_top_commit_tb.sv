@@ -108,11 +108,11 @@ module taa_top_commit_tb;
   logic        apb_rst;
   logic        core_rst_pclk;
 
-  logic        psel    = 1'b0;
-  logic        penable = 1'b0;
-  logic        pwrite  = 1'b0;
-  logic [11:0] paddr   = 12'd0;
-  logic [31:0] pwdata  = 32'd0;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [11:0] paddr;
+  logic [31:0] pwdata;
   logic [31:0] prdata;
   logic        pready;
   logic        pslverr;
@@ -314,41 +314,36 @@ module taa_top_commit_tb;
 
   int errors = 0;
 
-  task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output logic error);
-    @(negedge pclk);
-    psel    = 1'b1;
-    penable = 1'b0;
-    pwrite  = write;
-    paddr   = address;
-    pwdata  = data;
-    @(negedge pclk);
-    penable = 1'b1;
-    while (!pready) @(negedge pclk);
-    read_data = prdata;
-    error     = pslverr;
-    @(negedge pclk);
-    psel    = 1'b0;
-    penable = 1'b0;
-  endtask
+  taa_tb_apb_master u_master (
+    .pclk    (pclk),
+    .psel    (psel),
+    .penable (penable),
+    .pwrite  (pwrite),
+    .paddr   (paddr),
+    .pwdata  (pwdata),
+    .prdata  (prdata),
+    .pready  (pready),
+    .pslverr (pslverr)
+  );
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
-    logic        error;
-    apb_access(1'b1, address, data, unused, error);
-    if (error !== 1'b0) begin
-      $display("ERROR: write 0x%03h = 0x%08h answered with pslverr", address, data);
+    int          status;
+    u_master.transfer(1'b1, address, data, unused, status);
+    if (status != 0) begin
+      $display("ERROR: write 0x%03h = 0x%08h ended with status %0d (1 pslverr, 2 no pready)",
+               address, data, status);
       errors++;
     end
   endtask
 
   task automatic wait_status(input int bit_index, input logic level);
     logic [31:0] value;
-    logic        error;
+    int          status;
     int          tries;
     tries = 0;
     do begin
-      apb_access(1'b0, ADDR_STATUS, 32'd0, value, error);
+      u_master.transfer(1'b0, ADDR_STATUS, 32'd0, value, status);
       tries++;
     end while ((value[bit_index] !== level) && (tries < 100));
     if (value[bit_index] !== level) begin
