@@ -152,8 +152,8 @@ current, runs `signoff run --only lock,design,bench,coverage,mutants` on all
 three levels, the unit testbenches, the slice's flow through global placement with its constraint
 checks, the floorplan checks on a legalized copy of that placement and on a
 copy with one cell moved into a macro halo, which must fail, and
-`signoff run --early` on every level. It took 17
-minutes from a clean clone with an empty home on ebc5e21, beside
+`signoff run --early` on every level. It took 18
+minutes from a clean clone with an empty home on 1ea4809, beside
 reprojection's detailed routing.
 
 The own checks (`make own-checks`) cover what the sign-off command does not
